@@ -1,0 +1,399 @@
+=====================
+Bastia-ATTN plan
+=====================
+
+Bastia-ATTN is the packed sparse-attention array of the transformer inference accelerator.
+It takes one attention block of 32 queries by 64 keys at head dimension 64, predicts which keys matter for each query from the upper nibbles of Q and K, packs the marked keys of each query pair onto two rows of 16 processing elements (PEs), computes exact scores and weights for the marked keys only, and streams out the weighted sums of V and the weight sums.
+The vector unit behind it adds the passes and normalizes.
+
+The array is hardened on ASAP7 at 1.125 GHz as one top level, ``bastia_attn``, that places 16 copies of one hardened tile, ``attn_tile``, in a row from west to east.
+The accelerator carries eight such arrays.
+The ports, the registers and their protocols are in ``interface.rst``.
+The findings of the design review and their fixes are in ``design_review.rst``.
+
+Block function
+==============
+
+This section is bit-exact.
+The reference model (``model/attn_model.py``) and the testbench's own checker are written from it.
+
+Operands
+--------
+
+A block holds ``Q[q][d]``, ``K[k][d]`` and ``V[k][d]`` for queries q = 0..31, keys k = 0..63 and dimensions d = 0..63, all signed 8-bit.
+Two registers set the block parameters: ``margin`` (13 bits, unsigned) and ``shift`` (5 bits, unsigned).
+Both are sampled when the block's first predict beat is accepted and hold for all passes of that block.
+A register write made while a block runs applies from the next block.
+
+Predict
+-------
+
+With ``hi(x) = x >>> 4`` (arithmetic shift, -8 to 7), the predicted score is
+
+.. code-block:: text
+
+   P[q][k] = sum over d of hi(Q[q][d]) * hi(K[k][d])
+
+P lies in -3584 to 4096 and is held in 14-bit signed accumulators, so it never wraps.
+The row maximum is ``M[q] = max over k of P[q][k]``.
+Key k is marked for query q when ``P[q][k] >= M[q] - margin``, computed without overflow.
+The key at the maximum is always marked, so every query has at least one mark.
+
+Sub-rows and packing
+--------------------
+
+Query pair t (queries 2t and 2t+1) belongs to tile t.
+Each query's 64 mask bits are split into four sub-rows of 16 keys, sub-row s holding keys 16s to 16s+15, and column j of sub-row s is key 16s+j.
+The pair's eight sub-rows are numbered ``n = 4r + s``, where r = 0 for query 2t and 1 for query 2t+1.
+
+The sub-rows are placed into bins b = 0..7, where bin b is row ``b mod 2`` of pass ``b div 2``.
+In the order n = 0..7, an empty sub-row (no mark) is given bin 0 and takes no room.
+A non-empty sub-row goes to the lowest bin that holds fewer than four sub-rows and has no marked column in common with it.
+Eight bins always suffice.
+The tile needs ``max(b) div 2 + 1`` passes, and the block needs as many passes as its fullest tile, one to four.
+
+Because the sub-rows of one bin share no marked column, each PE column j of a bin serves at most one marked key.
+PE (r, j) of tile t serves in pass p the sub-row n of bin ``2p + r`` whose bit j is marked, if there is one.
+Its query is ``2t + (n div 4)`` and its key is ``16 (n mod 4) + j``.
+A PE that serves no key in a pass is idle in it.
+
+Exact score and weight
+----------------------
+
+For each marked key k of query q:
+
+.. code-block:: text
+
+   S = sum over d of Q[q][d] * K[k][d]          (24-bit signed; |S| <= 2^20)
+   R = 256 * M[q]
+   x = max(R - S, 0)
+   u = x >> shift
+   w = 0                                        if u >= 256
+   w = TABLE[u mod 16] >> (u div 16)            otherwise
+
+``TABLE[i] = round(255 * 2^(-i/16))``:
+
+.. code-block:: text
+
+   255 244 234 224 214 205 197 188 180 173 165 158 152 145 139 133
+
+w is an unsigned 8-bit weight, and an unmarked key has no weight.
+Because ``S - 256 P`` can reach -3,615 per dimension, a shift of 10 or less can give every key of a row a weight of 0.
+Such a query then sends a weight sum of 0 and sums of 0, unchanged.
+The vector unit must treat a zero weight sum as its own case.
+
+Value pass and results
+----------------------
+
+For pass p and query q, over the marked keys k that pass p serves for q:
+
+.. code-block:: text
+
+   O[p][q][d] = sum of w[q][k] * V[k][d]        (24-bit two's complement; |O| < 2^23)
+   W[p][q]    = sum of w[q][k]                  (16-bit unsigned; at most 16,320)
+
+A query with no sub-row in pass p has O = 0 and W = 0 in that pass.
+Each pass sends 64 sum beats in the order d = 0..63, lane q carrying ``O[p][q][d]``, and then one weight-sum beat, lane q carrying ``W[p][q]`` zero-extended to 24 bits.
+The sums of all passes of a query add up to the full unnormalized sum over its marked keys, and the weight sums to the full weight sum.
+
+Partition and data flow
+=======================
+
+Each tile holds two rows of 16 PEs, the operand selects, one row unit per row (row maximum, marks and the exponent conversion of the weights), the mask store and assignment decode, the merge, and the buffered feedthroughs of the operand bus and the result lanes.
+The top holds the ingress, the sequencer, the mask collection and the packer, the config injection, the mid-array stage, the result deskew and egress, the stall stages, the register file with its crossing, and the reset synchronizers.
+
+PE (r, j) of tile t serves query 2t+r in the predict pass, and column j of its bin's sub-rows in the exact and value passes.
+In predict it forms four nibble products per beat, ``hi(Q[2t+r][d]) * hi(K[j+16i][d])`` for i = 0..3, and accumulates four predicted scores.
+In an exact pass the same four nibble multipliers form the 8 by 8 product of Q and K from its nibble products, and the score accumulates in a one-cycle loop.
+In a value pass they form the product of the weight and V.
+An idle PE holds its multiplier inputs and its clocks stay off.
+
+Operand bus
+-----------
+
+The top turns the operand stream into beats on a 772-bit bus that crosses every tile.
+A beat has a kind, a valid bit and a look-ahead valid that runs one cycle ahead of valid, so every gate enable in a tile comes from a local flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``
+     - 1
+     - a beat is on the bus in this cycle
+   * - ``ahead``
+     - 1
+     - a beat will be on the bus in the next cycle (the next cycle's ``valid``)
+   * - ``kind``
+     - 2
+     - 0 predict, 1 config, 2 exact, 3 value
+   * - ``q``
+     - 256
+     - Q lanes, byte q at bits 8q+7:8q (query pair t at bits 16t+15:16t)
+   * - ``kv``
+     - 512
+     - K or V lanes, byte k at bits 8k+7:8k
+
+Tile t takes its own Q pair from ``bus_in_q[15:0]`` and passes ``bus_in_q[255:16]`` on as ``bus_out_q[239:0]``, with ``bus_out_q[255:240]`` zero, so every copy is the same.
+``valid``, ``ahead``, ``kind`` and ``kv`` pass through unchanged.
+The tile captures only its Q pair, the 512 K/V bits, ``valid`` and ``kind`` in its entry register.
+
+Q lanes hold their last value during value beats, and the bus registers load only for valid beats, to keep the bus quiet.
+
+Config beats carry each pair's bin numbers on the Q lanes.
+For tile t, the 24-bit assignment ``a`` holds the bin of sub-row n at ``a[3n+2:3n]``.
+Config beat 0 carries ``a[15:0]`` and config beat 1 carries ``{8'b0, a[23:16]}``, both at the pair's ``q[16t+15:16t]``.
+
+Result lanes
+------------
+
+The result lanes run from east to west through the tiles.
+Tile t drives lane 0 (48 bits) of ``res_out`` from a register, bits 23:0 for query 2t and 47:24 for query 2t+1, and passes ``res_in[719:0]`` on as ``res_out[767:48]``.
+At the west end, lane t of the 768 bits is tile t's, so query q sits at bits 24q+23:24q, as on ``res_data``.
+The lanes carry no valid bit: the sequencer knows when each tile drives a mask, sum or weight-sum beat.
+
+After each predict segment, a tile sends its 128 mask bits ``m = {mask[2t+1][63:0], mask[2t][63:0]}`` on lane 0 in three consecutive beats, beat i carrying ``m[48i+47:48i]``, zero-filled.
+
+Tile contract
+-------------
+
+Counting only cycles without stall, in the tile's own time (a beat is at ``bus_in`` in the cycle before the entry register captures it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - rule
+   * - mask beats
+     - lane 0 carries mask beat i in cycle ``c63 + TILE_MASK_LATENCY + i``, where c63 is the cycle of predict beat 63
+   * - config beats
+     - two config beats follow the last mask beat, in any cycles
+   * - exact beats
+     - the first exact beat of a pass comes at least ``TILE_EXACT_AFTER_CONFIG`` cycles after config beat 1
+   * - value beats
+     - the first value beat of a pass comes at least ``TILE_VALUE_AFTER_EXACT`` cycles after exact beat 63
+   * - sum beats
+     - lane 0 carries sum beat d in cycle ``v_d + TILE_SUM_LATENCY``
+   * - weight-sum beat
+     - lane 0 carries it one cycle after sum beat 63
+   * - next segment
+     - an exact beat of the next pass, or a predict beat of the next block, may follow value beat 63 in the next cycle
+
+Beats of one segment may have gaps between them.
+The constants stand in ``rtl/attn_pkg.sv``, which both levels read.
+``TILE_VALUE_AFTER_EXACT`` is at most 8 to keep the block budget.
+
+Mid-array stage
+---------------
+
+Each single-cycle span covers eight tiles at most, about 430 um.
+The operand bus is registered at the ingress and again in the mid-array stage between tiles 7 and 8, so tiles 8 to 15 work one cycle behind tiles 0 to 7.
+The mid-array stage also registers the result lanes of tiles 8 to 15, so they reach the west end two cycles after those of tiles 0 to 7.
+The egress delays the lanes of tiles 0 to 7 by two cycles so that every beat leaves aligned.
+
+A span of eight tiles closes at SS only with repeaters of the BUFx8 to BUFx12 class on M4 and M6.
+Each tile's feedthrough is budgeted at 45 ps from pin to pin, in the tile's constraints and in the top's.
+
+Block schedule
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of a block
+     - one pass (cycles)
+     - two passes (cycles)
+   * - predict segment
+     - 64
+     - 64
+   * - predict drain, row maximum, marks, masks to the packer, packing, two config beats
+     - 30 at most
+     - 30 at most
+   * - exact segments
+     - 64
+     - 128
+   * - score drain and weight conversion
+     - 8 at most
+     - 16 at most
+   * - value segments
+     - 64
+     - 128
+   * - segment changes
+     - 4 at most
+     - 6 at most
+   * - cycles per block in steady state
+     - 234 (240 allowed)
+     - 372 (400 allowed)
+
+The segments of a block come in the order predict, then exact and value for each pass.
+The result beats of a value segment leave while the next segment streams in.
+
+Stall
+=====
+
+The array stalls only on ``res_ready``.
+The vector unit's skid buffer holds five beats, so at most five beats may follow the first edge at which ``res_ready`` is low.
+We plan four.
+
+``res_ready`` is captured in a port flop.
+That flop feeds two equal stall stages, one in the top region for tiles 0 to 7 and the top logic, and one in the mid-array stage for tiles 8 to 15.
+Each stage drives a stall flop in every unit, at the same depth everywhere, so no stall wire spans more than half the array and the whole array freezes at one edge.
+With ``res_ready`` first low at edge e, the port flop, the stage and the unit flops take it at e, e+1 and e+2, and every register on the operand and result paths holds at e+3.
+The sink thus sees beats at edges e to e+3, four beats.
+
+Every ``clk`` register on the operand and result paths holds at that edge: the ingress bus and look-ahead registers, the read side of the ingress skid, the sequencer and its counters, mask capture, config injection, the tiles, the mid-array stage, the deskew and the result-valid delay line.
+``op_ready`` comes from the same stall flop.
+Only the egress output stage keeps running: under stall it loads an empty beat, so no beat is sent twice, and the held beat behind it leaves first at the resume.
+The ingress keeps a two-entry skid because ``op_ready`` is registered.
+Input bubbles travel as invalid beats and need no stall.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 888.888 ps (1.125 GHz)
+     - 10 ns
+     - array, sequencer, packer, register file
+   * - ``cfg_clk``
+     - 4 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+     - register port
+
+Only the register port crosses between the two clocks, by a four-phase handshake of levels through two-flop synchronizers.
+Its address, write data and read data stand in holding registers without reset, qualified by the levels.
+
+Each domain's reset (``rst_n`` for ``clk``, ``cfg_rst_n`` for ``cfg_clk``) enters a reset synchronizer that asserts asynchronously and releases on the second edge.
+Its output then passes two plain flops.
+That registered reset is the only reset the domain's logic sees: it drives every synchronous reset and gates ``op_ready``, ``res_valid`` and ``csr_ack``.
+A handshake output therefore changes only at an edge of its own clock, and the port and the logic behind it enter and leave reset at the same edge.
+The reset is further registered in the top region and in the mid-array stage on its way to the tiles, like the stall.
+
+Flops behind clock gates must see the reset.
+The registered reset is part of the functional enable of every clock gate that drives a flop with a reset, at both levels, and it lasts at least two cycles, which clocks every such flop.
+
+Every flop but the synchronizers has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one.
+Data registers that are qualified by a valid bit have no reset.
+
+Clock gating and power
+======================
+
+Clock gating has three levels:
+
+- a tile-wide gate, closed while the tile has no beat in flight and no reset;
+- gates on each PE's input, product and accumulator registers, open only for a valid beat of a PE that serves a key (every PE in predict);
+- gates on the bus, mid-array, deskew and egress registers.
+
+Every clock gate is the ASAP7 ICG cell behind the wrapper ``attn_clock_gate``, with its test enable on ``scan_en``.
+At least 90% of the flops sit behind a gate.
+
+Power is judged on three runs of the testbench at the sustained block rate (one block every 400 cycles):
+
+- sustained: two-pass blocks whose masks fill both PE rows of every tile in both passes (four row-passes per tile);
+- half load: one-pass blocks whose masks fill both PE rows of every tile in one pass (two row-passes per tile), offered at the sustained block rate;
+- idle: the clock running with no traffic after configuration.
+
+Idle standard-cell power must stay at or under 15% of sustained, and half load at or under 60%.
+The predict pass runs on every PE whatever the masks, and the operand bus moves the same Q and K in both loaded runs, so both ratios depend on their share.
+We keep that share small: Q lanes hold during value beats, bus and entry registers clock only for valid beats, and predict uses the nibble multipliers alone.
+The energy per beat of predict, exact and value work and of the bus is measured on the first placed tile, and the budget by phase follows it here.
+
+Scan
+====
+
+Scan is added after synthesis: the flops are swapped for scan flops after the floorplan and stitched by location after global placement.
+The ``clk`` domain has 16 chains that run through every tile, about 350 flops of each tile each, entering the tile on its west edge and leaving on its east edge, and returning to the west edge through the south channel.
+Four chains cover the top's own ``clk`` flops, and one the ``cfg_clk`` domain.
+No chain mixes clocks or ends on a synchronizer's first stage.
+``scan_en`` holds every clock gate open through its test enable, and ``test_mode`` is held at 1 in shift.
+
+Floorplan
+=========
+
+The die is about 910 x 151 um (6.0 to 1), squeezed between the activation buffer to the north and the vector unit to the south.
+From west to east it holds the top logic region, tiles 0 to 7, a 10 um gap with the mid-array stage, and tiles 8 to 15.
+The other gaps between tiles are 2 um.
+A 5 um channel runs along the south edge under the tiles, and the tiles sit 1 um inside the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - top logic
+     - 55 x 151, west end
+     - ingress, sequencer, packer, result deskew and egress, stall, register file and crossing, reset synchronizers, scan ends
+   * - tile
+     - about 51 x 145, 16 copies, all R0
+     - PEs, selects, row units, merge, tile control
+   * - mid-array stage
+     - 10 x 145, between tiles 7 and 8
+     - operand register and stall and reset stage for tiles 8 to 15, result register for their lanes
+   * - south channel
+     - 5 high, full length
+     - clock spine, stall, reset, block parameters, scan enable and scan returns
+
+These sizes assume 28,000 tile cells of about 0.15 um2 on average, so about 4,300 um2 of cells per tile, at 58% starting utilization about 7,400 um2, for example 51 x 145 um.
+They are derived again from the first synthesis at 58% starting utilization in the tiles, keeping the tile height and the 6:1 outline and letting the tile width follow.
+
+Inside the tile, PE j of both rows sits in the height band of its K slice (keys j, 16+j, 32+j, 48+j), so each PE takes its operands from the wires that pass it.
+A tile takes ``bus_in_*``, ``res_out`` and ``scan_in`` on its west edge and ``bus_out_*``, ``res_in`` and ``scan_out`` on its east edge, each pair at the same height, so copies abut with straight 2 um wires.
+The clock, stall, reset, block parameters, ``scan_en`` and ``test_mode`` enter on the south edge.
+
+The top routes over the tiles only on M7, which runs north to south, so every east-west signal of the top passes through the tiles or the south channel.
+Tiles route on M1 to M6 with their supply pins on M6; the top routes signals up to M7, and M8 and M9 carry only the power mesh, which joins the tiles' M6 straps through M7 straps.
+
+The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
+The top's drop is judged from feed points on M9 under each bump of a 50 um pitch per rail.
+
+Sizing
+======
+
+``ARRAY_ROWS`` is 32 as planned, and a tile serves two rows.
+The first synthesis of ``attn_tile`` counts its cells, and the first placed tile gives the placed count as sign-off counts it (no fill, decap or tap).
+``ARRAY_ROWS`` is then set to the even value from 24 to 32 that brings the placed tiles plus the top nearest 465,000 placed cells.
+At 32 rows this plan stands; fewer rows would take a block's 32 queries in two query groups, which goes back to design review first.
+The counts, the rule as applied and the value set are kept in ``runs/``.
+
+Verification
+============
+
+The testbench ``tb/bastia_attn_tb.sv`` is self-checking and written from this plan and ``interface.rst``, with its own checker; its cases are cross-checked with the reference model.
+The tile is tested where it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - sustained
+     - two-pass blocks back to back; prints ``FIGURE sustained_cycles_per_block`` (400 at most); activity for power
+   * - onepass
+     - one-pass blocks back to back; prints ``FIGURE onepass_cycles_per_block`` (240 at most)
+   * - idle
+     - clock running after configuration, no traffic
+   * - halfload
+     - one-pass blocks filling both PE rows of every tile, at the sustained block rate
+   * - backpressure
+     - ``res_ready`` pulses in every segment kind and in the mask and config window, held 1 to 20 cycles; at most five beats per fall, no gap or duplicate
+   * - random
+     - random masks of one to four passes with random stalls and source bubbles
+   * - extremes
+     - extreme operands at shift 8 and 11, including all weights 0
+   * - core reset
+     - ``rst_n`` alone in mid-traffic over widths and phases, with an access in the first cycle after it ends
+   * - register reset
+     - ``cfg_rst_n`` alone in mid-traffic over widths and phases, with an access in the first cycle after it ends
+   * - registers
+     - every register, reset values, read-only and unmapped addresses, writes during a block
+
+A strict source model asserts that ``op_valid`` and ``op_data`` stay stable while ``op_ready`` is low, and a sink model counts beats after each fall of ``res_ready``.
