@@ -1,0 +1,113 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the requirements and the plan alone.
+Each row gives the case that broke the plan, its severity, the fix as built, and the test or run that shows the fix.
+A row whose test does not exist yet says so.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - First-fit packing opens pass 1 only after pass 0 row 1 refuses a sub-row, so one-row masks always pack into one pass. Back to back at about 230 cycles, with the predict pass and the bus costing the same as sustained, half load lands at 60 to 68% of sustained.
+     - high
+     - Half load is offered at the sustained block rate; Q lanes hold during value beats, bus and entry registers clock only for valid beats, predict uses the nibble multipliers alone. The run's mask pattern was changed again by S5.
+     - ``halfload``, ``idle`` and ``sustained`` bench runs; the power-ratio script and the phase budget from the first placed tile (not yet run)
+   * - R2
+     - 5,600 scan flops of 0.3645 um2 take 2,041 um2 of the 3,707 um2 that a 47 x 136 um tile allows at 58%, and the rest of the tile needs about as much again.
+     - high
+     - First outline about 51 x 145 um per tile and 910 x 151 um for the die, derived again from the first synthesis with the tile height fixed.
+     - tile floorplan script (width from the synthesized area at 58%); the floorplan check in CI
+   * - R3
+     - ``res_ready`` falls in a predict segment; the tiles freeze but the ingress loads the next beat, which reaches no tile. A stall in the mask window makes the sequencer read stale lanes.
+     - high
+     - Every ``clk`` register on the operand and result paths and the sequencer hold at the same edge; ``op_ready`` comes from the same stall flop.
+     - ``backpressure`` bench run (pulses in every segment kind and in the mask and config window)
+   * - R4
+     - With ``res_ready`` low for 10 cycles a frozen output register repeats its beat every cycle; masking only ``res_valid`` sends it twice at the resume.
+     - high
+     - The egress output stage never freezes and loads an empty beat under stall; the stages behind it hold.
+     - ``backpressure`` bench run (1 to 20 cycles from every beat, single-cycle pulses, beats counted after each fall)
+   * - R5
+     - With toggle handshakes at rest, a short core reset clears the acknowledge and the core repeats the last write, then invents a second access.
+     - high
+     - Four-phase level handshake; holding registers without reset; a request met by a core reset runs after it, one met by a register reset is dropped without ``csr_ack``.
+     - ``core_reset`` and ``cfg_reset`` bench runs (widths, phases, access in the first cycle after)
+   * - R6
+     - A prefetching source presents the next block's predict beat 0 after predict beat 63, and the block takes it as exact beat 0.
+     - medium
+     - The source starts a segment only once ``op_seg`` shows it and never withdraws a beat; every change alters ``op_seg``.
+     - strict source model and its stability assertion in every bench run
+   * - R7
+     - One stall flop at the west end drives tile 15's stall flop near x = 880 um in one cycle, about -180 ps at SS.
+     - medium
+     - Two equal stall stages, top region and mid-array, feed a stall flop in every unit; freeze four cycles after the fall, four beats.
+     - ``backpressure`` bench run; SS timing from the ``res_ready`` port flop to every stall flop (placement done; routed timing not yet run)
+   * - R8
+     - Ingress to tile 7 is eight tile hops: -165 ps with RVT BUFx4 repeaters, -18 ps with BUFx8.
+     - medium
+     - Feedthrough repeaters of the BUFx8 to BUFx12 class on M4 and M6, 45 ps per tile in both levels' constraints, and a tile entry register of 528 bits only.
+     - tile and top constraints; flat SS timing of the spans (not yet run)
+   * - R9
+     - ``rst_n`` falls just after an edge with a transfer pending; the source counts the next transfer while the reset ingress drops it. The same holds for ``res_valid`` and ``csr_ack``.
+     - medium
+     - Superseded by S3: each domain's registered reset gates its handshake outputs and drives its synchronous resets, so port and logic enter reset at the same edge.
+     - ``core_reset`` and ``cfg_reset`` bench runs (each reset at several phases)
+   * - R10
+     - Q = K = -113 everywhere gives every key a weight of 0 for a shift up to 10, and the weight sum is 0.
+     - low
+     - The specification states that a weight sum of 0 is sent unchanged.
+     - ``extremes`` bench run at shift 8 and 11; model unit test
+   * - R11
+     - Clock buffers, repair and repeaters add several percent from synthesis to placement, so sizing on synthesized counts picks the wrong ``ARRAY_ROWS``.
+     - low
+     - Size on the placed count of one tile as sign-off counts it (no fill, decap or tap).
+     - sizing record in ``runs/``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``rst_n`` alone pulsed while the source presents predict beat 30: the block restarts at ``op_seg`` = 0, which the source already saw, takes beat 30 as beat 0, and both sides wait for each other forever. The vector unit is left with a partial pass.
+     - high
+     - ``op_seg`` shows 3 during a core reset and for at least 8 cycles after it, with ``op_ready`` low; on it the source drops its block. The block then sends one abort beat (``res_final`` without ``res_last``) on which the vector unit discards a partial block. No port was added.
+     - ``core_reset`` bench run (reset in every segment kind)
+   * - S2
+     - The source pauses, the tile drains and its tile-wide gate closes, then ``rst_n`` is pulsed: the tile's synchronous resets see no clock edge and its control keeps mid-segment state.
+     - high
+     - The registered reset is part of the enable of every clock gate that drives flops with a reset, at both levels, and lasts at least two cycles.
+     - ``core_reset`` bench run with the reset during a source pause; four-state reset simulation (not yet written)
+   * - S3
+     - Asynchronous assertion of the synchronizer output gates ``op_ready`` inside the source's setup window, so the source's pointer and counter can disagree. Static timing does not see it.
+     - high
+     - Two plain flops follow each reset synchronizer; that registered reset alone gates ``op_ready``, ``res_valid`` and ``csr_ack`` and drives the synchronous resets.
+     - ``core_reset`` and ``cfg_reset`` bench runs; the crossing check lists the reset synchronizers
+   * - S4
+     - A ``SHIFT`` write between the passes of a two-pass block gives one query weights on two scales, with no error shown.
+     - medium
+     - ``MARGIN`` and ``SHIFT`` are sampled at the block's first predict beat and hold for all its passes; a write applies from the next block.
+     - ``registers`` bench run (writes during a block)
+   * - S5
+     - A one-row, one-pass half-load block does a quarter of the sustained PE work, not half, so the 60% target would pass with a false margin.
+     - medium
+     - Half load uses masks that fill both PE rows of every tile in one pass, half of the sustained row-passes, at the sustained block rate.
+     - ``halfload`` bench run; the power-ratio script (not yet run)
