@@ -1,0 +1,68 @@
+# CLOCK
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# Functional mode: scan shifting is off and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the test mode is held low by the top.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing views are written without it, because the model would add its delay to every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set cycle [expr {888.9 - 27}]                 ;# period less setup uncertainty
+set feedthrough 45
+
+# West edge operand bus: the ingress or mid-array register (60 ps clock to output, 30 ps of wire)
+# and up to seven tiles ahead of this one at 45 ps each.
+set bus_arrival [expr {60 + 30 + 7 * $feedthrough}]
+set_input_delay {*}$outside -max $bus_arrival [get_ports {bus_in_*}]
+set_input_delay {*}$outside -min 0 [get_ports {bus_in_*}]
+
+# East edge operand bus: 45 ps through the tile, the rest of the cycle outside.
+# Port delays carry the feedthrough budget, because a maximum delay would make the inputs count as asynchronous.
+set_output_delay {*}$outside -max [expr {$cycle - $bus_arrival - $feedthrough}] [get_ports {bus_out_*}]
+set_output_delay {*}$outside -min 0 [get_ports {bus_out_*}]
+
+# East edge result lanes: the lane register of a tile further east (60 ps, 30 ps of wire) and up to six tiles between.
+set lane_arrival [expr {60 + 30 + 6 * $feedthrough}]
+set_input_delay {*}$outside -max $lane_arrival [get_ports {res_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {res_in[*]}]
+
+# West edge result lanes: the passed lanes keep 45 ps through the tile; the tile's own lane (bits 47:0) leaves
+# early for up to seven tiles to the west, 30 ps of wire and the setup of the deskew or mid-array register (30 ps).
+set own_lane {}
+set passed_lanes {}
+for {set bit 0} {$bit < 768} {incr bit} {
+  if {$bit < 48} { lappend own_lane "res_out\[$bit\]" } else { lappend passed_lanes "res_out\[$bit\]" }
+}
+set_output_delay {*}$outside -max [expr {7 * $feedthrough + 30 + 30}] [get_ports $own_lane]
+set_output_delay {*}$outside -max [expr {$cycle - $lane_arrival - $feedthrough}] [get_ports $passed_lanes]
+set_output_delay {*}$outside -min 0 [get_ports {res_out*}]
+
+# South edge: stall, reset and block parameters from the stage registers of the top region or the mid-array
+# stage, up to 430 um away (60 ps clock to output, 365 ps of repeated wire at 45 ps per 53 um tile pitch).
+set_input_delay {*}$outside -max 425 [get_ports {reset stall margin* shift*}]
+set_input_delay {*}$outside -min 0 [get_ports {reset stall margin* shift*}]
+
+# Scan ports: the neighbouring tile's chain end or start, 40% of the period on each side.
+set_input_delay {*}$outside -max [expr {0.4 * 888.9}] [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max [expr {0.4 * 888.9}] [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,49 @@
+include = "signoff/bastia_attn.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/bastia_attn/synth.v"
+def = "build/bastia_attn/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bastia_attn/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bastia_attn/shift.sdc"]
+
+[[macro]]
+name = "attn_tile"
+lef = "build/attn_tile_views/attn_tile.lef"
+gds = "build/attn_tile/final.gds"
+lib = { slow = "build/attn_tile_views/attn_tile_ss.lib", fast = "build/attn_tile_views/attn_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously at its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cfg.request_level", "u_csr_core.acknowledge_level"]
+reason = "the request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cfg.request_write", "u_csr_cfg.request_address", "u_csr_cfg.request_data", "u_csr_core.read_value"]
+reason = "holding registers, stable while the handshake level that qualifies them is up"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test controls, held at one value in each mode"
