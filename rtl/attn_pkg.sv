@@ -15,9 +15,9 @@ package attn_pkg;
   localparam int TILE_LANE = 48;
 
   // TILE TIMING CONTRACT (cycles without stall, tile time)
-  localparam int TILE_MASK_LATENCY       = 9;
+  localparam int TILE_MASK_LATENCY       = 12;
   localparam int TILE_SUM_LATENCY        = 6;
-  localparam int TILE_EXACT_AFTER_CONFIG = 2;
+  localparam int TILE_EXACT_AFTER_CONFIG = 1;
   localparam int TILE_VALUE_AFTER_EXACT  = 8;
 
 endpackage
