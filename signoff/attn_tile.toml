@@ -14,10 +14,13 @@ name = "shift"
 sdc = ["constraints/attn_tile/shift.sdc"]
 
 # Port budgets of the tile, from the floorplan (constraints/attn_tile/func.sdc)
+# The operand bus and the result lanes are driven by the next tile's feedthrough repeater, of the BUFx8 to
+# BUFx12 class, and not by a port buffer.
 [[timing.port]]
 name = ["bus_in_*"]
 modes = ["func"]
 input_ns = [0.0, 0.405]
+driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["bus_out_*"]
@@ -28,6 +31,7 @@ output_ns = [0.0, 0.4119]
 name = ["res_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.36]
+driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["res_out[0]", "res_out[1]", "res_out[2]", "res_out[3]", "res_out[4]", "res_out[5]", "res_out[6]",

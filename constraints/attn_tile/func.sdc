@@ -17,6 +17,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The operand bus and the result lanes are driven by the next tile's feedthrough repeater, of the BUFx8 to BUFx12
+# class. BUFx8 is the strongest driver that sign-off accepts.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {bus_in_* res_in*}]
 # Timing views are written without it, because the model would add its delay to every arc.
 if {![info exists ::timing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
@@ -57,7 +60,7 @@ set_output_delay {*}$outside -max [expr {$cycle - $lane_arrival - $feedthrough}]
 set_output_delay {*}$outside -min 0 [get_ports {res_out*}]
 
 # South edge: stall, reset and block parameters from the stage registers of the top region or the mid-array
-# stage, up to 430 um away (60 ps clock to output, 365 ps of repeated wire at 45 ps per 53 um tile pitch).
+# stage, up to eight tile pitches away (60 ps clock to output, 365 ps of repeated wire at 45 ps a tile pitch).
 set_input_delay {*}$outside -max 425 [get_ports {reset stall margin* shift*}]
 set_input_delay {*}$outside -min 0 [get_ports {reset stall margin* shift*}]
 

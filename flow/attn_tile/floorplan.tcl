@@ -5,25 +5,48 @@ read_constraints $sdc
 set_dont_use $::env(KIT_DONT_USE)
 
 # OUTLINE
-# The height is fixed by the top's rows; the width follows the cells, scan flops included, at 58% utilization.
-set height 145.0
+# Height and width follow the cells, scan flops included, at 58% utilization, and keep the top's die at 6:1. The die
+# is 55 um of top logic, 16 tiles, 14 gaps of 2 um and the 10 um mid-array gap wide, and a tile plus the 5 um south
+# channel and the 1 um north margin high.
 set utilization 0.58
+set ratio 6.0
 set row 0.27
 set site 0.054
 set margin_x [expr {20 * $site}]
 set margin_y [expr {4 * $row}]
-set rows [expr {int(($height - 2 * $margin_y) / $row)}]
 set cells [expr {[cell_area] + [scan_growth]}]
-set core_width [expr {ceil($cells / $utilization / ($rows * $row) / $site) * $site}]
-# The die steps by 0.432 um, a whole number of sites and of M5 tracks.
+set core_area [expr {$cells / $utilization}]
+set top_fixed [expr {55 + 14 * 2.0 + 10}]
+set top_extra 6.0
+
+# (16 w + fixed) = ratio (h + extra) and (w - 2 mx)(h - 2 my) = core area, solved for h
+set offset [expr {($ratio * $top_extra - $top_fixed) / 16.0 - 2 * $margin_x}]
+set a [expr {$ratio / 16.0}]
+set b [expr {$offset - 2 * $margin_y * $a}]
+set c [expr {-2 * $margin_y * $offset - $core_area}]
+set exact_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set exact_width [expr {($ratio * ($exact_height + $top_extra) - $top_fixed) / 16.0}]
+
+# Whole rows, then the width for the area; the die steps by 0.432 um, a whole number of sites and of M5 tracks.
+set rows [expr {round(($exact_height - 2 * $margin_y) / $row)}]
+set height [expr {$rows * $row + 2 * $margin_y}]
+set core_width [expr {ceil($core_area / ($rows * $row) / $site) * $site}]
 set width [expr {ceil(($core_width + 2 * $margin_x) / 0.432) * 0.432}]
 set core_width [expr {floor(($width - 2 * $margin_x) / $site) * $site}]
+set top_width [expr {16 * $width + $top_fixed}]
+set top_height [expr {$height + $top_extra}]
+puts [format "floorplan: %.1f um2 of cells with scan at %.0f%% need %.1f um2 of core" $cells [expr {100 * $utilization}] $core_area]
+puts [format "floorplan: exact tile %.3f x %.3f um for a %.1f:1 die" $exact_width $exact_height $ratio]
+puts [format "floorplan: rounded tile %.3f x %.3f um, die %.3f x %.3f um, %.2f:1" \
+  $width $height $top_width $top_height [expr {$top_width / $top_height}]]
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $rows * $row}]]
 source $::env(KIT_TRACKS)
-set summary [format "cells %.1f um2 with scan, die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
-  $cells $width $height $core_width [expr {$rows * $row}] $rows [expr {100 * $cells / ($core_width * $rows * $row)}]]
+set summary [format "cells %.1f um2 with scan, tile %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%, top die %.3f x %.3f um (%.2f:1)" \
+  $cells $width $height $core_width [expr {$rows * $row}] $rows [expr {100 * $cells / ($core_width * $rows * $row)}] \
+  $top_width $top_height [expr {$top_width / $top_height}]]
 puts "floorplan: $summary"
 
 # PINS

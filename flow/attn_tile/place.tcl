@@ -1,32 +1,9 @@
 source flow/attn_tile/setup.tcl
-read_db $build/pdn.odb
+# Repair starts from the saved placement in a session of its own. Run on in the placing session, it left the
+# worst register path some 18 ps worse.
+read_db $build/global.odb
 read_constraints $sdc
 set_dont_use $::env(KIT_DONT_USE)
-set density 0.65
-
-# FIRST PLACEMENT
-# Wire length alone, to give the scan flops their places for stitching
-global_placement -density $density
-
-# SCAN CHAINS
-set pairs {}
-for {set chain 0} {$chain < 16} {incr chain} { lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
-scan_stitch [dict create clk $pairs]
-
-# PORT BUFFERS
-# Each feedthrough gets one repeater midway, which also drives the cells that read its input; a tile has room
-# for no second stage in its 45 ps. The other inputs and outputs get a buffer each.
-feedthrough_buffers BUFx6f_ASAP7_75t_SL
-buffer_ports -inputs
-buffer_outputs BUFx2_ASAP7_75t_R
-detailed_placement
-# The repeaters keep their places, which timing-driven placement would trade for wire length.
-foreach cell [get_cells feedthrough_*] { [sta::sta_to_db_inst $cell] setPlacementStatus FIRM }
-save_stage $build scan
-
-# TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $density
-save_stage $build global
 
 # REPAIR
 estimate_parasitics -placement
@@ -35,8 +12,13 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
 
 # LEGALIZATION
+# Legalization moves cells off the late paths, so a second repair on the legal placement takes back what that lost.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
 detailed_placement
 check_placement
 save_stage $build place

@@ -42,9 +42,10 @@ proc pin_centre {port} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Give each feedthrough one repeater, placed midway between its pins: the input port keeps its net with the
-# repeater alone on it, and the output ports and the cells that read the input move behind the repeater.
-proc feedthrough_buffers {buffer} {
+# Give each feedthrough one repeater, placed the given share of the way from its input pin to its output pin: the
+# input port keeps its net with the repeater alone on it, and the output ports and the cells that read the input
+# move behind the repeater.
+proc feedthrough_buffers {buffer {share 0.5}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set count 0
@@ -71,7 +72,7 @@ proc feedthrough_buffers {buffer} {
     [$cell findITerm Y] connect $inner
     lassign [pin_centre $name] x y
     lassign [pin_centre [[lindex $outputs 0] getName]] far_x far_y
-    place_near $cell [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]
+    place_near $cell [expr {$x + $share * ($far_x - $x)}] [expr {$y + $share * ($far_y - $y)}]
     incr count
   }
   puts "ports: $count feedthrough repeaters"
