@@ -184,17 +184,88 @@ Counting only cycles without stall, in the tile's own time (a beat is at ``bus_i
 Beats of one segment may have gaps between them.
 The constants stand in ``rtl/attn_pkg.sv``, which both levels read.
 ``TILE_VALUE_AFTER_EXACT`` is at most 8 to keep the block budget.
+As built, ``TILE_MASK_LATENCY`` is 12, ``TILE_EXACT_AFTER_CONFIG`` 1, ``TILE_VALUE_AFTER_EXACT`` 8 and ``TILE_SUM_LATENCY`` 6.
+
+Tile pipeline
+-------------
+
+A beat is taken into the entry register in the cycle after it stands at ``bus_in``, and the entry register is clocked only when the registered look-ahead is set.
+In the next cycle the operand selects load each PE's input register: in predict hi(Q) of the PE's own query and hi(K) of its four keys, in the exact and value passes the Q byte of its query (2:1) and the K or V byte of its sub-row (4:1).
+The four 5 by 5 multipliers fill the product register a cycle later.
+Each factor carries its own sign bit, so the same multipliers give the signed predict products and the mixed-sign nibble products of Q K and w V.
+
+In predict the accumulate stage adds the products into the four 14-bit accumulators.
+In an exact pass accumulators 0 and 1 hold the 24-bit score.
+It starts from -256 M - 1 and adds the three shifted partial products in a one-cycle loop, so the register ends at S - R - 1 and the converter reads R - S as its complement.
+In a value pass the same adder forms w V for the merge.
+
+After predict beat 63 each row unit reads one accumulator of all 16 PEs per cycle.
+Four reads give the row maximum through two all-pairs stages.
+Four more compare one sub-row per cycle against max(M - margin, -4096) and fill the 128-bit mask store, so mask beat 0 leaves 12 cycles after predict beat 63.
+
+After exact beat 63 four converters per row take four PEs each over four cycles.
+They write each weight into the PE's Q operand field, which holds it through the value pass.
+One internal beat with V = 1 then runs through the serving PEs, so the merge forms the weight sums with the value-sum adders.
+The merge gates each product with the query selects of the pass, adds eight PEs of four adjacent columns per query, and adds the four group sums into the lane register six cycles after the value beat.
+
+The decode registers, per row, which sub-rows fall into bin 2p + r, and ANDs this with the mask store to give each PE its serve bit, query and sub-row.
+The match is taken from the next pass index, so an exact beat may follow value beat 63 at once.
+
+A tile-wide gate clocks all flops except the look-ahead and stall flops.
+It is opened by the look-ahead flop, any stage flag or the reset, and closed by the stall flop, so the stall holds the whole tile by closing one gate.
+Below it each register group has its own gate and each PE has five, opened only for the PE's own beats.
+Of the tile's 5,106 flops, 5,104 sit behind a gate.
 
 Mid-array stage
 ---------------
 
-Each single-cycle span covers eight tiles at most, about 430 um.
+Each single-cycle span covers eight tiles at most, about 472 um at the derived tile pitch.
 The operand bus is registered at the ingress and again in the mid-array stage between tiles 7 and 8, so tiles 8 to 15 work one cycle behind tiles 0 to 7.
 The mid-array stage also registers the result lanes of tiles 8 to 15, so they reach the west end two cycles after those of tiles 0 to 7.
 The egress delays the lanes of tiles 0 to 7 by two cycles so that every beat leaves aligned.
 
 A span of eight tiles closes at SS only with repeaters of the BUFx8 to BUFx12 class on M4 and M6.
 Each tile's feedthrough is budgeted at 45 ps from pin to pin, in the tile's constraints and in the top's.
+
+Tile port budgets
+-----------------
+
+The tile's port budgets come from the floorplan, counted from the mean clock arrival at the tile's registers.
+A beat leaves the ingress or mid-array register (60 ps from clock to output, 30 ps of wire) and crosses up to seven tiles at 45 ps each before it reaches the last tile of its span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ps)
+     - derivation
+   * - ``bus_in_*``
+     - input 405
+     - 60 + 30 + 7 x 45
+   * - ``bus_out_*``
+     - output 411.9
+     - 888.9 - 27 - 405 - 45, leaving 45 ps through the tile
+   * - ``res_in``
+     - input 360
+     - 60 + 30 + 6 x 45
+   * - ``res_out[767:48]``
+     - output 456.9
+     - 888.9 - 27 - 360 - 45, leaving 45 ps through the tile
+   * - ``res_out[47:0]``
+     - output 375
+     - 7 x 45 + 30 ps of wire + 30 ps setup of the deskew or mid-array register
+   * - ``reset``, ``stall``, ``margin``, ``shift``
+     - input 425
+     - 60 + eight tile pitches of repeated wire in the south channel
+   * - ``scan_in``, ``scan_out``
+     - 355.6
+     - 40% of the period
+   * - every port in ``shift``
+     - 4,000
+     - 40% of 10 ns
+
+The feedthrough inputs are driven by the neighbouring tile's repeater, so the tile's constraints model them with a BUFx8 driver.
+Each feedthrough has one BUFx12f repeater placed 30% of the way from the input pin.
 
 Block schedule
 ==============
@@ -318,7 +389,7 @@ No chain mixes clocks or ends on a synchronizer's first stage.
 Floorplan
 =========
 
-The die is about 910 x 151 um (6.0 to 1), squeezed between the activation buffer to the north and the vector unit to the south.
+The die is about 1,005 x 168 um (6.0 to 1), squeezed between the activation buffer to the north and the vector unit to the south.
 From west to east it holds the top logic region, tiles 0 to 7, a 10 um gap with the mid-array stage, and tiles 8 to 15.
 The other gaps between tiles are 2 um.
 A 5 um channel runs along the south edge under the tiles, and the tiles sit 1 um inside the north edge.
@@ -330,20 +401,23 @@ A 5 um channel runs along the south edge under the tiles, and the tiles sit 1 um
      - size (um)
      - contents
    * - top logic
-     - 55 x 151, west end
+     - 55 x 168, west end
      - ingress, sequencer, packer, result deskew and egress, stall, register file and crossing, reset synchronizers, scan ends
    * - tile
-     - about 51 x 145, 16 copies, all R0
+     - 57.0 x 161.7, 16 copies, all R0
      - PEs, selects, row units, merge, tile control
    * - mid-array stage
-     - 10 x 145, between tiles 7 and 8
+     - 10 x 161.7, between tiles 7 and 8
      - operand register and stall and reset stage for tiles 8 to 15, result register for their lanes
    * - south channel
      - 5 high, full length
      - clock spine, stall, reset, block parameters, scan enable and scan returns
 
-These sizes assume 28,000 tile cells of about 0.15 um2 on average, so about 4,300 um2 of cells per tile, at 58% starting utilization about 7,400 um2, for example 51 x 145 um.
-They are derived again from the first synthesis at 58% starting utilization in the tiles, keeping the tile height and the 6:1 outline and letting the tile width follow.
+The outline is derived from the first synthesis of the tile rather than from the planned 28,000 cells.
+The tile synthesizes to 32,712 cells of 4,702 um2, and the scan flops add 372 um2, so 5,075 um2 at 58% starting utilization needs 8,749 um2 of core per tile.
+With the die 55 + 16 W + 14 x 2 + 10 um wide and H + 6 um high for a tile of W x H, the 6:1 outline gives H = 161.6 um and W = 57.0 um.
+Rounded to whole rows and to the 0.432 um width step, the tile is 57.024 x 161.730 um and the die 1,005.384 x 167.730 um (5.99 to 1).
+The floorplan script repeats this derivation from the netlist at every run, and the outline is fixed at RTL freeze.
 
 Inside the tile, PE j of both rows sits in the height band of its K slice (keys j, 16+j, 32+j, 48+j), so each PE takes its operands from the wires that pass it.
 A tile takes ``bus_in_*``, ``res_out`` and ``scan_in`` on its west edge and ``bus_out_*``, ``res_in`` and ``scan_out`` on its east edge, each pair at the same height, so copies abut with straight 2 um wires.
@@ -358,11 +432,16 @@ The top's drop is judged from feed points on M9 under each bump of a 50 um pitch
 Sizing
 ======
 
-``ARRAY_ROWS`` is 32 as planned, and a tile serves two rows.
-The first synthesis of ``attn_tile`` counts its cells, and the first placed tile gives the placed count as sign-off counts it (no fill, decap or tap).
-``ARRAY_ROWS`` is then set to the even value from 24 to 32 that brings the placed tiles plus the top nearest 465,000 placed cells.
-At 32 rows this plan stands; fewer rows would take a block's 32 queries in two query groups, which goes back to design review first.
-The counts, the rule as applied and the value set are kept in ``runs/``.
+The first synthesis of ``attn_tile`` gave 32,712 cells and the first placed tile 36,099 cells as sign-off counts them (no fill, decap or tap), against the 28,000 estimated.
+The PEs take about 26,700 of the synthesized cells: each has 120 flops, which the flow maps to flops with inverted outputs, and four 5 by 5 multipliers with their adders.
+The rule of the plan takes the even ``ARRAY_ROWS`` from 24 to 32 whose placed tiles plus the top come nearest 465,000 cells.
+At 36,099 placed cells a tile, 12 tiles (24 rows) come nearest, with about 450,000 cells.
+
+We keep ``ARRAY_ROWS`` at 32.
+With 24 rows a block's 32 queries would run in two query groups, each with its own predict and exact passes, so a two-pass block would take about 740 cycles against the 400 of the throughput target, and a one-pass block about 470 against 240.
+The throughput targets are fixed, and the design is not shrunk to meet a size estimate.
+The cell count is therefore about 27% over the estimate, and the die grows to keep the 6:1 outline at 58% starting utilization.
+The counts and this decision are kept in ``runs/``.
 
 Verification
 ============
