@@ -1,0 +1,54 @@
+# CHECK SESSIONS
+# Checks may run beside a flow on a share of the machine. Their results do not depend on the thread count.
+CHECK_THREADS ?= $(THREADS)
+CHECK_LAYOUT = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# Messages of laypnr that fail a placed level
+LAYOUT_MESSAGES := tools/layout_messages.tsv
+
+# TILE EQUIVALENCE
+# The placed tile, with its scan flops and chains, is proved against its RTL with scan_en held at 0. eqcheck
+# refuses paths through symbolic links and inputs in its working folder, so it runs in the real build folder
+# and reads everything from inputs/ below it. Only exit code 0 counts as a pass, because a real fault can also
+# end as 2 (no answer).
+EQUIVALENCE_TILE := $(BUILD)/eqcheck/attn_tile
+EQUIVALENCE_TILE_INPUTS := $(EQUIVALENCE_TILE)/inputs
+EQUIVALENCE_BUDGET := 1800
+
+.PHONY: equivalence-tile
+
+# The tile's synthesis again, to write its inner stages, which guide the proof
+$(EQUIVALENCE_TILE)/stamps/stages: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) /opt/signoff/sdc.tcl tools/synth.tcl tools/synth_stages.tcl $(KIT_SLOW_LIBS),$(TOOL_VERSIONS) $(KIT_DONT_USE) $(TILE_RTL))
+
+$(EQUIVALENCE_TILE_INPUTS)/stages/hints.lec: $(EQUIVALENCE_TILE)/stamps/stages
+	rm -rf $(EQUIVALENCE_TILE_INPUTS)/stages
+	@mkdir -p $(EQUIVALENCE_TILE)/logs $(EQUIVALENCE_TILE_INPUTS)
+	gatesyn tools/synth_stages.tcl threads $(CHECK_THREADS) top attn_tile resets reset sdc $(TILE_SDC) \
+	  out $(EQUIVALENCE_TILE)/synthesis stages $(EQUIVALENCE_TILE_INPUTS)/stages files "$(TILE_RTL)" \
+	  2>&1 | tee $(EQUIVALENCE_TILE)/logs/stages.log
+
+# The RTL as reference, without the scan outputs that the layout drives
+$(EQUIVALENCE_TILE)/stamps/reference: FORCE
+	$(call stamp,$(TILE_RTL) $(KIT_SLOW_LIBS),$(TOOL_VERSIONS) $(TILE_RTL))
+
+$(EQUIVALENCE_TILE_INPUTS)/reference.v: $(EQUIVALENCE_TILE)/stamps/reference
+	@mkdir -p $(EQUIVALENCE_TILE)/logs $(@D)
+	gatesyn ref --top attn_tile $(addprefix --lib ,$(KIT_SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_TILE_INPUTS)/reference.findings -o $@ $(TILE_RTL) \
+	  2>&1 | tee $(EQUIVALENCE_TILE)/logs/reference.log
+
+# The placed netlist, and the copy without scan outputs that the check reads
+$(EQUIVALENCE_TILE_INPUTS)/netlist.v: $(TILE_BUILD)/place.odb flow/netlist.tcl
+	@mkdir -p $(EQUIVALENCE_TILE)/logs $(@D)
+	NETLIST_DB=$< NETLIST=$(EQUIVALENCE_TILE)/place.v NETLIST_PARTIAL=$@ NETLIST_OMIT='scan_out*' \
+	  $(CHECK_LAYOUT) flow/netlist.tcl 2>&1 | tee $(EQUIVALENCE_TILE)/logs/netlist.log
+
+equivalence-tile: $(EQUIVALENCE_TILE_INPUTS)/reference.v $(EQUIVALENCE_TILE_INPUTS)/netlist.v \
+  $(EQUIVALENCE_TILE_INPUTS)/stages/hints.lec
+	libraries=$$(printf "'%s', " $(KIT_SLOW_LIBS)); \
+	sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	  -e 's|@THREADS@|$(CHECK_THREADS)|' tools/eqcheck_tile.yaml.in > $(EQUIVALENCE_TILE)/job.yaml
+	rm -f $(EQUIVALENCE_TILE)/report.json $(EQUIVALENCE_TILE)/detail.log
+	cd "$$(readlink -f $(EQUIVALENCE_TILE))" && eqcheck --config job.yaml 2>&1 | tee logs/eqcheck.log \
+	  || { echo "equivalence-tile: FAIL, eqcheck did not exit with 0 (see $(EQUIVALENCE_TILE)/logs/eqcheck.log)"; exit 1; }
