@@ -154,7 +154,7 @@ Ports
      - 21
      - ``clk``, ``cfg_clk``
      - west
-     - chain outputs
+     - chain outputs; undefined while ``scan_en`` is 0
 
 A beat is transferred at a rising edge of its clock.
 Every output changes only at a rising edge of its own clock.

@@ -18,7 +18,7 @@ sdc = ["constraints/bastia_attn/shift.sdc"]
 name = "attn_tile"
 lef = "build/attn_tile_views/attn_tile.lef"
 gds = "build/attn_tile/final.gds"
-lib = { slow = "build/attn_tile_views/attn_tile_ss.lib", fast = "build/attn_tile_views/attn_tile_ff.lib" }
+lib = { slow = "build/attn_tile_views/attn_tile_ss.lib", typical = "build/attn_tile_views/attn_tile_tt.lib", fast = "build/attn_tile_views/attn_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -42,6 +42,12 @@ reason = "the request and acknowledge levels of the register port's four-phase h
 scheme = "qualified"
 from = ["u_csr_cfg.request_write", "u_csr_cfg.request_address", "u_csr_cfg.request_data", "u_csr_core.read_value"]
 reason = "holding registers, stable while the handshake level that qualifies them is up"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the idle test inputs of the scan flops while scan_en is 0"
 
 [[crossing]]
 scheme = "static"

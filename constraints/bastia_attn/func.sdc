@@ -52,18 +52,8 @@ set_input_delay {*}$register_port -min 0 [get_ports {csr_req csr_write csr_addr*
 set_output_delay {*}$register_port -max 2200 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$register_port -min 0 [get_ports {csr_ack csr_rdata*}]
 
-# Scan ports: chains 0 to 19 on clk and chain 20 on cfg_clk, 40% of the period on each side
-set core_chain_in {}
-set core_chain_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
-  lappend core_chain_in "scan_in\[$chain\]"
-  lappend core_chain_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$core -max [expr {0.4 * 888.9}] [get_ports $core_chain_in]
-set_input_delay {*}$core -min 0 [get_ports $core_chain_in]
-set_output_delay {*}$core -max [expr {0.4 * 888.9}] [get_ports $core_chain_out]
-set_output_delay {*}$core -min 0 [get_ports $core_chain_out]
-set_input_delay {*}$register_port -max [expr {0.4 * 4000}] [get_ports {scan_in[20]}]
-set_input_delay {*}$register_port -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$register_port -max [expr {0.4 * 4000}] [get_ports {scan_out[20]}]
-set_output_delay {*}$register_port -min 0 [get_ports {scan_out[20]}]
+# SCAN PORTS
+# In functional mode scan_en is 0, so scan_in reaches only the scan flops' idle test inputs, and scan_out carries
+# no data that anyone samples; the chains are timed in shift mode, and the interface leaves scan_out undefined here.
+set_false_path -from [get_ports {scan_in*}]
+set_false_path -to [get_ports {scan_out*}]

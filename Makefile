@@ -1,0 +1,135 @@
+include tools/tools.mk
+include flow/asap7.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth-tile place-tile picture-tile synth-top FORCE
+
+BUILD := build
+KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SLOW_LIBS) $(KIT_RC) $(KIT_TRACKS)
+
+# RTL files of a level, from its design file
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# STAMPS
+# A stage runs again only when the content of its inputs or its command changes. Its stamp holds their hashes
+# and is rewritten only when these differ, and the stage's outputs depend on the stamp alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(subst ','\'',$(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# LAYOUT STAGES
+# level, stage, database of the stage before
+define layout_stage
+$(BUILD)/$(1)/stamps/$(2): $(3) FORCE
+	$$(call stamp,$(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $$(wildcard flow/lib/*.tcl) $$(FLOW_INPUTS_$(1)) $$(KIT_FILES),$$(LAYOUT) $$(TOOL_VERSIONS) $$(KIT_DONT_USE))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(LAYOUT) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# TILE
+TILE_BUILD := $(BUILD)/attn_tile
+TILE_RTL = $(call design_files,designs/attn_tile.json)
+TILE_SDC := constraints/attn_tile/func.sdc
+FLOW_INPUTS_attn_tile := $(TILE_SDC) /opt/signoff/sdc.tcl
+
+synth-tile: $(TILE_BUILD)/synth.v
+place-tile: $(TILE_BUILD)/place.odb
+picture-tile: $(TILE_BUILD)/tile.png
+
+$(TILE_BUILD)/stamps/synth: FORCE
+	$(if $(TILE_RTL),,$(error no RTL files in designs/attn_tile.json))
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(KIT_SLOW_LIBS),$(SYNTHESIS) $(TOOL_VERSIONS) $(KIT_DONT_USE) $(TILE_RTL))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/stamps/synth
+	@mkdir -p $(TILE_BUILD)/logs
+	$(SYNTHESIS) top attn_tile resets reset sdc $(TILE_SDC) out $(TILE_BUILD) files "$(TILE_RTL)" \
+	  2>&1 | tee $(TILE_BUILD)/logs/synth.log
+
+$(eval $(call layout_stage,attn_tile,floorplan,$(TILE_BUILD)/synth.v))
+$(eval $(call layout_stage,attn_tile,pdn,$(TILE_BUILD)/floorplan.odb))
+$(eval $(call layout_stage,attn_tile,global,$(TILE_BUILD)/pdn.odb))
+$(eval $(call layout_stage,attn_tile,place,$(TILE_BUILD)/global.odb))
+
+$(TILE_BUILD)/stamps/picture: $(TILE_BUILD)/place.odb FORCE
+	$(call stamp,$(TILE_BUILD)/place.def flow/picture.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEFS),openroad)
+
+$(TILE_BUILD)/tile.png: $(TILE_BUILD)/stamps/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_BUILD)/place.def LAYOUT_PNG=$@ \
+	  openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(TILE_BUILD)/logs/picture.log
+
+# TOP
+# The tiles are hardened macros; give TILE_LIB, a timing view of the placed tile, to time the paths through them.
+TOP_BUILD := $(BUILD)/bastia_attn
+TOP_RTL = $(call design_files,design.json)
+TOP_SDC := constraints/bastia_attn/func.sdc
+TILE_LIB ?=
+
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/stamps/synth: FORCE
+	$(if $(TOP_RTL),,$(error no RTL files in design.json))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(KIT_SLOW_LIBS) $(TILE_LIB),$(SYNTHESIS) $(TOOL_VERSIONS) $(KIT_DONT_USE) $(TOP_RTL))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(TOP_BUILD)/logs
+	$(SYNTHESIS) top bastia_attn resets "rst_n cfg_rst_n" keep attn_mid_stage macros attn_tile \
+	  macro_libs "$(TILE_LIB)" sdc $(TOP_SDC) out $(TOP_BUILD) files "$(TOP_RTL)" 2>&1 | tee $(TOP_BUILD)/logs/synth.log
+
+include flow/bastia_attn.mk
+
+# CI CHECKS
+include tools/checks.mk
+.PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
+
+CHECKS := $(BUILD)/ci_checks
+
+# The layout logs of a placed level, and a session that checks its saved placement, are held to the messages
+# of unconstrained endpoints, constraints that match nothing, illegal placement and unconnected supplies. The
+# floorplan, grid and placement logs must exist, and logs of further stages are read where they exist.
+layout_logs = $(sort $(addprefix $(BUILD)/$(1)/logs/,floorplan.log pdn.log place.log) \
+  $(filter-out %/synth.log,$(wildcard $(BUILD)/$(1)/logs/*.log)))
+
+define layout_messages
+layout-messages-$(1): $(BUILD)/$(2)/place.odb
+	@mkdir -p $(CHECKS)/$(2)
+	LEVEL=$(2) $$(CHECK_LAYOUT) checks/placed.tcl 2>&1 | tee $(CHECKS)/$(2)/placed.log
+	python3 checks/layout_messages.py $(LAYOUT_MESSAGES) $$(call layout_logs,$(2)) $(CHECKS)/$(2)/placed.log
+endef
+$(eval $(call layout_messages,tile,attn_tile))
+$(eval $(call layout_messages,top,bastia_attn))
+
+# Floorplan and scan targets, on the placed DEF with the flow's settings
+FLOORPLAN_CHECK = openroad -exit -no_init -no_splash checks/floorplan.tcl
+
+check-floorplan-tile: $(TILE_BUILD)/place.odb
+	@mkdir -p $(CHECKS)/attn_tile
+	LAYOUT_DEF=$(TILE_BUILD)/place.def $(FLOORPLAN_CHECK) 2>&1 | tee $(CHECKS)/attn_tile/floorplan.log
+
+# The top is not built here, because its flow needs the placed tile and its views first
+check-floorplan-top:
+	@test -f $(TOP_BUILD)/place.def || { echo "check-floorplan-top: FAIL, $(TOP_BUILD)/place.def does not exist (make place-top)"; exit 1; }
+	@test -f $(TILE_LEF) || { echo "check-floorplan-top: FAIL, $(TILE_LEF) does not exist (make tile-views)"; exit 1; }
+	@mkdir -p $(CHECKS)/bastia_attn
+	LAYOUT_DEF=$(TOP_BUILD)/place.def MACRO_LEFS=$(TILE_LEF) $(FLOORPLAN_CHECK) 2>&1 \
+	  | tee $(CHECKS)/bastia_attn/floorplan.log
+
+# Each step stops the run at its first failure
+ci:
+	python3 -m unittest discover -s tests -p 'test_*.py'
+	signoff run signoff/bastia_attn.toml --only lock,design,bench --out $(BUILD)/ci/bastia_attn
+	signoff run signoff/attn_tile.toml --only lock,design,bench --out $(BUILD)/ci/attn_tile
+	$(MAKE) place-tile
+	$(MAKE) layout-messages-tile
+	$(MAKE) equivalence-tile
+	signoff run signoff/attn_tile.toml --early $(TILE_BUILD)/place.def --out $(BUILD)/ci/attn_tile_early
+	$(MAKE) place-top
+	signoff run signoff/bastia_attn.toml --early $(TOP_BUILD)/place.def --out $(BUILD)/ci/bastia_attn_early
+	$(MAKE) check-floorplan-tile
