@@ -121,15 +121,21 @@ check-floorplan-top:
 	LAYOUT_DEF=$(TOP_BUILD)/place.def MACRO_LEFS=$(TILE_LEF) $(FLOORPLAN_CHECK) 2>&1 \
 	  | tee $(CHECKS)/bastia_attn/floorplan.log
 
-# Each step stops the run at its first failure
+# Each step stops the run at its first failure. The mutants of each level run once its bench passes.
 ci:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 	signoff run signoff/bastia_attn.toml --only lock,design,bench --out $(BUILD)/ci/bastia_attn
 	signoff run signoff/attn_tile.toml --only lock,design,bench --out $(BUILD)/ci/attn_tile
 	$(MAKE) place-tile
 	$(MAKE) layout-messages-tile
+	$(MAKE) check-floorplan-tile
 	$(MAKE) equivalence-tile
 	signoff run signoff/attn_tile.toml --early $(TILE_BUILD)/place.def --out $(BUILD)/ci/attn_tile_early
+	$(MAKE) tile-views
 	$(MAKE) place-top
+	$(MAKE) layout-messages-top
+	$(MAKE) check-floorplan-top
 	signoff run signoff/bastia_attn.toml --early $(TOP_BUILD)/place.def --out $(BUILD)/ci/bastia_attn_early
-	$(MAKE) check-floorplan-tile
+	signoff run signoff/bastia_attn.toml --only mutants --out $(BUILD)/ci/bastia_attn_mutants
+	signoff run signoff/attn_tile.toml --only mutants --out $(BUILD)/ci/attn_tile_mutants
+

@@ -106,7 +106,7 @@ module attn_egress
   end
 
   // OUTPUT STAGE
-  // The output stage never holds: under stall it takes an empty beat and the stages behind it hold.
+  // The output stage never holds. Under stall it takes an empty beat while the stages behind it hold.
   assign abort       = delay_final[DEPTH] & !delay_last[DEPTH];
   assign aligned     = {lanes[LOW_BITS+HIGH_BITS-1:LOW_BITS], deskew_second} & {(LOW_BITS+HIGH_BITS){!abort}};
   assign output_load = delay_valid[DEPTH] & !stall_q;

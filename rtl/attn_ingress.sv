@@ -67,8 +67,8 @@ module attn_ingress
   assign pop_next   = (stall_q ? slot_skid : commit) & !stall;
   assign ready_next = (count_next != 2'd2) | pop_next;
 
-  // op_ready is a port flop: it rises only where a beat taken at the next edge finds a free entry,
-  // and it takes the reset one cycle early so that it is low exactly while the core is in reset.
+  // op_ready is a port flop that rises only where a beat taken at the next edge finds a free entry.
+  // It takes the reset one cycle early, so it is low exactly while the core is in reset.
   always_ff @(posedge clk) begin
     if (reset_ahead) begin
       op_ready <= 1'b0;

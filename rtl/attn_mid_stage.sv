@@ -68,6 +68,7 @@ module attn_mid_stage #(
 
   // BUS DATA
   // The look-ahead flop gives the gate enable, so the long bus wires feed only data pins.
+  // Value beats arrive with the Q lanes that the ingress held, so loading them changes nothing.
   assign data_load = bus_out_ahead & !stall_q;
 
   attn_clock_gate u_data_gate (

@@ -16,7 +16,7 @@ module attn_sequencer
   input  logic        abort_sent,
   output logic [1:0]  op_seg,
   output logic        accept_open,        // the port may take a beat after this edge
-  output logic        block_start,     // first predict beat of a block taken at this edge
+  output logic        block_start,        // first predict beat of a block taken at this edge
   output logic [12:0] margin_block,
   output logic [4:0]  shift_block,
 
