@@ -52,3 +52,15 @@ equivalence-tile: $(EQUIVALENCE_TILE_INPUTS)/reference.v $(EQUIVALENCE_TILE_INPU
 	rm -f $(EQUIVALENCE_TILE)/report.json $(EQUIVALENCE_TILE)/detail.log
 	cd "$$(readlink -f $(EQUIVALENCE_TILE))" && eqcheck --config job.yaml 2>&1 | tee logs/eqcheck.log \
 	  || { echo "equivalence-tile: FAIL, eqcheck did not exit with 0 (see $(EQUIVALENCE_TILE)/logs/eqcheck.log)"; exit 1; }
+
+# FOUR-STATE RESET CHECK
+# poppy simulates in four states, so every flop starts unknown; the check fails on exit code 1.
+RESET_CHECK := $(BUILD)/reset_check
+RESET_CHECK_FILES = tb/models/icg_model.v $(TOP_RTL) tests/reset/reset_x_tb.sv
+
+.PHONY: reset-check
+reset-check:
+	@mkdir -p $(RESET_CHECK)
+	printf '%s\n' $(RESET_CHECK_FILES) > $(RESET_CHECK)/files.f
+	poppy sim -f $(RESET_CHECK)/files.f --top reset_x_tb $(RESET_CHECK_ARGS) 2>&1 | tee $(RESET_CHECK)/reset_check.log
+	grep -q '^RESET CHECK PASS' $(RESET_CHECK)/reset_check.log
