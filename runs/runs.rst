@@ -42,3 +42,16 @@ Area is the standard-cell area without taps and fill.
      - 36,099
      - 5,658
      - ``t2_outline_and_feedthroughs.rst``
+   * - t3
+     - ``bastia_attn``
+     - detailed placement with repair
+     - +47.4
+     - 0
+     - not run
+     - none (trial global route)
+     - not run
+     - 26,661 own, 16 tiles
+     - 4,098 own (synthesis)
+     - ``t3_top_placement.rst``
+
+The sizing decision from the placed counts of t2 and t3 is in ``s1_sizing.rst``.

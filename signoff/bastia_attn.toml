@@ -20,6 +20,27 @@ lef = "build/attn_tile_views/attn_tile.lef"
 gds = "build/attn_tile/final.gds"
 lib = { slow = "build/attn_tile_views/attn_tile_ss.lib", typical = "build/attn_tile_views/attn_tile_tt.lib", fast = "build/attn_tile_views/attn_tile_ff.lib" }
 
+# Scan ports in functional mode: the tile's scan budget of 40% of the period, and chain 20 on the register clock
+[[timing.port]]
+name = ["scan_in[20]"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_out[20]"]
+modes = ["func"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3556]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

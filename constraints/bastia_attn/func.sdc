@@ -52,8 +52,22 @@ set_input_delay {*}$register_port -min 0 [get_ports {csr_req csr_write csr_addr*
 set_output_delay {*}$register_port -max 2200 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$register_port -min 0 [get_ports {csr_ack csr_rdata*}]
 
-# SCAN PORTS
-# In functional mode scan_en is 0, so scan_in reaches only the scan flops' idle test inputs, and scan_out carries
-# no data that anyone samples; the chains are timed in shift mode, and the interface leaves scan_out undefined here.
-set_false_path -from [get_ports {scan_in*}]
+# Scan ports
+# Both get the tile's scan budget of 40% of the period, and chain 20 belongs to the register clock. The chain
+# returns cross the die in the south channel and carry no data in this mode, which the interface leaves undefined,
+# so their ends are timed in shift mode alone.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max [expr {0.4 * 888.9}] [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max [expr {0.4 * 888.9}] [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register_port -max 1600 [get_ports {scan_in[20]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$register_port -max 1600 [get_ports {scan_out[20]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[20]}]
 set_false_path -to [get_ports {scan_out*}]
