@@ -85,6 +85,12 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 
 include flow/bastia_attn.mk
 
+# PICTURES FOR THE DOCUMENTS
+# The README's picture is the placed top, made small enough to commit.
+.PHONY: doc-pictures
+doc-pictures: $(TOP_BUILD)/top.png
+	convert $< -resize 1200x -strip -colors 64 doc/images/bastia_attn_placed.png
+
 # CI CHECKS
 include tools/checks.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
@@ -121,11 +127,21 @@ check-floorplan-top:
 	LAYOUT_DEF=$(TOP_BUILD)/place.def MACRO_LEFS=$(TILE_LEF) $(FLOORPLAN_CHECK) 2>&1 \
 	  | tee $(CHECKS)/bastia_attn/floorplan.log
 
-# Each step stops the run at its first failure. The mutants of each level run once its bench passes.
+# Three independent lines run side by side, each stopping at its first failure: the testbench and mutants of
+# each level, and the layout of both levels through placement with its checks.
+.PHONY: ci-top-rtl ci-tile-rtl ci-layout
 ci:
 	python3 -m unittest discover -s tests -p 'test_*.py'
-	signoff run signoff/bastia_attn.toml --only lock,design,bench --out $(BUILD)/ci/bastia_attn
-	signoff run signoff/attn_tile.toml --only lock,design,bench --out $(BUILD)/ci/attn_tile
+	$(MAKE) reset-check
+	$(MAKE) -j3 --output-sync=target ci-top-rtl ci-tile-rtl ci-layout
+
+ci-top-rtl:
+	signoff run signoff/bastia_attn.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bastia_attn
+
+ci-tile-rtl:
+	signoff run signoff/attn_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/attn_tile
+
+ci-layout:
 	$(MAKE) place-tile
 	$(MAKE) layout-messages-tile
 	$(MAKE) check-floorplan-tile
@@ -136,6 +152,3 @@ ci:
 	$(MAKE) layout-messages-top
 	$(MAKE) check-floorplan-top
 	signoff run signoff/bastia_attn.toml --early $(TOP_BUILD)/place.def --out $(BUILD)/ci/bastia_attn_early
-	signoff run signoff/bastia_attn.toml --only mutants --out $(BUILD)/ci/bastia_attn_mutants
-	signoff run signoff/attn_tile.toml --only mutants --out $(BUILD)/ci/attn_tile_mutants
-

@@ -95,7 +95,7 @@ Second review
      - The source pauses, the tile drains and its tile-wide gate closes, then ``rst_n`` is pulsed: the tile's synchronous resets see no clock edge and its control keeps mid-segment state.
      - high
      - The registered reset is part of the enable of every clock gate that drives flops with a reset, at both levels, and lasts at least two cycles.
-     - ``core_reset`` bench run with the reset during a source pause; four-state reset simulation (not yet written)
+     - ``core_reset`` bench run with the reset during a source pause; the four-state reset check (``make reset-check``) from unknown flops, on the RTL only
    * - S3
      - Asynchronous assertion of the synchronizer output gates ``op_ready`` inside the source's setup window, so the source's pointer and counter can disagree. Static timing does not see it.
      - high
@@ -111,3 +111,23 @@ Second review
      - medium
      - Half load uses masks that fill both PE rows of every tile in one pass, half of the sustained row-passes, at the sustained block rate.
      - ``halfload`` bench run; the power-ratio script (not yet run)
+
+Found in verification
+=====================
+
+These faults were found by the project's own checks after the reviews, and were handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Both resets fall together at power-up and ``rst_n`` rises after 8 ``clk`` cycles, before ``cfg_rst_n`` has reached the register side's request level. The core's register decode then reads an unknown request through its synchronizer, and ``op_ready`` stays unknown (random in silicon, with a possible spurious register access).
+     - medium
+     - The interface requires both resets low together for at least four ``cfg_clk`` cycles at power-up, after which they rise in either order. No RTL change.
+     - four-state reset check at the shortest allowed power-up reset; seen to fail with a core reset of 8 cycles

@@ -352,6 +352,10 @@ Each reset is asserted asynchronously and released through a synchronizer and tw
 The domain's logic and its ports enter and leave reset together, at an edge of their clock, two to three edges after the reset pin falls and four to five after it rises.
 No port takes a transfer at an edge while its domain is in reset.
 
+At power-up both resets must be low together, with both clocks running, for at least four ``cfg_clk`` cycles (16 ns); they may then rise in either order.
+The core's register decode reads the register side's request level through a synchronizer, and that level is known only once ``cfg_rst_n`` has taken effect, so a core that leaves reset earlier can see an unknown request.
+The four-state reset check shows ``op_ready`` unknown after a power-up reset of 8 ``clk`` cycles and every control output known after 12.
+
 ``rst_n`` alone:
 
 - ``op_ready`` and ``res_valid`` are low, and ``op_seg`` shows 3;
