@@ -127,6 +127,20 @@ check-floorplan-top:
 	LAYOUT_DEF=$(TOP_BUILD)/place.def MACRO_LEFS=$(TILE_LEF) $(FLOORPLAN_CHECK) 2>&1 \
 	  | tee $(CHECKS)/bastia_attn/floorplan.log
 
+# SLVT share and flops behind a clock gate, of the whole design from both placed levels. CELL_MIX_STAGE names the
+# stage whose DEF is read in each level.
+.PHONY: check-cell-mix
+CELL_MIX_STAGE ?= place
+CELL_MIX = openroad -exit -no_init -no_splash checks/cell_mix.tcl
+
+check-cell-mix:
+	@mkdir -p $(CHECKS)/cell_mix
+	CELL_MIX_DEF=$(TILE_BUILD)/$(CELL_MIX_STAGE).def CELL_MIX_OUT=$(CHECKS)/cell_mix/attn_tile.txt $(CELL_MIX) 2>&1 \
+	  | tee $(CHECKS)/cell_mix/attn_tile.log
+	CELL_MIX_DEF=$(TOP_BUILD)/$(CELL_MIX_STAGE).def MACRO_LEFS=$(TILE_LEF) CELL_MIX_OUT=$(CHECKS)/cell_mix/bastia_attn.txt \
+	  $(CELL_MIX) 2>&1 | tee $(CHECKS)/cell_mix/bastia_attn.log
+	python3 checks/cell_mix.py $(CHECKS)/cell_mix/attn_tile.txt $(CHECKS)/cell_mix/bastia_attn.txt
+
 # Three independent lines run side by side, each stopping at its first failure: the testbench and mutants of
 # each level, and the layout of both levels through placement with its checks.
 .PHONY: ci-top-rtl ci-tile-rtl ci-layout
@@ -151,4 +165,5 @@ ci-layout:
 	$(MAKE) place-top
 	$(MAKE) layout-messages-top
 	$(MAKE) check-floorplan-top
+	$(MAKE) check-cell-mix
 	signoff run signoff/bastia_attn.toml --early $(TOP_BUILD)/place.def --out $(BUILD)/ci/bastia_attn_early
