@@ -93,6 +93,7 @@ doc-pictures: $(TOP_BUILD)/top.png
 
 # CI CHECKS
 include tools/checks.mk
+include checks/scan.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks
