@@ -33,11 +33,12 @@ $(SCAN)/models/cells_%.v: $(SCAN_KIT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
 # SHIFT RUNS
-# level, testbench, netlists with the level's own first
+# level, testbench, netlists with the level's own first, what the chains must be
 define scan_run
 	@mkdir -p $(SCAN)/$(1)
-	python3 tests/scan/chains.py --top $(1) --table $(SCAN)/$(1)/chains.txt --include $(SCAN)/$(1)/chains.svh $(3) \
-	  2>&1 | tee $(SCAN)/$(1)/chains.log
+	rm -f $(SCAN)/$(1)/chains.svh $(SCAN)/$(1)/shift.log
+	python3 tests/scan/chains.py --top $(1) $(4) --table $(SCAN)/$(1)/chains.txt --include $(SCAN)/$(1)/chains.svh \
+	  $(3) 2>&1 | tee $(SCAN)/$(1)/chains.log
 	printf '%s\n' $(SCAN_MODELS) $(3) tests/scan/scan_check.sv tests/scan/$(2).sv > $(SCAN)/$(1)/files.f
 	timeout $(SCAN_TIME_LIMIT) $(call SCAN_SIMULATE,$(2),$(SCAN)/$(1)/files.f,$(SCAN)/$(1)) 2>&1 \
 	  | tee $(SCAN)/$(1)/shift.log \
@@ -47,7 +48,7 @@ define scan_run
 endef
 
 scan-tile: $(SCAN_TILE_NETLIST) $(SCAN_MODELS)
-	$(call scan_run,attn_tile,scan_tile_tb,$(SCAN_TILE_NETLIST))
+	$(call scan_run,attn_tile,scan_tile_tb,$(SCAN_TILE_NETLIST),--chains 16)
 
 scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_MODELS)
-	$(call scan_run,bastia_attn,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST))
+	$(call scan_run,bastia_attn,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST),--chains 21 --through 16)

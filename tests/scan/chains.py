@@ -1,6 +1,3 @@
-#!/usr/bin/env python3
-"""Trace the scan chains of a gate netlist and write their lengths and polarities for the shift testbench."""
-
 import argparse
 import re
 import sys
@@ -57,10 +54,10 @@ def expression(stream, module):
     if re.fullmatch(r"\d+'[bB][01xXzZ_]+", token):
         value = token.split("'")[1][1:].replace("_", "")
         return [f"1'b{digit}" for digit in value]
+    if "'" in token:
+        raise NetlistError(f"constant {token} is not read")
     following = next(stream)
-    stream.push(following)
     if following == "[":
-        next(stream)
         index = next(stream)
         closing = next(stream)
         if closing == ":":
@@ -68,6 +65,7 @@ def expression(stream, module):
         if closing != "]":
             raise NetlistError(f"unexpected {closing!r} after {token}[{index}")
         return [f"{token}[{index}]"]
+    stream.push(following)
     return bits_of(module, token)
 
 
@@ -307,16 +305,18 @@ class Tracer:
 
 
 def chain_ports(module):
-    ins = sorted((bit for bit, direction in module.ports.items()
-                  if direction == "input" and bit.startswith("scan_in[")), key=lambda bit: int(bit[8:-1]))
-    return ins
+    return sorted((bit for bit, direction in module.ports.items()
+                   if direction == "input" and bit.startswith("scan_in[")), key=lambda bit: int(bit[8:-1]))
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist for the shift testbench.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--table", required=True, help="chain table to write")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--chains", type=int, required=True, help="number of chains the level has")
+    parser.add_argument("--through", type=int, default=0,
+                        help="the chains below this index pass every macro once, in the order of their index")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -335,8 +335,11 @@ def main():
             except NetlistError as error:
                 failures.append(str(error))
                 chains.append((start, None))
-    except (NetlistError, StopIteration, ValueError, KeyError) as error:
-        print(f"SCAN CHAINS FAIL: {error or 'the netlist ends early'}")
+    except StopIteration:
+        print(f"SCAN CHAINS FAIL: {' '.join(arguments.netlists)} ends early")
+        return 1
+    except NetlistError as error:
+        print(f"SCAN CHAINS FAIL: {error}")
         return 1
 
     # CHECKS
@@ -359,6 +362,20 @@ def main():
             failures.append(f"chain {start} mixes clocks {', '.join(clocks)}")
         rows.append((index, len(chain["flops"]), len(own), len(crossed), chain["inverters"],
                      int(chain["inverted"]), ", ".join(clocks) or "none"))
+
+    if len(chains) != arguments.chains:
+        failures.append(f"{len(chains)} chains, where the level has {arguments.chains}")
+    macros = sorted((name for name, (cell, _) in top.instances.items() if cell in modules),
+                    key=lambda name: [int(number) for number in re.findall(r"\d+", name)])
+    for start, chain in chains:
+        if chain is None:
+            continue
+        index = int(start[8:-1])
+        passed = [name for name, _, _ in chain["crossed"]]
+        if index < arguments.through and passed != macros:
+            failures.append(f"chain {start} passes {len(passed)} of the {len(macros)} macros or not in order")
+        if index >= arguments.through and passed:
+            failures.append(f"chain {start} passes macros, such as {passed[0]}")
 
     # Every scan flop of every level is on exactly one chain
     def all_flops(name, prefix=""):
@@ -402,4 +419,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"SCAN CHAINS FAIL: {type(error).__name__}: {error}")
+        sys.exit(1)

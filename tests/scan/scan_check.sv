@@ -60,9 +60,10 @@ module scan_check #(
   int measured_length [CHAINS];
   logic measured_inverts [CHAINS];
 
-  task automatic report(input string text);
+  // Only the first mismatches are shown, but every verdict on a chain's length or polarity is.
+  task automatic report(input string text, input bit verdict = 1'b0);
     errors++;
-    if (errors <= REPORTS) $display("ERROR %0t: %s", $realtime, text);
+    if (verdict || errors <= REPORTS) $display("ERROR: %s", text);
   endtask
 
   initial begin
@@ -109,10 +110,10 @@ module scan_check #(
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (measured_length[chain] != LENGTH[chain])
         report($sformatf("chain %0d: the one came out after %0d cycles, the netlist gives %0d flops", chain,
-                         measured_length[chain], LENGTH[chain]));
+                         measured_length[chain], LENGTH[chain]), 1'b1);
       if (measured_inverts[chain] !== INVERTS[chain])
         report($sformatf("chain %0d: polarity %b after the flush, the netlist gives %b", chain,
-                         measured_inverts[chain], INVERTS[chain]));
+                         measured_inverts[chain], INVERTS[chain]), 1'b1);
       $display("chain %2d: length %5d measured %5d, inverts %b measured %b, %0d mismatches, %0d unknown",
                chain, LENGTH[chain], measured_length[chain], INVERTS[chain], measured_inverts[chain],
                mismatches[chain], unknowns[chain]);
