@@ -15,7 +15,7 @@ SCAN_TIME_LIMIT := 900
 scan: scan-tile scan-top
 
 # NETLISTS
-# Taps and end caps are left out, since they have no model and no logic.
+# The script's second copy, without chosen ports, is not needed here.
 $(SCAN)/%/$(SCAN_STAGE).v: $(BUILD)/%/$(SCAN_STAGE).odb flow/netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST=$@ NETLIST_PARTIAL=/dev/null NETLIST_OMIT= $(CHECK_LAYOUT) flow/netlist.tcl 2>&1 \

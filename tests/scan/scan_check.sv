@@ -1,4 +1,4 @@
-// Shift checker: drives every chain's scan input and compares its scan output with the input delayed by the chain.
+// Drives every scan chain and compares its output with its input delayed by the chain's length.
 module scan_check #(
   parameter int CHAINS = 1,
   parameter int LENGTH [CHAINS] = '{default: 1},
@@ -14,7 +14,7 @@ module scan_check #(
 
   // PATTERN
   // Cycles 0 to FLUSH-1 shift zeros, so every chain holds known values and shows its polarity at scan_out.
-  // Chain c then takes a single one at FLUSH + c, which comes out after exactly its length; the offset keeps
+  // Chain c then takes a single one at FLUSH + c, which comes out after exactly its length. The offset tells
   // chains of equal length apart if their ports were crossed. An alternating sequence 0011 and a random
   // sequence of its own for each chain follow, each longer than the longest chain.
   function automatic int longest();
