@@ -1,0 +1,265 @@
+package require json
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL  $message"
+  incr failures
+}
+
+# INPUTS
+# A missing input fails the check rather than leaving a window or a ratio out.
+foreach name {KIT_TECH_LEF KIT_CELL_LEFS KIT_RC POWER_LIBS POWER_DEF POWER_SDC POWER_SCOPE POWER_BUILD} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "no $name given"
+  }
+}
+if {$failures > 0} {
+  puts "power_ratio: FAIL, $failures inputs not given"
+  exit 1
+}
+
+set build $::env(POWER_BUILD)
+set runs {idle halfload sustained}
+set phases {predict exact value}
+set windows [concat $runs [lmap phase $phases { string cat sustained_ $phase }]]
+
+set inputs [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(KIT_RC) $::env(POWER_LIBS) \
+  $::env(POWER_DEF) $::env(POWER_SDC)]
+foreach name $windows { lappend inputs [file join $build $name.vcd] }
+foreach run $runs { lappend inputs [file join $build $run.windows] [file join $build $run.figures] }
+foreach file $inputs {
+  if {![file isfile $file] || [file size $file] == 0} {
+    fail "input $file is missing or empty"
+  }
+}
+if {$failures > 0} {
+  puts "power_ratio: FAIL, $failures inputs missing"
+  exit 1
+}
+
+# A crash or an unreadable report after this point is a failure too
+if {[catch {
+
+# DESIGN
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(KIT_CELL_LEFS) { read_lef $lef }
+suppress_message STA 1212
+foreach lib $::env(POWER_LIBS) { read_liberty $lib }
+read_def $::env(POWER_DEF)
+read_sdc $::env(POWER_SDC)
+source $::env(KIT_RC)
+estimate_parasitics -placement
+
+# IDEAL CLOCKS
+# No clock tree is built yet, so each gated clock is one net from its gate to up to 500 clock pins, and the
+# estimated wires give those pins transitions of about 2 ns. The flops' clock power is then taken far off the
+# range of their tables, so the gate outputs are held to the transition that a tree would give.
+set clock_transition 30
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+set_assigned_transition $clock_transition [get_pins -of_objects $gates -filter "name == GCLK"]
+
+# PINS THAT THE DUMP NAMES
+# Flop outputs, clock gate pins and ports. All other pins take activity propagated from these.
+set flops [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*" *]
+set named [concat [get_pins -of_objects $flops -filter "name == QN"] [get_pins -of_objects $gates] \
+  [get_ports -filter "direction == input || direction == output" *]]
+set operand_bus [get_cells feedthrough_bus_in_*]
+set result_lanes [get_cells feedthrough_res_in*]
+set period [get_property [get_clocks clk] period]
+puts [format "power: %d flops, %d clock gates, %d pins named by the dump, %d operand bus and %d result lane repeaters, clock %.1f ps" \
+  [llength $flops] [llength $gates] [llength $named] [llength $operand_bus] [llength $result_lanes] $period]
+if {[llength $operand_bus] == 0 || [llength $result_lanes] == 0} {
+  error "no feedthrough repeaters in $::env(POWER_DEF)"
+}
+
+# Power in W of the design, or the summed power of a list of cells, from the JSON report
+proc power_of {args} {
+  set file [file join $::env(POWER_BUILD) power.json]
+  report_power {*}$args -digits 6 -format json > $file
+  set channel [open $file]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  if {[dict exists $report Total]} {
+    return [dict get $report Total]
+  }
+  set sum [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+  foreach cell $report {
+    foreach key [dict keys $sum] { dict set sum $key [expr {[dict get $sum $key] + [dict get $cell $key]}] }
+  }
+  return $sum
+}
+
+# WINDOWS
+# Each window's dump replaces the activity of the one before on the same pins.
+set scope $::env(POWER_SCOPE)
+set power [dict create]
+foreach name $windows {
+  read_vcd -scope $scope [file join $build $name.vcd]
+
+  set origins [dict create vcd 0 clock 0 constant 0 other 0]
+  foreach pin $named {
+    set origin [lindex [get_property $pin activity] 2]
+    if {![dict exists $origins $origin]} { set origin other }
+    dict incr origins $origin
+  }
+  set known [expr {[dict get $origins vcd] + [dict get $origins clock] + [dict get $origins constant]}]
+  set share [expr {double($known) / [llength $named]}]
+  puts [format "power: %-18s %5.1f%% of named pins annotated (dump %d, clock %d, constant %d, neither %d)" \
+    $name [expr {100 * $share}] {*}[dict values $origins]]
+  if {$share < 0.9} {
+    fail "$name: only [format %.1f [expr {100 * $share}]]% of the named pins take their activity from the dump"
+  }
+
+  # Share of all pins of the netlist that the dump annotates; the rest take propagated activity
+  sta::with_output_to_variable annotation { report_activity_annotation }
+  set counts [dict create]
+  foreach line [split [string trim $annotation] "\n"] {
+    if {![regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> origin count]} {
+      error "unparsed line of the annotation report: $line"
+    }
+    dict set counts $origin $count
+  }
+  if {![dict exists $counts vcd]} { error "the annotation report of $name has no dump count" }
+  set all [tcl::mathop::+ {*}[dict values $counts]]
+  puts [format "power: %-18s %d of %d netlist pins (%.1f%%) annotated from the dump, the rest propagated" \
+    $name [dict get $counts vcd] $all [expr {100.0 * [dict get $counts vcd] / $all}]]
+
+  set total [power_of]
+  dict set power $name [dict merge $total [dict create bus [dict get [power_of -instances $operand_bus] total] \
+    lanes [dict get [power_of -instances $result_lanes] total]]]
+}
+if {$failures > 0} {
+  error "$failures windows with too little of the dump annotated"
+}
+
+puts ""
+puts [format "%-18s %10s %10s %10s %10s %10s %10s" "window (mW)" internal switching leakage total bus lanes]
+dict for {name figures} $power {
+  puts [format "%-18s %10.3f %10.3f %10.4f %10.3f %10.3f %10.3f" $name {*}[lmap key {internal switching leakage total bus lanes} {
+    expr {1000 * [dict get $figures $key]}
+  }]]
+}
+
+# BENCH FIGURES
+# A FIGURE line of a run, and the window table of netlist_activity.py (name, ps, cycles, then the beats of
+# predict, config, exact and value).
+proc figure {run name} {
+  set channel [open [file join $::env(POWER_BUILD) $run.figures]]
+  set text [read $channel]
+  close $channel
+  if {![regexp "FIGURE ${run}_$name (\[0-9.\]+)" $text -> value]} { error "no $name in $run.figures" }
+  return $value
+}
+
+set beats [dict create]
+foreach run $runs {
+  set channel [open [file join $build $run.windows]]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {![regexp {^(\w+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)$} $line -> window length cycles predict config exact value]} {
+      error "unparsed line of $run.windows: $line"
+    }
+    set key [expr {$window eq "run" ? $run : "${run}_$window"}]
+    dict set beats $key [dict create cycles $cycles predict $predict config $config exact $exact value $value]
+  }
+  close $channel
+}
+foreach name $windows {
+  if {![dict exists $beats $name]} { error "no window table line for $name" }
+}
+
+# BLOCK RATE
+# The loaded runs are judged at one block every 400 cycles. The half-load bench offers blocks at that rate,
+# while the sustained bench runs its blocks back to back, so the sustained run's energy per block is spread
+# over 400 cycles with the tile idle for the rest.
+set block_cycles 400
+set sustained_cycles [figure sustained cycles_per_block]
+set halfload_cycles [figure halfload cycles_per_block]
+puts ""
+puts "power: sustained run at $sustained_cycles cycles a block, half load at $halfload_cycles"
+if {$sustained_cycles > $block_cycles} {
+  error "the sustained run takes $sustained_cycles cycles a block, more than $block_cycles"
+}
+if {abs($halfload_cycles - $block_cycles) > 1} {
+  error "the half-load run takes $halfload_cycles cycles a block, not $block_cycles"
+}
+
+set idle [dict get $power idle total]
+set halfload [dict get $power halfload total]
+set sustained_back [dict get $power sustained total]
+set sustained [expr {($sustained_back * $sustained_cycles + $idle * ($block_cycles - $sustained_cycles)) / $block_cycles}]
+puts [format "power: sustained %.3f mW back to back, %.3f mW at %d cycles a block, half load %.3f mW, idle %.4f mW" \
+  [expr {1000 * $sustained_back}] [expr {1000 * $sustained}] $block_cycles [expr {1000 * $halfload}] [expr {1000 * $idle}]]
+
+# RATIOS
+puts ""
+foreach {run limit} {idle 0.15 halfload 0.60} {
+  set ratio [expr {[dict get $power $run total] / $sustained}]
+  set back_to_back [expr {[dict get $power $run total] / $sustained_back}]
+  set verdict [expr {$ratio <= $limit ? "pass" : "FAIL"}]
+  puts [format "%-5s %s/sustained %.3f (limit %.2f, margin %.3f), %.3f against blocks back to back" \
+    $verdict $run $ratio $limit [expr {$limit - $ratio}] $back_to_back]
+  if {$ratio > $limit} { incr failures }
+}
+
+# PHASE BUDGET
+# Energy in pJ is power in W times time in ps. A phase window holds one beat a cycle, so the energy of a beat's
+# work is the window's energy a cycle less that of the idle tile, less the operand bus and result lane
+# repeaters above their idle power, which are counted apart.
+set idle_cycle [expr {$idle * $period}]
+puts ""
+puts [format "%-8s %10s %10s %10s %10s" "beat (pJ)" total work bus lanes]
+foreach phase $phases {
+  set window [dict get $power sustained_$phase]
+  set beat_energy($phase) [expr {[dict get $window total] * $period}]
+  foreach part {bus lanes} {
+    set ${part}_energy($phase) [expr {([dict get $window $part] - [dict get $power idle $part]) * $period}]
+  }
+  set work_energy($phase) [expr {$beat_energy($phase) - $idle_cycle - $bus_energy($phase) - $lanes_energy($phase)}]
+  puts [format "%-8s %10.3f %10.3f %10.3f %10.3f" $phase $beat_energy($phase) $work_energy($phase) \
+    $bus_energy($phase) $lanes_energy($phase)]
+}
+puts [format "%-8s %10.3f" idle $idle_cycle]
+
+# Each run's window energy, split by the beats it holds and scaled to one block. The rest is the work between
+# segments (drains, row maximum, masks, config, weight conversion) and the first beats of each segment.
+set cycles [dict create sustained $sustained_cycles halfload $halfload_cycles idle $block_cycles]
+puts ""
+puts [format "%-24s %10s %10s %10s" "block (pJ)" sustained halfload idle]
+foreach run $runs {
+  set counts [dict get $beats $run]
+  set scale [expr {double([dict get $cycles $run]) / [dict get $counts cycles]}]
+  foreach phase $phases {
+    set row($run,$phase) [expr {$scale * [dict get $counts $phase] * $work_energy($phase)}]
+  }
+  set row($run,bus) 0.0
+  set row($run,lanes) 0.0
+  foreach phase $phases {
+    set row($run,bus) [expr {$row($run,bus) + $scale * [dict get $counts $phase] * $bus_energy($phase)}]
+    set row($run,lanes) [expr {$row($run,lanes) + $scale * [dict get $counts $phase] * $lanes_energy($phase)}]
+  }
+  set row($run,floor) [expr {[dict get $cycles $run] * $idle_cycle}]
+  set row($run,measured) [expr {[dict get $power $run total] * [dict get $cycles $run] * $period}]
+  set row($run,rest) [expr {$row($run,measured) - $row($run,predict) - $row($run,exact) - $row($run,value) \
+    - $row($run,bus) - $row($run,lanes) - $row($run,floor)}]
+}
+foreach {key label} {predict "predict work" exact "exact work" value "value work" bus "operand bus" \
+  lanes "result lanes" floor "idle tile" rest "between segments" measured "window, measured"} {
+  puts [format "%-24s %10.1f %10.1f %10.1f" $label $row(sustained,$key) $row(halfload,$key) $row(idle,$key)]
+}
+foreach run {sustained halfload} {
+  set counts [dict get $beats $run]
+  puts [format "power: %s window of %d cycles holds %d predict, %d exact and %d value beats" \
+    $run [dict get $counts cycles] [dict get $counts predict] [dict get $counts exact] [dict get $counts value]]
+}
+
+} message]} {
+  fail $message
+}
+
+puts ""
+if {$failures > 0} {
+  puts "power_ratio: FAIL, $failures checks failed"
+  exit 1
+}
+puts "power_ratio: pass"
