@@ -218,33 +218,37 @@ foreach phase $phases {
   set work_energy($phase) [expr {$beat_energy($phase) - $idle_cycle - $bus_energy($phase) - $lanes_energy($phase)}]
   puts [format "%-8s %10.3f %10.3f %10.3f %10.3f" $phase $beat_energy($phase) $work_energy($phase) \
     $bus_energy($phase) $lanes_energy($phase)]
+  if {$work_energy($phase) <= 0} {
+    fail "$phase: a beat's work comes out at [format %.3f $work_energy($phase)] pJ, so the idle window is not idle"
+  }
 }
 puts [format "%-8s %10.3f" idle $idle_cycle]
 
-# Each run's window energy, split by the beats it holds and scaled to one block. The rest is the work between
-# segments (drains, row maximum, masks, config, weight conversion) and the first beats of each segment.
+# Each run's energy per block at the 400-cycle rate, with its window's beats scaled to one block. The rest is
+# the work between segments (drains, row maximum, masks, config, weight conversion) and the first beats of each
+# segment.
 set cycles [dict create sustained $sustained_cycles halfload $halfload_cycles idle $block_cycles]
+set rated [dict create sustained $sustained halfload $halfload idle $idle]
 puts ""
 puts [format "%-24s %10s %10s %10s" "block (pJ)" sustained halfload idle]
 foreach run $runs {
   set counts [dict get $beats $run]
   set scale [expr {double([dict get $cycles $run]) / [dict get $counts cycles]}]
-  foreach phase $phases {
-    set row($run,$phase) [expr {$scale * [dict get $counts $phase] * $work_energy($phase)}]
-  }
   set row($run,bus) 0.0
   set row($run,lanes) 0.0
   foreach phase $phases {
-    set row($run,bus) [expr {$row($run,bus) + $scale * [dict get $counts $phase] * $bus_energy($phase)}]
-    set row($run,lanes) [expr {$row($run,lanes) + $scale * [dict get $counts $phase] * $lanes_energy($phase)}]
+    set count [expr {$scale * [dict get $counts $phase]}]
+    set row($run,$phase) [expr {$count * $work_energy($phase)}]
+    set row($run,bus) [expr {$row($run,bus) + $count * $bus_energy($phase)}]
+    set row($run,lanes) [expr {$row($run,lanes) + $count * $lanes_energy($phase)}]
   }
-  set row($run,floor) [expr {[dict get $cycles $run] * $idle_cycle}]
-  set row($run,measured) [expr {[dict get $power $run total] * [dict get $cycles $run] * $period}]
+  set row($run,floor) [expr {$block_cycles * $idle_cycle}]
+  set row($run,measured) [expr {[dict get $rated $run] * $block_cycles * $period}]
   set row($run,rest) [expr {$row($run,measured) - $row($run,predict) - $row($run,exact) - $row($run,value) \
     - $row($run,bus) - $row($run,lanes) - $row($run,floor)}]
 }
 foreach {key label} {predict "predict work" exact "exact work" value "value work" bus "operand bus" \
-  lanes "result lanes" floor "idle tile" rest "between segments" measured "window, measured"} {
+  lanes "result lanes" floor "idle tile" rest "between segments" measured "block, measured"} {
   puts [format "%-24s %10.1f %10.1f %10.1f" $label $row(sustained,$key) $row(halfload,$key) $row(idle,$key)]
 }
 foreach run {sustained halfload} {

@@ -375,7 +375,135 @@ Power is judged on three runs of the testbench at the sustained block rate (one 
 Idle standard-cell power must stay at or under 15% of sustained, and half load at or under 60%.
 The predict pass runs on every PE whatever the masks, and the operand bus moves the same Q and K in both loaded runs, so both ratios depend on their share.
 We keep that share small: Q lanes hold during value beats, bus and entry registers clock only for valid beats, and predict uses the nibble multipliers alone.
-The energy per beat of predict, exact and value work and of the bus is measured on the first placed tile, and the budget by phase follows it here.
+The sustained testbench runs its blocks back to back, at 359 cycles a block, while the half-load run offers one every 400.
+The estimate therefore spreads the sustained run's energy per block over 400 cycles, with the tile idle for the remaining 41.
+
+Phase budget
+------------
+
+The budget is an estimate of tile 0 on the first placed tile (run p1, ``runs/p1_power_estimate.rst``).
+Wires are estimated from placement, clocks are ideal with no tree, and the cells are taken at the typical corner (TT, 0.7 V, 25 C).
+Activity comes from the testbench runs ``sustained``, ``halfload`` and ``idle``, each over its steady-state window, and from three windows of 52 beats inside one predict, one exact and one value segment of the sustained run.
+The dump gives the activity of every flop output, clock gate pin and port of the tile, which are 6% of the netlist's pins.
+All other pins take activity propagated from these, so glitches in the multipliers and adders are not counted.
+The top's own logic is not in the estimate.
+
+The energy of a beat's work is the energy of one cycle of its phase window, less the idle tile and less the feedthrough repeaters above their idle power.
+The operand bus and the result lanes are the repeaters of the 756 bus and 720 lane feedthroughs, with the wire that each drives.
+
+.. list-table:: Energy per beat of tile 0 (pJ)
+   :header-rows: 1
+
+   * - phase
+     - work
+     - operand bus
+     - result lanes
+     - whole tile
+   * - predict
+     - 8.2
+     - 1.3
+     - 0
+     - 9.6
+   * - exact
+     - 15.6
+     - 1.3
+     - 0
+     - 17.0
+   * - value
+     - 29.8
+     - 1.6
+     - 2.4
+     - 33.9
+   * - idle cycle
+     -
+     -
+     -
+     - 0.15
+
+A value beat of work costs about twice an exact beat, and a predict beat about half.
+
+.. list-table:: Energy of tile 0 per block at one block every 400 cycles (pJ)
+   :header-rows: 1
+
+   * - part
+     - sustained
+     - half load
+   * - predict work
+     - 501
+     - 526
+   * - exact work
+     - 1,998
+     - 1,000
+   * - value work
+     - 3,817
+     - 1,911
+   * - operand bus
+     - 446
+     - 266
+   * - result lanes
+     - 301
+     - 151
+   * - idle tile
+     - 61
+     - 61
+   * - between segments
+     - 443
+     - 391
+   * - block
+     - 7,568
+     - 4,306
+
+"Between segments" is the rest of the measured energy: the predict drain, row maximum and marks, the mask and config beats, the weight conversion, and the first beats of each segment, whose work overlaps the segment before.
+
+.. list-table:: Power of tile 0 and ratios to sustained
+   :header-rows: 1
+
+   * - run
+     - cycles a block
+     - power (mW)
+     - ratio
+     - limit
+     - margin
+   * - sustained, back to back
+     - 359
+     - 23.70
+     -
+     -
+     -
+   * - sustained
+     - 400
+     - 21.28
+     - 1
+     -
+     -
+   * - half load
+     - 400
+     - 12.11
+     - 0.569
+     - 0.60
+     - 0.031
+   * - idle
+     - no blocks
+     - 0.172
+     - 0.008
+     - 0.15
+     - 0.142
+
+Both ratios are met on this estimate, the half-load one by 0.031, or 0.66 mW of half-load power.
+Against sustained blocks back to back, half load would be 0.511.
+A block's fixed energy (predict, its bus, the work between segments and the idle tile) is 1,045 pJ, and a pass adds 3,262 pJ.
+Half load stays at or under 60% of sustained while the fixed energy is at most half the energy of a pass, and it is 32% now.
+The idle tile is almost all leakage, because the tile-wide gate stops every clock but those of the look-ahead and stall flops.
+At the slow corner (SS, 0.63 V, 100 C) the same activity gives 0.065 for idle and 0.582 for half load.
+Leakage is seven times that at TT there and dynamic power is lower, so the fixed share of every run grows and the half-load margin narrows to 0.018.
+
+The estimate leaves out:
+
+- the clock tree, which is not built yet;
+- the top's own logic and its clock tree;
+- routed wires, glitch power and the input wire of each feedthrough, which the tile to the west drives;
+- leakage of fast silicon at high temperature, for which the kit has no library;
+- the other tiles, which pass fewer result lanes than tile 0 (tile 0 passes 15, the average tile 7.5).
 
 Scan
 ====
