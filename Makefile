@@ -94,6 +94,7 @@ doc-pictures: $(TOP_BUILD)/top.png
 # CI CHECKS
 include tools/checks.mk
 include checks/scan.mk
+include checks/power.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks
@@ -167,4 +168,5 @@ ci-layout:
 	$(MAKE) layout-messages-top
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-cell-mix
+	$(MAKE) scan
 	signoff run signoff/bastia_attn.toml --early $(TOP_BUILD)/place.def --out $(BUILD)/ci/bastia_attn_early
