@@ -215,24 +215,33 @@ foreach pin [all_registers -data_pins] {
   if {[regexp {^g_tile\[(\d+)\]\.u_tile/} [get_full_name $pin] -> index]} { dict lappend register_pins $index $pin }
 }
 
-# The mid-array stall flop, the one that drives every stall pin of tiles 8 to 15
+# The stall port flop, which takes res_ready, and the mid-array stall flop, which drives tiles 8 to 15
+set stall_port [get_fanout -from [get_ports res_ready] -flat -only_cells -endpoints_only]
 set mid_stall [get_fanin -to [tile_pins 8 stall] -flat -only_cells -startpoints_only]
 
-# Each group: name, then report_checks options that pick its paths. Every option must find objects.
-set groups [list \
+# Each group: name, then report_checks options that pick its paths. Every option must find objects. In shift
+# every flop takes its scan input, so the operand bus and the lanes end on no timed pin; that mode is judged on
+# the chain hops between tiles and on the chain returns from tile 15 through the south channel.
+set groups [dict create]
+dict set groups func [list \
   "ingress to tile 7" [list -through [tile_pins 0 bus_in_*] -through [tile_pins 7 bus_in_*] \
     -to [dict get $register_pins 7]] \
   "ingress to mid-array stage" [list -through [tile_pins 0 bus_in_*] -through [tile_pins 7 bus_out_*]] \
   "mid-array stage to tile 15" [list -through [tile_pins 8 bus_in_*] -through [tile_pins 15 bus_in_*] \
     -to [dict get $register_pins 15]] \
   "stall to tiles 0 to 7" [list -through [span 0 7 stall]] \
-  "stall into mid-array stage" [list -to $mid_stall] \
+  "stall into mid-array stage" [list -from $stall_port -to $mid_stall] \
   "stall from mid-array stage to tiles 8 to 15" [list -through [span 8 15 stall]] \
   "lanes of tile 15 to mid-array stage" [list -through [tile_pins 15 {res_out[*]}] -through [tile_pins 8 {res_out[*]}]] \
   "lanes from mid-array stage to west end" [list -through [tile_pins 7 {res_in[*]}] -through [tile_pins 0 {res_out[*]}]] \
 ]
+dict set groups shift [list \
+  "scan chains between tiles" [list -through [span 1 15 scan_in*]] \
+  "scan returns from tile 15" [list -through [tile_pins 15 scan_out*]] \
+]
+if {![dict exists $groups $mode]} { fail "no groups for mode $mode" }
+set groups [dict get $groups $mode]
 
-set summary {}
 foreach {name options} $groups {
   foreach {flag objects} $options {
     if {![llength $objects]} { lappend failures "$name: $flag matches nothing"; continue }
