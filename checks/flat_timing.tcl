@@ -248,9 +248,9 @@ foreach {name options} $groups {
   }
   foreach {check corner delay} $checks {
     set paths [find_timing_paths {*}$options -path_delay $delay -scenes $corner -group_path_count 1]
-    set label "$name, $check at [string toupper $corner]"
+    set item "$name, $check at [string toupper $corner]"
     if {![llength $paths]} {
-      lappend failures "$label: no path"
+      lappend failures "$item: no path"
       continue
     }
     set path [lindex $paths 0]
@@ -258,15 +258,15 @@ foreach {name options} $groups {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     if {![finite $slack]} {
-      lappend failures "$label: unconstrained, from $start to $end"
+      lappend failures "$item: unconstrained, from $start to $end"
       continue
     }
-    puts [format "flat-timing: %s, %s: slack %.1f ps, %s to %s" $mode $label $slack $start $end]
+    puts [format "flat-timing: %s, %s: slack %.1f ps, %s to %s" $mode $item $slack $start $end]
     set channel [open $report a]
-    puts $channel "\nGROUP $label"
+    puts $channel "\nGROUP $item"
     close $channel
     report_checks {*}$options -path_delay $delay -scenes $corner -fields {cap slew fanout} -digits 1 >> $report
-    if {$slack < 0} { lappend failures "$label: slack [format %.1f $slack] ps" }
+    if {$slack < 0} { lappend failures "$item: slack [format %.1f $slack] ps" }
   }
 }
 
