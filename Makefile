@@ -95,6 +95,7 @@ doc-pictures: $(TOP_BUILD)/top.png
 include tools/checks.mk
 include checks/scan.mk
 include checks/power.mk
+include checks/flat_timing.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks

@@ -168,6 +168,11 @@ if {[llength $missing]} { fail "[llength $missing] drivers lack parasitics, such
 # to the real paths.
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 read_sdc $sdc
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, so in shift every gated
+# flop would be left untimed. scan_en is freed instead, which times the scan and the functional inputs together.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # WHOLE DESIGN
