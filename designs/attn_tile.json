@@ -43,7 +43,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/blocks.memh"
+      "tests/cases/blocks.memh",
+      "tests/cases/corners.memh"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,
