@@ -202,7 +202,8 @@ def ladder_operands(block_index, rng):
     the new maximum and the other groups and places stay one to three below it,
     so each compare of the maximum tree is decided by a small difference.  The
     leading group turns with the query and the block, and the scores are negative
-    for half of the queries, which sets their upper bits.
+    where q + block is even, which sets their upper bits.  Over four blocks every
+    group leads a later read of every query with both signs.
     """
     P = [[0] * model.KEYS for _ in range(model.QUERIES)]
     for q in range(model.QUERIES):
@@ -210,7 +211,7 @@ def ladder_operands(block_index, rng):
         for read in range(model.SUB_ROWS):
             if read > 0:
                 level += rng.between(1, 2)
-            leader = (q + read + 3 * block_index) % 4
+            leader = (q + read + block_index) % 4
             for group in range(4):
                 top = level if group == leader else level - rng.between(1, 3)
                 first = rng.below(4)
@@ -289,7 +290,7 @@ def corner_list():
     operands = constructed_operands(lambda t: collision_pair_masks((t + 3) % 5, (t + 7) % 16, rng), rng)
     blocks.append(("first fit: pair t tests column t + 7 in bins (t + 3) mod 5 and up", operands, 64, 10))
 
-    for index in range(2):
+    for index in range(4):
         rng = SplitMix(203 + index)
         blocks.append((f"row maximum ladder {index}, one mark a query", ladder_operands(index, rng), 0, 6))
 
