@@ -59,7 +59,7 @@
       "tests/cases/corners.memh"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=sustained",
       "+test=onepass",

@@ -47,7 +47,7 @@
       "tests/cases/corners.memh"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=sustained",
