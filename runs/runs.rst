@@ -53,5 +53,22 @@ Area is the standard-cell area without taps and fill.
      - 26,661 own, 16 tiles
      - 4,098 own (synthesis)
      - ``t3_top_placement.rst``
+   * - t4
+     - both, flat
+     - placement, flat timing of all 16 tiles
+     - +21.7
+     - 0
+     - +0.3 (FF, ideal clocks)
+     - not run
+     - not run
+     - 604,245
+     - not run
+     - ``t4_flat_timing_placed.rst``
 
-The sizing decision from the placed counts of t2 and t3 is in ``s1_sizing.rst``.
+Records of runs that are not layouts:
+
+- ``s1_sizing.rst``: the array size rule on the placed counts of t2 and t3;
+- ``c1_scan_shift.rst``: the scan shift of the placed netlists of both levels;
+- ``c2_project_checks.rst``: the project's own checks on bad inputs;
+- ``m1_mutants.rst``: the mutants of both levels and their survivors;
+- ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget.

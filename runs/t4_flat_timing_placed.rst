@@ -15,6 +15,11 @@ The tile's own constraints hold no timing exception, so nothing of them needs to
 Results
 =======
 
+The first run found no path in the two scan groups of ``shift``.
+The timer passes no clock edge through a clock gate whose test enable is held at 1, so with ``scan_en`` at 1 every gated flop was untimed.
+The shift session now frees ``scan_en`` after reading the constraints, so the scan and the functional inputs of every flop are timed together at the shift period.
+The figures below are from the second run, on the placed levels of t2 and t3.
+
 .. list-table::
    :header-rows: 1
 
@@ -25,75 +30,69 @@ Results
    * - func
      - whole design, WNS / TNS
      - +21.7 / 0
-     - +4.8 / 0
+     - +0.3 / 0
    * - func
      - ingress to tile 7
-     - +257.9
-     - +225.3
+     - +263.2
+     - +225.1
    * - func
      - ingress to mid-array stage
-     - +249.1
-     - +226.2
+     - +256.2
+     - +225.7
    * - func
      - mid-array stage to tile 15
-     - +309.9
-     - +220.2
+     - +299.6
+     - +220.5
    * - func
      - stall to tiles 0 to 7
-     - +346.8
-     - +117.5
+     - +205.0
+     - +172.5
    * - func
      - stall into mid-array stage
-     - +298.2
-     - +269.4
+     - +177.4
+     - +314.0
    * - func
      - stall from mid-array stage to tiles 8 to 15
-     - +290.3
-     - +102.8
+     - +189.4
+     - +96.2
    * - func
      - lanes of tile 15 to mid-array stage
-     - +216.5
-     - +271.6
+     - +215.4
+     - +271.4
    * - func
      - lanes from mid-array stage to west end
-     - +191.3
-     - +264.3
+     - +198.6
+     - +262.1
    * - shift
      - whole design, WNS / TNS
-     - +737.7 / 0
-     - +0.4 / 0
+     - +312.3 / 0
+     - +0.3 / 0
    * - shift
      - scan chains between tiles
-     - no path (FAIL)
-     - no path (FAIL)
+     - +9,572.3
+     - +42.2
    * - shift
      - scan returns from tile 15
-     - no path (FAIL)
-     - no path (FAIL)
+     - +4,476.7
+     - +600.4
 
 The worst setup paths of the groups in ``func``:
 
 .. code-block:: text
 
-   ingress to tile 7          u_ingress.bus_kv[13]$_DFF_P_/QN -> g_tile[7].u_tile/entry_kv[13]$_DFF_P_/D     +257.9
-   ingress to mid-array       u_ingress.bus_kv[13]$_DFF_P_/QN -> u_mid.bus_out_kv[13]$_DFF_P_/D              +249.1
-   mid-array to tile 15       u_mid.bus_out_valid$_DFFE_PP_/QN -> g_tile[15].u_tile/entry_valid$_SDFF_PP0_/D +309.9
-   stall, tiles 0 to 7        u_top_stage.stall$_DFF_P_/QN -> g_tile[0].u_tile/stall_q$_DFF_P_/D             +346.8
-   stall into mid-array       u_top_stage.stall_port$_DFF_P_/QN -> u_mid.tile_stall$_DFF_P_/D                +298.2
-   stall, tiles 8 to 15       u_mid.tile_stall$_DFF_P_/QN -> g_tile[15].u_tile/stall_q$_DFF_P_/D             +290.3
-   lanes of tile 15           g_tile[15].u_tile/u_merge.lane[15]$_DFF_P_/QN -> u_mid.res_out[351]$_DFF_P_/D  +216.5
-   lanes to west end          u_mid.res_out[341]$_DFF_P_/QN -> u_egress.res_data[725]$_DFF_P_/D              +191.3
+   ingress to tile 7      u_ingress.bus_kv[20]$_DFF_P_/QN -> g_tile[7].u_tile/entry_kv[20]$_DFF_P_/D          +263.2
+   ingress to mid-array   u_ingress.bus_kv[20]$_DFF_P_/QN -> u_mid.bus_out_kv[20]$_DFF_P_/D                   +256.2
+   mid-array to tile 15   u_mid.bus_out_ahead$_DFFE_PP_/QN -> g_tile[15].u_tile/ahead_q$_SDFFE_PP0P_/D        +299.6
+   stall, tiles 0 to 7    u_top_stage.stall$_DFF_P_/QN -> g_tile[7].u_tile/stall_q$_DFF_P_/D                  +205.0
+   stall into mid-array   u_top_stage.stall_port$_DFF_P_/QN -> u_mid.tile_stall$_DFF_P_/D                     +177.4
+   stall, tiles 8 to 15   u_mid.tile_stall$_DFF_P_/QN -> g_tile[15].u_tile/stall_q$_DFF_P_/D                  +189.4
+   lanes of tile 15       g_tile[15].u_tile/u_merge.lane[15]$_DFF_P_/QN -> u_mid.res_out[351]$_DFF_P_/D       +215.4
+   lanes to west end      u_mid.res_out[371]$_DFF_P_/QN -> u_egress.res_data[755]$_DFF_P_/D                   +198.6
 
 On the operand bus a beat took 37.5 to 38.3 ps from one tile's BUFx12f repeater to the next, against the 45 ps budget.
-The ingress register reaches tile 7's entry register at 573 ps, of which the eight feedthroughs take 326 ps.
-Tile 0's repeater alone takes 61 ps, because the top drives it with a 53 ps edge.
-Every group of ``func`` meets the placement target of -45 ps with more than 190 ps to spare.
-In ``shift`` the worst hold path is the top's own, from the port ``scan_in[20]`` to ``u_csr_cfg.reset_delay``.
-
-``func`` passed.
-``shift`` failed, because neither chain group found a path, although the netlists join each tile's ``scan_in`` through an input buffer to its first flop and its ``scan_out`` to the next tile.
-The cause was not found in this run.
-Both modes ran side by side with four threads each: about 55 s for the two parasitics sessions, 9 min 46 s for ``func`` and 8 min 34 s for ``shift``, in about 4.8 GB each.
+Every group meets the placement target of -45 ps with more than 170 ps to spare.
+The worst hold path of the whole design, +0.3 ps in both modes, is inside the top's own logic with ideal clocks; the clock tree and hold repair come later.
+Both modes passed; they ran one after the other with four threads, 21 minutes in all.
 
 Port nets in the written netlists
 =================================
@@ -114,8 +113,14 @@ With the FF parasitics of the tile pointed at a file that does not exist (``FLAT
    flat-timing: func: FAIL, tile parasitics at FF build/flat_timing/attn_tile_ff.spef does not exist
    flat-timing: shift: FAIL, tile parasitics at FF build/flat_timing/attn_tile_ff.spef does not exist
 
-The shift run above is a second failure, of a group that matches no path.
-A failing slack was not shown, because a session with a tightened clock did not fit into this run.
+The first shift run was a second failure, of a group that matches no path.
+With the core clock tightened to 600 ps in a copy of ``func.sdc`` (``FLAT_SDC_DIR``), the run failed every group whose slack went negative and exited with 2:
+
+.. code-block:: text
+
+   flat-timing: func: FAIL, ingress to tile 7, setup at SS: slack -25.7 ps
+   flat-timing: func: FAIL, stall into mid-array stage, setup at SS: slack -111.5 ps
+   flat-timing: func: FAIL, lanes from mid-array stage to west end, setup at SS: slack -90.3 ps
 
 Not run
 =======
