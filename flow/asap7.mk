@@ -1,4 +1,5 @@
 # ASAP7 FILES
+FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_VTS := R L SL
 KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
