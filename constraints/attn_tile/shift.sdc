@@ -24,11 +24,14 @@ if {![info exists ::timing_views]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every port gets 40% of the shift period on its outside.
+# Every port gets 40% of the shift period on its outside. As in the functional mode, the budgets count from the
+# mean clock arrival at the registers and are set on the clock's edge, so that the feedthroughs' hold checks
+# carry no derate of the tree.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set mean [mean_clock_arrival clk [expr {[info exists ::timing_scene] ? $::timing_scene : ""}]]
+set outside [list -clock clk]
 set budget [expr {0.4 * 10000}]
-set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -max [expr {$budget + $mean}] [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $mean [all_inputs -no_clocks]
+set_output_delay {*}$outside -max [expr {$budget - $mean}] [all_outputs]
+set_output_delay {*}$outside -min [expr {-$mean}] [all_outputs]
