@@ -65,6 +65,8 @@ $(TILE_BUILD)/tile.png: $(TILE_BUILD)/stamps/picture
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_BUILD)/place.def LAYOUT_PNG=$@ \
 	  openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(TILE_BUILD)/logs/picture.log
 
+include flow/attn_tile.mk
+
 # TOP
 # The tiles are hardened macros; give TILE_LIB, a timing view of the placed tile, to time the paths through them.
 TOP_BUILD := $(BUILD)/bastia_attn

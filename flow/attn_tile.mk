@@ -1,0 +1,35 @@
+.PHONY: cts-tile route-tile finish-tile gds-tile
+
+# TILE AFTER PLACEMENT
+# From the clock tree on, the stages time the fast corner beside the slow one. The fast libraries enter each
+# stage's stamp as an input of the stage before it.
+kit_corner_libs = $(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(1)VT_$(2)_nldm_211120.lib.gz INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz OA_$(1)VT_$(2)_nldm_211120.lib.gz \
+  SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz SEQ_$(1)VT_$(2)_nldm_220123.lib)
+KIT_FAST_LIBS := $(foreach vt,$(KIT_VTS),$(call kit_corner_libs,$(vt),FF))
+KIT_TYPICAL_LIBS := $(foreach vt,$(KIT_VTS),$(call kit_corner_libs,$(vt),TT))
+export KIT_FAST_LIBS KIT_TYPICAL_LIBS
+KIT_RCX := $(KIT_DIR)/rcx_patterns.rules
+KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
+export KIT_RCX
+
+cts-tile: $(TILE_BUILD)/cts.odb
+route-tile: $(TILE_BUILD)/route.odb
+finish-tile: $(TILE_BUILD)/finish.odb
+gds-tile: $(TILE_BUILD)/attn_tile.gds
+
+$(eval $(call layout_stage,attn_tile,cts,$(TILE_BUILD)/place.odb $(KIT_FAST_LIBS)))
+$(eval $(call layout_stage,attn_tile,groute,$(TILE_BUILD)/cts.odb $(KIT_FAST_LIBS)))
+$(eval $(call layout_stage,attn_tile,route,$(TILE_BUILD)/groute.odb $(KIT_FAST_LIBS)))
+$(eval $(call layout_stage,attn_tile,finish,$(TILE_BUILD)/route.odb $(KIT_FAST_LIBS) $(KIT_RCX)))
+
+# GDS
+# The routed DEF with the cells' own layouts, merged by KLayout with the platform's layer map
+
+$(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/finish.odb FORCE
+	$(call stamp,$(TILE_BUILD)/finish.def flow/lib/merge_gds.py $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT),$(PYTHON_EXE))
+
+$(TILE_BUILD)/attn_tile.gds: $(TILE_BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TILE_BUILD)/finish.def --tech $(KIT_LYT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --gds $(KIT_GDS) --out $@ 2>&1 | tee $(TILE_BUILD)/logs/gds.log

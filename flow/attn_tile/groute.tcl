@@ -1,0 +1,30 @@
+source flow/attn_tile/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_scenes $sdc
+set_dont_use $::env(KIT_DONT_USE)
+
+# GLOBAL ROUTE
+# Signals on M2 to M6, where the tile's pins and straps end; the top passes over the tile on M7 alone.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_scene_constraints $sdc
+report_scenes $build/reports/groute_routed.rpt "global route, before repair"
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
+save_stage $build groute
+
+# REPORTS
+estimate_parasitics -global_routing
+read_scene_constraints $sdc
+report_scenes $build/reports/groute_timing.rpt "global route and repair"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.rpt

@@ -1,0 +1,45 @@
+"""Stream a routed DEF to GDS with the kit's cell layouts in place of their LEF views."""
+import argparse
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--tech", required=True, help="KLayout technology file, for its LEF/DEF layer map")
+parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
+parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+# LEF paths are given in full: the technology file's own count from the DEF's folder, and a wrong one loses the
+# vias with a warning only.
+technology = db.Technology()
+technology.load(arguments.tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_layout_files = arguments.gds
+options.lefdef_config.macro_resolution_mode = 0
+
+layout = db.Layout()
+layout.read(arguments.def_file, options)
+top = layout.top_cells()
+if len(top) != 1:
+    sys.exit(f"gds: {len(top)} top cells in {arguments.def_file}")
+top = top[0]
+
+# A placed cell without a layout would leave a hole that only the decks find
+empty = sorted(layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty())
+if empty:
+    sys.exit(f"gds: {len(empty)} cells have no layout, such as {empty[0]}")
+
+pins = sum(1 for layer in layout.layer_indexes() if layout.get_info(layer).datatype == 251
+           for _ in top.shapes(layer).each())
+labels = sum(1 for layer in layout.layer_indexes() for shape in top.shapes(layer).each() if shape.is_text())
+print(f"gds: {top.name}, {top.child_cells()} cells used, {pins} pin shapes, {labels} labels")
+
+writer = db.SaveLayoutOptions()
+writer.format = "GDS2"
+layout.write(arguments.out, writer)
+print(f"gds: wrote {arguments.out}")
