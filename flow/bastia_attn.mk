@@ -1,25 +1,22 @@
 .PHONY: tile-views place-top picture-top early-top
 
 # TILE VIEWS
-# The top takes the placed tile as a macro: its abstract, and a timing model a corner, each from its own session.
+# The top takes the routed tile as a macro: its abstract, and a timing model a corner from the tile's own
+# parasitics, each corner in a session of its own.
 TILE_VIEWS := $(BUILD)/attn_tile_views
 TILE_LEF := $(TILE_VIEWS)/attn_tile.lef
 TILE_LIB := $(TILE_VIEWS)/attn_tile_ss.lib
 
-# Typical and fast corners, named like the slow one in asap7.mk
-kit_corner_libs = $(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_, \
-  AO_$(1)VT_$(2)_nldm_211120.lib.gz INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz OA_$(1)VT_$(2)_nldm_211120.lib.gz \
-  SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz SEQ_$(1)VT_$(2)_nldm_220123.lib)
 VIEW_LIBS_ss = $(KIT_SLOW_LIBS)
-VIEW_LIBS_tt = $(foreach vt,$(KIT_VTS),$(call kit_corner_libs,$(vt),TT))
-VIEW_LIBS_ff = $(foreach vt,$(KIT_VTS),$(call kit_corner_libs,$(vt),FF))
-VIEW_INPUTS = $(TILE_BUILD)/place.odb flow/bastia_attn/tile_views.tcl $(wildcard flow/lib/*.tcl) $(TILE_SDC) \
-  /opt/signoff/sdc.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_RC)
+VIEW_LIBS_tt = $(KIT_TYPICAL_LIBS)
+VIEW_LIBS_ff = $(KIT_FAST_LIBS)
+VIEW_INPUTS = $(TILE_BUILD)/finish.odb $(TILE_BUILD)/finish.spef flow/bastia_attn/tile_views.tcl \
+  $(wildcard flow/lib/*.tcl) $(TILE_SDC) /opt/signoff/sdc.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_RC)
 
 tile-views: $(TILE_LEF) $(foreach corner,ss tt ff,$(TILE_VIEWS)/attn_tile_$(corner).lib)
 
 .PRECIOUS: $(TILE_VIEWS)/stamps/%
-$(TILE_VIEWS)/stamps/%: $(TILE_BUILD)/place.odb FORCE
+$(TILE_VIEWS)/stamps/%: $(TILE_BUILD)/finish.odb FORCE
 	$(call stamp,$(VIEW_INPUTS) $(VIEW_LIBS_$*),$(LAYOUT) $(TOOL_VERSIONS))
 
 define view_session

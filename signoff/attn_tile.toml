@@ -3,7 +3,8 @@ design = "designs/attn_tile.json"
 
 [files]
 synth = "build/attn_tile/synth.v"
-def = "build/attn_tile/place.def"
+def = "build/attn_tile/finish.def"
+gds = "build/attn_tile/attn_tile.gds"
 
 [[mode]]
 name = "func"
