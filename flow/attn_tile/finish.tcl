@@ -9,15 +9,6 @@ filler_placement [concat {*}[lmap flavour {R L SL} { list FILLER_ASAP7_75t_$flav
 global_connect
 check_placement
 
-# NET NAMES
-# The own lane's registers drive nets that still carry their ports' names, which the port buffers took off the
-# ports. In the netlist such a name would read as the port's bit, so they are renamed ahead of every output.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set port [$block findBTerm [$net getName]]
-  if {$port ne "NULL" && [$port getNet] ne $net} { $net rename [string map {[ _ ] ""} [$net getName]]_lane }
-}
-
 # OUTPUTS
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 save_stage $build finish

@@ -67,7 +67,7 @@ proc feedthrough_buffers {buffer {share 0.5}} {
       $iterm disconnect
       [$inst findITerm $pin] connect $inner
     }
-    set cell [odb::dbInst_create $block $master feedthrough_$name]
+    set cell [odb::dbInst_create $block $master feedthrough_[plain_name $name]]
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $inner
     lassign [pin_centre $name] x y
@@ -90,16 +90,24 @@ proc buffer_outputs {buffer} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] } }
     if {$driver eq "" || [string match BUF* [$driver getName]] || [string match TIE* [$driver getName]]} continue
     set name [$bterm getName]
+    if {[$net getName] eq $name} { $net rename [plain_name $name]_inner }
     set port_net [odb::dbNet_create $block ${name}_out]
     $bterm disconnect
     $bterm connect $port_net
-    set cell [odb::dbInst_create $block $master output_$name]
+    set cell [odb::dbInst_create $block $master output_[plain_name $name]]
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $port_net
     place_near $cell {*}[pin_centre $name]
     incr count
   }
   puts "ports: $count output buffers"
+}
+
+# A port's name without brackets, for the cells and nets made for it. An instance name that ends in a bit index
+# reads as a member of an array in the SPEF, where the timer then finds no such instance. A net left with the
+# name of a port that it no longer reaches would read as the port's bit in the netlist.
+proc plain_name {port} {
+  string map {[ _ ] ""} $port
 }
 
 # Put a cell near a point (um) inside the core, for the detailed placer to legalize
