@@ -141,3 +141,19 @@ Rerun of the changed checks
    * - hold, shift, FF (ps)
      -
      - +8.1
+
+``--only gatesim,power,ir`` then ran alone, with 30 GB free, and passed in 34 minutes: the final netlist in the bench (22 items), 16.5 mW at TT on the sustained run (100% of 150,105 pins annotated, leakage 0.12 mW, clock 3.3 mW) and a static drop of 0.31% on VDD and 0.39% on VSS against the tile's 1%, both worst at the first buffer behind the tile-wide clock gate.
+
+Second full run
+===============
+
+The whole sign-off then ran again on the renamed tile (``--record``, 40 minutes) and failed only in ``structure``, on the same constant outputs and unread inputs as before.
+All 24 other checks that apply passed, among them slack (setup +2.1 ps at SS on ``res_in[280]`` to ``res_out[328]``, hold +7.7 ps at FF), parasitics, clocks, sdc, drc, lvs, routing, gatesim, power (16.5 mW) and ir (0.39%).
+The record check wrote 23 figures to ``runs/signoff.csv`` and compared none.
+
+Open after this run:
+
+- ``[[allow]]`` entries for ``bus_out_q[255:240]`` (constant) and for ``res_in[767:720]`` and ``test_mode`` (unread), each with its reason;
+- ``runs/signoff.csv`` to be committed once the configuration is settled;
+- 4 gcell edges over the global router's reserve, which detailed routing absorbs;
+- setup at SS has 2.1 ps in hand, on the feedthroughs, whose 45 ps budget the repeater and its wire fill.
