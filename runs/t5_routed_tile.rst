@@ -14,7 +14,8 @@ It has 331 buffers, and the tree builder reports a latency of 254 to 270 ps and 
 Extracted, the mean arrival at the registers is 247.5 ps at SS and 152.0 ps at FF, and sign-off measures 246 ps, 23 ps of skew, 16 ps of port skew and 27 ps of clock slew.
 
 Global routing uses M2 to M6 for signals and M4 to M6 for the clock, with the platform's 25% reserve on each layer.
-It ends with 4 gcell edges one track over the reserve, all with free tracks (GRT-9010), in one column at x = 28 um, where every feedthrough crosses the adders of the middle PE rows:
+It ends with 5 gcell edges, and 4 after the incremental route behind the repairs, each one track over the reserve and none short of physical tracks.
+They lie in one column at x = 28 um, where every feedthrough crosses the adders of the middle PE rows:
 
 .. code-block:: text
 
@@ -22,7 +23,6 @@ It ends with 4 gcell edges one track over the reserve, all with free tracks (GRT
    M4              238349        134865           56.58%             1 /  0 /  3
    M6              143377         91169           63.59%             1 /  0 /  1
    Total          1117776        505518           45.23%             3 /  0 /  5
-   Tightest area (21.7, 62.7) (23.9, 65.0) um: 105% of what detailed routing can fill
 
 More rounds of rip-up, a smaller reserve on M6 or on all layers, routability-driven placement and padding of the full adders each left 2 to 10 such edges, so none was kept.
 Detailed routing closes with no violation in 8 s (3,742 markers after the first pass).
