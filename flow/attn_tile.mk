@@ -26,6 +26,7 @@ $(eval $(call layout_stage,attn_tile,finish,$(TILE_BUILD)/route.odb $(KIT_FAST_L
 
 # GDS
 # The routed DEF with the cells' own layouts, merged by KLayout with the platform's layer map
+PYTHON_EXE ?= python3
 
 $(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/finish.odb FORCE
 	$(call stamp,$(TILE_BUILD)/finish.def flow/lib/merge_gds.py $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT),$(PYTHON_EXE))
