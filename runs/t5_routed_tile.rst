@@ -28,6 +28,9 @@ More rounds of rip-up, a smaller reserve on M6 or on all layers, routability-dri
 Detailed routing closes with no violation in 8 s (3,742 markers after the first pass).
 The kit has no antenna rules, and ``check_antennas`` finds nothing.
 
+The GDS is streamed from the finished DEF by KLayout, with the kit's cell layouts in place of their LEF views and the platform's layer map, which puts pins on datatype 251; drc and lvs read it as it is.
+The merge stops if a placed cell has no layout: given the RVT layouts alone, it stopped with ``gds: 124 cells have no layout, such as AND2x2_ASAP7_75t_L``.
+
 .. list-table::
    :header-rows: 1
 
