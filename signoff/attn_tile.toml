@@ -82,3 +82,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# PORTS THAT CARRY NOTHING
+# Every tile is the same copy, so the last Q pair's lanes leave as zero and the lanes of the tile to the west
+# would enter past the 720 bits that pass on; the top leaves those pins open.
+[[allow]]
+what = "constant_output"
+names = [
+  "bus_out_q[240]", "bus_out_q[241]", "bus_out_q[242]", "bus_out_q[243]", "bus_out_q[244]", "bus_out_q[245]",
+  "bus_out_q[246]", "bus_out_q[247]", "bus_out_q[248]", "bus_out_q[249]", "bus_out_q[250]", "bus_out_q[251]",
+  "bus_out_q[252]", "bus_out_q[253]", "bus_out_q[254]", "bus_out_q[255]"
+]
+reason = "the operand bus shifts one Q pair out a tile, so the top 16 bits of bus_out_q are zero in every copy"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "res_in[720]", "res_in[721]", "res_in[722]", "res_in[723]", "res_in[724]", "res_in[725]", "res_in[726]",
+  "res_in[727]", "res_in[728]", "res_in[729]", "res_in[730]", "res_in[731]", "res_in[732]", "res_in[733]",
+  "res_in[734]", "res_in[735]", "res_in[736]", "res_in[737]", "res_in[738]", "res_in[739]", "res_in[740]",
+  "res_in[741]", "res_in[742]", "res_in[743]", "res_in[744]", "res_in[745]", "res_in[746]", "res_in[747]",
+  "res_in[748]", "res_in[749]", "res_in[750]", "res_in[751]", "res_in[752]", "res_in[753]", "res_in[754]",
+  "res_in[755]", "res_in[756]", "res_in[757]", "res_in[758]", "res_in[759]", "res_in[760]", "res_in[761]",
+  "res_in[762]", "res_in[763]", "res_in[764]", "res_in[765]", "res_in[766]", "res_in[767]"
+]
+reason = "the result lanes shift one lane of 48 bits a tile, so the top lane of res_in has nowhere to go"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take only scan_en, and test_mode is kept as a port so that every level has the same test interface"
