@@ -64,6 +64,17 @@ Area is the standard-cell area without taps and fill.
      - 604,245
      - not run
      - ``t4_flat_timing_placed.rst``
+   * - t5
+     - ``attn_tile``
+     - routed, filled, GDS; full sign-off
+     - +2.1 (sign-off, extracted)
+     - 0
+     - +7.7 (FF)
+     - 4 gcell edges one track over the reserve; 0 after detailed route
+     - 0
+     - 37,956
+     - 5,866
+     - ``t5_port_budget_reference.rst``, ``t5_routed_tile.rst``
 
 Records of runs that are not layouts:
 
