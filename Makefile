@@ -98,6 +98,7 @@ include tools/checks.mk
 include checks/scan.mk
 include checks/power.mk
 include checks/flat_timing.mk
+include flow/handoff.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks
@@ -145,6 +146,29 @@ check-cell-mix:
 	CELL_MIX_DEF=$(TOP_BUILD)/$(CELL_MIX_STAGE).def MACRO_LEFS=$(TILE_LEF) CELL_MIX_OUT=$(CHECKS)/cell_mix/bastia_attn.txt \
 	  $(CELL_MIX) 2>&1 | tee $(CHECKS)/cell_mix/bastia_attn.log
 	python3 checks/cell_mix.py $(CHECKS)/cell_mix/attn_tile.txt $(CHECKS)/cell_mix/bastia_attn.txt
+
+# FULL SIGN-OFF
+# Both levels to GDS, the sign-off command on each, tile first, and the project's own checks on the final
+# databases. Every step runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated \
+  FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
+  FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
+  FLAT_TOP_SPEF_SS=$(TOP_BUILD)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_BUILD)/finish.spef
+
+signoff:
+	$(MAKE) gds-tile tile-views gds-top handoff
+	@failed=""; \
+	signoff run signoff/attn_tile.toml --record --out $(SIGNOFF_OUT)/attn_tile || failed="$$failed attn_tile"; \
+	signoff run signoff/bastia_attn.toml --record --out $(SIGNOFF_OUT)/bastia_attn || failed="$$failed bastia_attn"; \
+	$(MAKE) reset-check || failed="$$failed reset-check"; \
+	$(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
+	$(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
+	$(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
+	$(MAKE) power-estimate || failed="$$failed power-estimate"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 # Three independent lines run side by side, each stopping at its first failure: the testbench and mutants of
 # each level, and the layout of both levels through placement with its checks.

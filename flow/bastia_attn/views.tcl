@@ -1,0 +1,28 @@
+set corner $::env(VIEW_CORNER)
+set handoff $::env(HANDOFF)
+file mkdir $handoff
+
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(KIT_CELL_LEFS) { read_lef $lef }
+read_lef build/attn_tile_views/attn_tile.lef
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_liberty build/attn_tile_views/attn_tile_$corner.lib
+foreach script [lsort [glob flow/lib/*.tcl]] { source $script }
+read_db build/bastia_attn/finish.odb
+read_spef build/bastia_attn/finish.spef
+
+# TIMING VIEW
+# The routed top with its extracted wires, its propagated clocks and the tiles' views of the same corner. The
+# clock ports are left undriven under timing_views, because a model counts their driving cell into every arc.
+set ::timing_views 1
+set ::clock_tree_built 1
+read_constraints constraints/bastia_attn/func.sdc
+set_propagated_clock [all_clocks]
+read_spef build/bastia_attn/finish.spef
+report_clock_latency
+write_timing_model -library_name bastia_attn_$corner -cell_name bastia_attn $handoff/bastia_attn_$corner.lib
+
+# ABSTRACT
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $handoff/bastia_attn.lef
+}

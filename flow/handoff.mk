@@ -1,0 +1,44 @@
+.PHONY: handoff
+
+# HAND-OFF VIEWS
+# What chip integration takes of the array: the merged GDS, the abstract, timing models at SS, TT and FF, each
+# written in a session of its own, the netlists and parasitics of both levels, and the constraints by mode.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_COPIES := $(HANDOFF)/bastia_attn.gds $(HANDOFF)/bastia_attn.v $(HANDOFF)/bastia_attn.spef \
+  $(HANDOFF)/attn_tile.gds $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef \
+  $(HANDOFF)/bastia_attn_func.sdc $(HANDOFF)/bastia_attn_shift.sdc $(HANDOFF)/attn_tile_func.sdc \
+  $(HANDOFF)/attn_tile_shift.sdc
+
+handoff: $(HANDOFF)/bastia_attn.lef $(foreach corner,ss tt ff,$(HANDOFF)/bastia_attn_$(corner).lib) $(HANDOFF_COPIES)
+
+HANDOFF_VIEW_INPUTS = $(TOP_BUILD)/finish.odb $(TOP_BUILD)/finish.spef flow/bastia_attn/views.tcl $(TILE_LEF) \
+  $(wildcard flow/lib/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_RC)
+
+.PRECIOUS: $(HANDOFF)/stamps/%
+$(HANDOFF)/stamps/%: $(TOP_BUILD)/finish.odb $(TILE_VIEWS)/attn_tile_%.lib FORCE
+	$(call stamp,$(HANDOFF_VIEW_INPUTS) $(TILE_VIEWS)/attn_tile_$*.lib $(VIEW_LIBS_$*),$(LAYOUT) $(TOOL_VERSIONS))
+
+define handoff_session
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF=$(HANDOFF) VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" $(LAYOUT) flow/bastia_attn/views.tcl 2>&1 \
+	  | tee $(HANDOFF)/logs/$(1).log
+endef
+
+# The slow session also writes the abstract
+$(HANDOFF)/bastia_attn.lef $(HANDOFF)/bastia_attn_ss.lib &: $(HANDOFF)/stamps/ss
+	$(call handoff_session,ss)
+
+$(HANDOFF)/bastia_attn_%.lib: $(HANDOFF)/stamps/%
+	$(call handoff_session,$*)
+
+# COPIES
+$(HANDOFF)/bastia_attn.gds: $(TOP_BUILD)/bastia_attn.gds
+$(HANDOFF)/attn_tile.gds: $(TILE_BUILD)/attn_tile.gds
+$(HANDOFF)/bastia_attn.v $(HANDOFF)/bastia_attn.spef: $(HANDOFF)/bastia_attn.%: $(TOP_BUILD)/finish.%
+$(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef: $(HANDOFF)/attn_tile.%: $(TILE_BUILD)/finish.%
+$(HANDOFF)/bastia_attn_%.sdc: constraints/bastia_attn/%.sdc
+$(HANDOFF)/attn_tile_%.sdc: constraints/attn_tile/%.sdc
+
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
