@@ -17,7 +17,7 @@ sdc = ["constraints/bastia_attn/shift.sdc"]
 [[macro]]
 name = "attn_tile"
 lef = "build/attn_tile_views/attn_tile.lef"
-gds = "build/attn_tile/final.gds"
+gds = "build/attn_tile/attn_tile.gds"
 lib = { slow = "build/attn_tile_views/attn_tile_ss.lib", typical = "build/attn_tile_views/attn_tile_tt.lib", fast = "build/attn_tile_views/attn_tile_ff.lib" }
 
 # Scan ports in functional mode: the tile's scan budget of 40% of the period, and chain 20 on the register clock
@@ -61,7 +61,7 @@ reason = "the request and acknowledge levels of the register port's four-phase h
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_cfg.request_write", "u_csr_cfg.request_address", "u_csr_cfg.request_data", "u_csr_core.read_value"]
+from = ["u_csr_cfg.request_write", "u_csr_cfg.request_address", "u_csr_cfg.request_data", "u_csr_core.read_data"]
 reason = "holding registers, stable while the handshake level that qualifies them is up"
 
 [[crossing]]
@@ -74,3 +74,19 @@ reason = "scan data reaches only the idle test inputs of the scan flops while sc
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test controls, held at one value in each mode"
+
+# PORTS THAT CARRY NOTHING
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses, so the interface ignores the two low address bits"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]",
+  "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
+  "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]",
+  "csr_wdata[31]"
+]
+reason = "the widest writable register is MARGIN with 13 bits, and bits that no register holds ignore writes"
