@@ -75,6 +75,17 @@ Area is the standard-cell area without taps and fill.
      - 37,956
      - 5,866
      - ``t5_port_budget_reference.rst``, ``t5_routed_tile.rst``
+   * - t7
+     - ``attn_tile``
+     - full sign-off, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +7.7 (FF)
+     - none after detailed route
+     - 0
+     - 37,956
+     - 5,814
+     - ``t7_tile_signoff.rst``
 
 Records of runs that are not layouts:
 

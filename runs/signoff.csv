@@ -1,15 +1,15 @@
 name,figure,value
 attn_tile,bench_halfload_cycles_per_block,400
-attn_tile,bench_halfload_from_ns,717
-attn_tile,bench_halfload_to_ns,1428
-attn_tile,bench_idle_from_ns,318
-attn_tile,bench_idle_to_ns,852
+attn_tile,bench_halfload_from_ns,362
+attn_tile,bench_halfload_to_ns,1073
+attn_tile,bench_idle_from_ns,229
+attn_tile,bench_idle_to_ns,585
 attn_tile,bench_onepass_cycles_per_block,224
-attn_tile,bench_onepass_from_ns,955
-attn_tile,bench_onepass_to_ns,1752
+attn_tile,bench_onepass_from_ns,557
+attn_tile,bench_onepass_to_ns,955
 attn_tile,bench_sustained_cycles_per_block,359
-attn_tile,bench_sustained_from_ns,1433
-attn_tile,bench_sustained_to_ns,2390
+attn_tile,bench_sustained_from_ns,794
+attn_tile,bench_sustained_to_ns,1433
 attn_tile,cell_area_um2,5813.79
 attn_tile,core_area_um2,8754.65
 attn_tile,die_area_um2,9222.49
@@ -17,7 +17,7 @@ attn_tile,excepted_endpoints,0
 attn_tile,exceptions,4
 attn_tile,hold_slack_ns,0.007728
 attn_tile,period_ns,0.8889
-attn_tile,power_mw,16.5095
+attn_tile,power_mw,15.2756
 attn_tile,setup_slack_ns,0.002067
 attn_tile,synth_cells,32712
 attn_tile,timed_endpoints,23862
