@@ -86,6 +86,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 	  macro_libs "$(TILE_LIB)" sdc $(TOP_SDC) out $(TOP_BUILD) files "$(TOP_RTL)" 2>&1 | tee $(TOP_BUILD)/logs/synth.log
 
 include flow/bastia_attn.mk
+include flow/bastia_attn_route.mk
 
 # PICTURES FOR THE DOCUMENTS
 # The README's picture is the placed top, made small enough to commit.

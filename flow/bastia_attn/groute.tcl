@@ -1,0 +1,33 @@
+source flow/bastia_attn/setup.tcl
+source flow/bastia_attn/scenes.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_top_scenes $sdc
+set_dont_use $::env(KIT_DONT_USE)
+
+# GLOBAL ROUTE
+# Signals up to M7, which the tiles leave free over themselves; M8 and M9 hold only the power mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_scene_constraints $sdc
+report_scenes $build/reports/groute_routed.rpt "global route, before repair"
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+join_fence mid_stage
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt
+save_stage $build groute
+
+# REPORTS
+estimate_parasitics -global_routing
+read_scene_constraints $sdc
+report_scenes $build/reports/groute_timing.rpt "global route and repair"
+report_tree $build/reports/groute_clock.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.rpt

@@ -1,0 +1,29 @@
+.PHONY: cts-top groute-top route-top finish-top eco-top gds-top
+
+# TOP AFTER PLACEMENT
+# From the clock tree on, the stages time the fast corner beside the slow one, the tiles by their fast view.
+TOP_ROUTE_INPUTS = $(KIT_FAST_LIBS) $(TILE_VIEWS)/attn_tile_ff.lib flow/bastia_attn/scenes.tcl
+
+cts-top: $(TOP_BUILD)/cts.odb
+groute-top: $(TOP_BUILD)/groute.odb
+route-top: $(TOP_BUILD)/route.odb
+finish-top: $(TOP_BUILD)/finish.odb
+gds-top: $(TOP_BUILD)/bastia_attn.gds
+
+$(eval $(call layout_stage,bastia_attn,cts,$(TOP_BUILD)/place.odb $(TOP_ROUTE_INPUTS)))
+$(eval $(call layout_stage,bastia_attn,groute,$(TOP_BUILD)/cts.odb $(TOP_ROUTE_INPUTS)))
+$(eval $(call layout_stage,bastia_attn,route,$(TOP_BUILD)/groute.odb $(TOP_ROUTE_INPUTS)))
+$(eval $(call layout_stage,bastia_attn,finish,$(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(KIT_RCX)))
+
+# GDS
+# The routed top with the cells' layouts and the routed tile's own GDS in place of its abstract
+TOP_GDS_INPUTS = $(TOP_BUILD)/finish.def $(TILE_LEF) $(TILE_BUILD)/attn_tile.gds flow/lib/merge_gds.py \
+  $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT)
+
+$(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/attn_tile.gds FORCE
+	$(call stamp,$(TOP_GDS_INPUTS),$(PYTHON_EXE))
+
+$(TOP_BUILD)/bastia_attn.gds: $(TOP_BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TOP_BUILD)/finish.def --tech $(KIT_LYT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_LEF) --gds $(KIT_GDS) $(TILE_BUILD)/attn_tile.gds \
+	  --out $@ 2>&1 | tee $(TOP_BUILD)/logs/gds.log
