@@ -3,6 +3,9 @@ source flow/bastia_attn/scenes.tcl
 read_db $build/place.odb
 read_top_scenes $sdc
 set_dont_use $::env(KIT_DONT_USE)
+# The scan flops may be resized and change flavour in repair. The kit's list bars them only so that no new
+# one is made, and the operand bus leaves the ingress too slowly from the smallest.
+unset_dont_use [get_lib_cells */SDFHx*]
 
 # CLOCK TREES
 # Both clocks enter on the west edge. The tiles' clock pins sit on their south edges, so the spine of clk runs in

@@ -4,6 +4,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_top_scenes $sdc
 set_dont_use $::env(KIT_DONT_USE)
+unset_dont_use [get_lib_cells */SDFHx*]
 
 # GLOBAL ROUTE
 # Signals up to M7, which the tiles leave free over themselves; M8 and M9 hold only the power mesh.
