@@ -16,7 +16,8 @@ $(eval $(call layout_stage,bastia_attn,route,$(TOP_BUILD)/groute.odb $(TOP_ROUTE
 $(eval $(call layout_stage,bastia_attn,finish,$(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(KIT_RCX)))
 
 # GDS
-# The routed top with the cells' layouts and the routed tile's own GDS in place of its abstract
+# The routed top with the cells' layouts and the routed tile's own GDS in place of its abstract. The reader takes
+# a relative LEF path from the DEF's folder, so the tile's files are given in full.
 TOP_GDS_INPUTS = $(TOP_BUILD)/finish.def $(TILE_LEF) $(TILE_BUILD)/attn_tile.gds flow/lib/merge_gds.py \
   $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT)
 
@@ -25,5 +26,5 @@ $(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/attn_tile.gds FOR
 
 $(TOP_BUILD)/bastia_attn.gds: $(TOP_BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TOP_BUILD)/finish.def --tech $(KIT_LYT) \
-	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(TILE_LEF) --gds $(KIT_GDS) $(TILE_BUILD)/attn_tile.gds \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(TILE_LEF)) --gds $(KIT_GDS) $(abspath $(TILE_BUILD)/attn_tile.gds) \
 	  --out $@ 2>&1 | tee $(TOP_BUILD)/logs/gds.log

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/bastia_attn/synth.v"
-def = "build/bastia_attn/place.def"
+def = "build/bastia_attn/finish.def"
+gds = "build/bastia_attn/bastia_attn.gds"
 
 [[mode]]
 name = "func"

@@ -7,9 +7,12 @@ set_dont_use $::env(KIT_DONT_USE)
 unset_dont_use [get_lib_cells */SDFHx*]
 
 # GLOBAL ROUTE
-# Signals up to M7, which the tiles leave free over themselves; M8 and M9 hold only the power mesh.
+# Signals up to M7, which the tiles leave free over themselves; M8 and M9 hold only the power mesh. M7 keeps
+# less in reserve, because it carries 4% of its tracks and the few edges that overflowed at 0.25 lay beside the
+# tiles' west edge, where the bus turns onto them.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.1
 global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_scene_constraints $sdc
