@@ -55,7 +55,11 @@ set fixed {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [port_repeater "scan_out\[$chain\]" BUFx4f_ASAP7_75t_SL \
     [expr {$tiles_east + 2.0 + 2.0 * ($chain % 2)}] [expr {1.5 + 0.27 * ($chain / 2)}]]
-  lappend fixed [[lindex [$net getITerms] 0] getInst]
+  set repeater [[lindex [$net getITerms] 0] getInst]
+  # The repeater is named without the port's bit index, which the parasitics would read as an array member, so
+  # that extraction left both its nets unannotated.
+  $repeater rename return_[plain_name "scan_out\[$chain\]"]
+  lappend fixed $repeater
 }
 
 # TIE CELLS
