@@ -55,10 +55,12 @@ set fixed {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [port_repeater "scan_out\[$chain\]" BUFx4f_ASAP7_75t_SL \
     [expr {$tiles_east + 2.0 + 2.0 * ($chain % 2)}] [expr {1.5 + 0.27 * ($chain / 2)}]]
+  # The repeater and the net from the tile are named without the port's bit index. The parasitics read such a
+  # repeater as an array member and left both its nets unannotated, and a net that keeps the port's name reads as
+  # the port's bit in the netlist, where it met the repeater's output in a loop.
   set repeater [[lindex [$net getITerms] 0] getInst]
-  # The repeater is named without the port's bit index, which the parasitics would read as an array member, so
-  # that extraction left both its nets unannotated.
   $repeater rename return_[plain_name "scan_out\[$chain\]"]
+  [[$repeater findITerm A] getNet] rename [plain_name "scan_out\[$chain\]"]_inner
   lappend fixed $repeater
 }
 
