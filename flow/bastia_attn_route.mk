@@ -1,4 +1,4 @@
-.PHONY: cts-top groute-top route-top finish-top eco-top gds-top
+.PHONY: cts-top groute-top route-top finish-top gds-top
 
 # TOP AFTER PLACEMENT
 # From the clock tree on, the stages time the fast corner beside the slow one, the tiles by their fast view.
