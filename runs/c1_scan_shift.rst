@@ -127,3 +127,5 @@ Not checked
 - The simulation has no timing, so shift timing at 100 MHz is left to the shift constraints. A scratch testbench put 100 buffers on one flop's clock with no race in the simulator, so the clock tree of a routed netlist should not need delays.
 - Capture cycles with ``scan_en`` low, and any test pattern beyond shift, are not simulated.
 - That no chain ends on a synchronizer's first stage is left to the placement's own check.
+
+The same check was run on the routed netlists of both levels (written from the finish stage of t6 and t7, without fill and taps): all 16 tile chains and all 21 top chains passed, with the lengths and polarities above.

@@ -39,3 +39,5 @@ With both resets released together, 12 ``clk`` cycles of core reset and 3 ``cfg_
 
 On the good inputs every check passes: the floorplan check on both levels, the layout messages of both levels, the cell mix (9.7% SLVT of 604,245 cells, 99.8% of 91,961 flops gated) and the reset check at the minimum power-up reset.
 The equivalence check of the tile was not run on a bad netlist.
+
+On the routed levels of t6 and t7 the cell mix is 10.9% SLVT of 644,056 cells and 99.8% of 91,961 flops behind a clock gate.

@@ -75,6 +75,17 @@ Area is the standard-cell area without taps and fill.
      - 37,956
      - 5,866
      - ``t5_port_budget_reference.rst``, ``t5_routed_tile.rst``
+   * - t6
+     - ``bastia_attn``
+     - routed, filled, GDS; sign-off groups
+     - +22.6 (sign-off, tiles by their views)
+     - 0
+     - +7.8 (FF)
+     - 1 gcell edge at global route; 0 after detailed route
+     - router 0; sign-off DRC no verdict, LVS 16 shorts
+     - 36,760 own
+     - 6,169 own
+     - ``t6_top_route.rst``
    * - t7
      - ``attn_tile``
      - full sign-off, SIGNOFF PASS
