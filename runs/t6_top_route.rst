@@ -174,7 +174,17 @@ DRC was stopped after 89 of the 347 sampled windows, because its 15 processes he
 Read by hand, those windows held markers of rules outside those that stock blocks break (GCUT.AUX.1, M4.W.5, M2.A.1, V1.M2.EN.2, M5.W.5, M3.A.1, ACTIVE.FIN.EX.1), but every one lay in the 0.6 um margin that a window carries and outside the window itself, where the check does not count them.
 The other 258 windows were not checked.
 
-LVS ran alone afterwards (``--only lvs``, 8 cores) and had not finished when this record was written, so it has no verdict.
+LVS then ran alone (``--only lvs -j 8``, 10 minutes) and failed on 16 shorts, with opens, ports and wells clean:
+
+.. code-block:: text
+
+   fail shorts: 16 shorts: _31996_ to _31997_ to _31998_ to _31999_, _30440_ to _30441_ to _30442_ to _30443_, ...
+
+   _31996_ ( g_tile\[9\].u_tile bus_out_q[240] ) ( g_tile\[10\].u_tile bus_in_q[240] )
+
+Each short joins the top's nets from one tile's ``bus_out_q[255:240]`` to the next tile's inputs.
+Inside the tile those 16 outputs are one net, held low by a single tie cell (``bus_out_q[240]`` with the pins ``bus_out_q[241]`` to ``[255]`` on it in ``build/attn_tile/finish.def``), so the tile's GDS joins nets that the top keeps apart.
+The fix belongs to the tile, a tie cell for each of these outputs, as the top gives each tied tile input its own; the top was not changed for it.
 
 Still failing or open:
 
@@ -183,7 +193,7 @@ Still failing or open:
 * levels: the tile has no whole sign-off run of its own on this GDS.
 * record: ``runs/signoff.csv`` has no row for the top yet, since the run is not signed off.
 * drc: no verdict, since the run was stopped after 89 of its 347 windows.
-* lvs: no verdict.
+* lvs: 16 shorts through the tile's tied ``bus_out_q[255:240]``, to be mended in the tile.
 
 No ECO stage was needed, since setup and hold met at sign-off.
 Flat timing through the tiles was not run on the routed top.
