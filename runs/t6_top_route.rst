@@ -197,3 +197,6 @@ Still failing or open:
 
 No ECO stage was needed, since setup and hold met at sign-off.
 Flat timing through the tiles was not run on the routed top.
+
+After this record, ``signoff/bastia_attn.toml`` names the register port's holding register ``u_csr_core.read_data`` in its crossing entry, lists ``csr_addr[1:0]`` and ``csr_wdata[31:13]`` as unread with the interface's reason, and points at the tile's GDS under the name that the flow writes.
+A run of ``--only structure,crossings,levels`` on the same layout then passed structure (7 of 7) and crossings (7 of 7), and failed levels as above.
