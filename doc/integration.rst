@@ -30,7 +30,7 @@ Views
    * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
      - the top's constraints by mode, and those of the tile for flat timing
 
-The constraints source the sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean clock arrival at the port registers.
+The constraints source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean clock arrival at the port registers.
 The timing models carry no driving cell on the clock ports, so the integrating level adds its own.
 
 Placement

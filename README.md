@@ -10,7 +10,7 @@ The picture is the placed top of run t3 (`make doc-pictures`, which also draws t
 
 **Status: not signed off.** The tile `attn_tile` gives SIGNOFF PASS (run t7).
 The top `bastia_attn` is routed to a merged GDS (run t6), but its full sign-off has not passed; what fails stands in `signoff/pending`.
-The figures below come from commit FIGURES_COMMIT and name the run in `runs/` (or the testbench run) that made each.
+The figures below come from commit c0df1d0, whose RTL, constraints and flow the runs were made from, and name the run in `runs/` (or the testbench run) that made each.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -36,7 +36,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests and the four-state reset check, then three lines side by side: the testbench and mutants of each level under the sign-off command, and the layout of both levels through placement with its checks.
 These are the layout messages (unconstrained endpoints, unmatched constraints, illegal placement, unconnected supplies), the floorplan and scan targets, the equivalence of the placed tile's netlist with the RTL, the cell mix, the scan shift of both netlists and the early sign-off of each level.
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
-It took 21 minutes on 15 shared cores.
+It took 15 to 21 minutes on 15 shared cores.
 
 `make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix and the power estimate.
 It runs every step even after a failure and fails if any did. The tile's sign-off alone took about an hour (t7); the whole target has not been run in one go.
