@@ -97,6 +97,17 @@ Area is the standard-cell area without taps and fill.
      - 37,956
      - 5,814
      - ``t7_tile_signoff.rst``
+   * - t8
+     - both, flat
+     - routed, flat timing of all 16 tiles, ``func``
+     - +11.1
+     - 0
+     - +7.5 (FF)
+     - not run
+     - not run
+     - 644,056
+     - not run
+     - ``t8_flat_timing_routed.rst``
 
 Records of runs that are not layouts:
 
