@@ -103,6 +103,37 @@ proc buffer_outputs {buffer} {
   puts "ports: $count output buffers"
 }
 
+# Give each output port that a tie cell holds a tie cell of its own, beside its pin. With one tie on several ports,
+# the block's layout joins nets that the level above keeps apart, and LVS of that level finds shorts.
+proc tie_outputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set ports [$net getBTerms]
+    if {[llength $ports] < 2} continue
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tie $iterm }
+    }
+    if {$tie eq ""} {
+      error "ports: net [$net getName] joins [llength $ports] ports and no tie cell holds it"
+    }
+    set master [[$tie getInst] getMaster]
+    set pin [[$tie getMTerm] getName]
+    foreach bterm [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ports] 1 end] {
+      set name [$bterm getName]
+      set port_net [odb::dbNet_create $block tie_[plain_name $name]]
+      $bterm disconnect
+      $bterm connect $port_net
+      set cell [odb::dbInst_create $block $master tie_[plain_name $name]]
+      [$cell findITerm $pin] connect $port_net
+      place_near $cell {*}[pin_centre $name]
+      incr count
+    }
+  }
+  puts "ports: $count tie cells added, one a held output"
+}
+
 # A port's name without brackets, for the cells and nets made for it. An instance name that ends in a bit index
 # reads as a member of an array in the SPEF, where the timer then finds no such instance. A net left with the
 # name of a port that it no longer reaches would read as the port's bit in the netlist.
