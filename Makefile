@@ -153,24 +153,35 @@ check-cell-mix:
 
 # FULL SIGN-OFF
 # Both levels to GDS, the sign-off command on each, tile first, and the project's own checks on the final
-# databases. Every step runs even when one before it fails, and the target fails if any did.
+# databases. The tile's sign-off runs beside the top's layout and the checks, which need only its views; the top's
+# sign-off waits for it, since it reads the tile's verdict. Every step runs even when one before it fails, and the
+# target fails if any did.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS := 8
 FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated \
   FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
   FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
   FLAT_TOP_SPEF_SS=$(TOP_BUILD)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_BUILD)/finish.spef
 
 signoff:
-	$(MAKE) gds-tile tile-views gds-top handoff
-	@failed=""; \
-	signoff run signoff/attn_tile.toml --record --out $(SIGNOFF_OUT)/attn_tile || failed="$$failed attn_tile"; \
-	signoff run signoff/bastia_attn.toml --record --out $(SIGNOFF_OUT)/bastia_attn || failed="$$failed bastia_attn"; \
+	$(MAKE) gds-tile tile-views
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/attn_tile.failed; failed=""; \
+	{ signoff run signoff/attn_tile.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/attn_tile \
+	    > $(SIGNOFF_OUT)/attn_tile.log 2>&1 || touch $(SIGNOFF_OUT)/attn_tile.failed; } & tile=$$!; \
+	top=1; $(MAKE) gds-top || { failed="$$failed top-layout"; top=0; }; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
 	$(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
-	$(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
 	$(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
 	$(MAKE) power-estimate || failed="$$failed power-estimate"; \
+	$(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
+	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
+	test ! -e $(SIGNOFF_OUT)/attn_tile.failed || failed="$$failed attn_tile"; \
+	if [ $$top = 1 ]; then \
+	  signoff run signoff/bastia_attn.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bastia_attn \
+	    || failed="$$failed bastia_attn"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
