@@ -28,9 +28,10 @@ Views
    * - ``bastia_attn.spef``, ``attn_tile.spef``
      - extracted parasitics of both levels, one set of rules for every corner
    * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
-     - the top's constraints by mode, and those of the tile for flat timing
+     - the top's constraints by mode, as the timer holds them on the routed top
 
-The constraints source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean clock arrival at the port registers.
+The port budgets count from the mean clock arrival at the port registers of the routed clock tree at SS.
+The written constraints hold that arrival as a reference pin (``-reference_pin``) of the delivered netlist, so they need no procedures of the project and match only that netlist.
 The timing models carry no driving cell on the clock ports, so the integrating level adds its own.
 
 Placement

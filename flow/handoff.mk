@@ -5,11 +5,10 @@
 # written in a session of its own, the netlists and parasitics of both levels, and the constraints by mode.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_COPIES := $(HANDOFF)/bastia_attn.gds $(HANDOFF)/bastia_attn.v $(HANDOFF)/bastia_attn.spef \
-  $(HANDOFF)/attn_tile.gds $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef \
-  $(HANDOFF)/bastia_attn_func.sdc $(HANDOFF)/bastia_attn_shift.sdc $(HANDOFF)/attn_tile_func.sdc \
-  $(HANDOFF)/attn_tile_shift.sdc
+  $(HANDOFF)/attn_tile.gds $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef
+HANDOFF_SDC := $(HANDOFF)/bastia_attn_func.sdc $(HANDOFF)/bastia_attn_shift.sdc
 
-handoff: $(HANDOFF)/bastia_attn.lef $(foreach corner,ss tt ff,$(HANDOFF)/bastia_attn_$(corner).lib) $(HANDOFF_COPIES)
+handoff: $(HANDOFF)/bastia_attn.lef $(foreach corner,ss tt ff,$(HANDOFF)/bastia_attn_$(corner).lib) $(HANDOFF_COPIES) $(HANDOFF_SDC)
 
 HANDOFF_VIEW_INPUTS = $(TOP_BUILD)/finish.odb $(TOP_BUILD)/finish.spef flow/bastia_attn/views.tcl $(TILE_LEF) \
   $(wildcard flow/lib/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_RC)
@@ -36,9 +35,17 @@ $(HANDOFF)/bastia_attn.gds: $(TOP_BUILD)/bastia_attn.gds
 $(HANDOFF)/attn_tile.gds: $(TILE_BUILD)/attn_tile.gds
 $(HANDOFF)/bastia_attn.v $(HANDOFF)/bastia_attn.spef: $(HANDOFF)/bastia_attn.%: $(TOP_BUILD)/finish.%
 $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef: $(HANDOFF)/attn_tile.%: $(TILE_BUILD)/finish.%
-$(HANDOFF)/bastia_attn_%.sdc: constraints/bastia_attn/%.sdc
-$(HANDOFF)/attn_tile_%.sdc: constraints/attn_tile/%.sdc
 
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# CONSTRAINTS
+# Each mode's constraints as the timer holds them on the routed top, written in a session of its own
+.PRECIOUS: $(HANDOFF)/stamps/sdc_%
+$(HANDOFF)/stamps/sdc_%: $(TOP_BUILD)/finish.odb FORCE
+	$(call stamp,$(HANDOFF_VIEW_INPUTS) flow/bastia_attn/handoff_sdc.tcl constraints/bastia_attn/$*.sdc,$(LAYOUT) $(TOOL_VERSIONS))
+
+$(HANDOFF)/bastia_attn_%.sdc: $(HANDOFF)/stamps/sdc_%
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF=$(HANDOFF) HANDOFF_MODE=$* $(LAYOUT) flow/bastia_attn/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$*.log
