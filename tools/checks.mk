@@ -55,12 +55,50 @@ equivalence-tile: $(EQUIVALENCE_TILE_INPUTS)/reference.v $(EQUIVALENCE_TILE_INPU
 
 # FOUR-STATE RESET CHECK
 # poppy simulates in four states, so every flop starts unknown; the check fails on exit code 1.
+# RESET_CHECK_STAGE other than rtl runs that layout stage's netlists of both levels instead, the top flat through
+# its 16 tiles, with the kit's cell models and without their timing. RESET_TOP_NETLIST and RESET_TILE_NETLIST
+# take other netlists.
 RESET_CHECK := $(BUILD)/reset_check
+RESET_CHECK_STAGE ?= rtl
+RESET_CHECK_THREADS ?= 4
+RESET_CHECK_TIME_LIMIT := 900
+RESET_TOP_NETLIST ?= $(TOP_BUILD)/$(RESET_CHECK_STAGE).v
+RESET_TILE_NETLIST ?= $(TILE_BUILD)/$(RESET_CHECK_STAGE).v
+
+ifeq ($(RESET_CHECK_STAGE),rtl)
+RESET_CHECK_OUT := $(RESET_CHECK)
 RESET_CHECK_FILES = tb/models/icg_model.v $(TOP_RTL) tests/reset/reset_x_tb.sv
+RESET_CHECK_OPTIONS :=
+RESET_CHECK_NEEDS :=
+else
+RESET_CHECK_OUT := $(RESET_CHECK)/$(RESET_CHECK_STAGE)
+RESET_CHECK_MODELS := $(foreach vt,$(KIT_VTS),$(RESET_CHECK)/models/cells_$(vt).v)
+RESET_CHECK_FILES = $(RESET_CHECK_MODELS) $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) tests/reset/reset_x_tb.sv
+RESET_CHECK_OPTIONS := -nospecify
+RESET_CHECK_NEEDS = $(RESET_CHECK_MODELS)
+endif
+
+# CELL MODELS
+# The kit models the RVT cells only, and the L and SL cells behave alike, so each flavour gets a copy under its
+# own names. Its clock gates replace tb/models/icg_model.v. The routed netlists also hold fill, tap and decap
+# cells, which need the kit's empty modules.
+RESET_KIT_MODELS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(KIT_DIR)/verilog/stdcell/empty.v
+
+$(RESET_CHECK)/models/cells_%.v: $(RESET_KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
 .PHONY: reset-check
-reset-check:
-	@mkdir -p $(RESET_CHECK)
-	printf '%s\n' $(RESET_CHECK_FILES) > $(RESET_CHECK)/files.f
-	poppy sim -f $(RESET_CHECK)/files.f --top reset_x_tb $(RESET_CHECK_ARGS) 2>&1 | tee $(RESET_CHECK)/reset_check.log
-	grep -q '^RESET CHECK PASS' $(RESET_CHECK)/reset_check.log
+reset-check: $(RESET_CHECK_NEEDS)
+	@for file in $(RESET_CHECK_FILES); do \
+	  test -f $$file || { echo "reset-check: FAIL, $$file does not exist"; exit 1; }; \
+	done
+	@mkdir -p $(RESET_CHECK_OUT)
+	printf '%s\n' $(RESET_CHECK_FILES) > $(RESET_CHECK_OUT)/files.f
+	rm -f $(RESET_CHECK_OUT)/reset_check.log
+	timeout $(RESET_CHECK_TIME_LIMIT) poppy sim $(RESET_CHECK_OPTIONS) --threads $(RESET_CHECK_THREADS) \
+	  --build-threads $(RESET_CHECK_THREADS) -f $(RESET_CHECK_OUT)/files.f --top reset_x_tb $(RESET_CHECK_ARGS) 2>&1 \
+	  | tee $(RESET_CHECK_OUT)/reset_check.log \
+	  || { echo "reset-check of $(RESET_CHECK_STAGE): FAIL, the simulation ended with an error or ran out of time"; exit 1; }
+	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/reset_check.log \
+	  || { echo "reset-check of $(RESET_CHECK_STAGE): FAIL, no pass line in $(RESET_CHECK_OUT)/reset_check.log"; exit 1; }
