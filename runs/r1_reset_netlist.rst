@@ -7,7 +7,7 @@ The netlists are the finish stage of the routed top and tile in the build folder
 The tile netlist was written before the tile flow gave each held output port its own tie cell, so it still has the shared tie net of t6's LVS record.
 
 The target is ``make reset-check RESET_CHECK_STAGE=finish``, which reads ``build/bastia_attn/finish.v`` and ``build/attn_tile/finish.v``.
-``RESET_TOP_NETLIST`` and ``RESET_TILE_NETLIST`` take other files, which is how the netlists of t6 and t7 and the bad copies below were given.
+``RESET_TOP_NETLIST`` and ``RESET_TILE_NETLIST`` take other files, which is how these netlists and the bad copies below were given.
 The top runs flat through its 16 tile instances with the kit's cell models and no timing, so every flop and latch starts unknown.
 The kit models only the RVT cells, so the check makes a copy of them for the L and SL flavours, and adds the kit's empty modules for the fill, tap and decap cells that the routed netlists contain.
 The clock gates come from the kit's models, so ``tb/models/icg_model.v`` is used by the RTL run alone.
