@@ -3,6 +3,11 @@
 CHECK_THREADS ?= $(THREADS)
 CHECK_LAYOUT = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
+# FLAT TIMING
+# laypnr writes each placed level's netlist and estimated wires, and times both levels as one netlist
+FLAT_LEVEL = laypnr -exit -no_init -no_splash -threads $(FLAT_THREADS)
+FLAT_TIMER = laypnr -exit -no_init -no_splash -threads $(FLAT_THREADS)
+
 # Messages of laypnr that fail a placed level
 LAYOUT_MESSAGES := tools/layout_messages.tsv
 
