@@ -7,8 +7,6 @@
 FLAT := $(BUILD)/flat_timing
 FLAT_THREADS := 4
 FLAT_MODES := func shift
-FLAT_LEVEL = openroad -exit -no_init -no_splash -threads $(FLAT_THREADS)
-FLAT_TIMER = sta -no_init -exit -threads $(FLAT_THREADS)
 
 FLAT_TILE_NETLIST ?= $(FLAT)/attn_tile.v
 FLAT_TOP_NETLIST ?= $(FLAT)/bastia_attn.v

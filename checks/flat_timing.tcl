@@ -68,7 +68,7 @@ if {$step eq "parasitics"} {
 if {$step ne "timing"} { fail "unknown step $step" }
 
 # INPUTS
-# A corner takes its own parasitics where a level has them per corner. Estimated ones are the same at both.
+# A level may have its parasitics per corner. Estimated ones are the same at both.
 set sdc [need_file "$mode constraints" [setting FLAT_SDC_DIR constraints/bastia_attn]/$mode.sdc]
 set corners {ss ff}
 set libraries [dict create ss [setting FLAT_SS_LIBS] ff [setting FLAT_FF_LIBS]]
@@ -117,14 +117,12 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # PARASITICS
+# Every corner reads its file with -corner, even where both corners share one. A single read_spef without
+# -corner has sta load the FF corner with the SS pin capacitances, which moved hold slack at FF by up to 10 ps.
 proc read_level {files {path ""}} {
   global corners
   set options [expr {$path eq "" ? {} : [list -path $path]}]
-  if {[dict get $files ss] eq [dict get $files ff]} {
-    read_spef {*}$options [dict get $files ss]
-  } else {
-    foreach corner $corners { read_spef -corner $corner {*}$options [dict get $files $corner] }
-  }
+  foreach corner $corners { read_spef -corner $corner {*}$options [dict get $files $corner] }
 }
 read_level $top_spef
 dict for {index tile} $tiles { read_level $tile_spef $tile }
