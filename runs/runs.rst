@@ -108,6 +108,17 @@ Area is the standard-cell area without taps and fill.
      - 644,056
      - not run
      - ``t8_flat_timing_routed.rst``
+   * - t9
+     - both, flat
+     - routed (t6 and t7), flat timing in the layout tool, ``func`` and ``shift``
+     - +11.1 (``func``), +275.1 (``shift``)
+     - 0
+     - +8.0 (FF, both modes)
+     - not run
+     - not run
+     - 644,056
+     - not run
+     - ``t9_flat_timing_timer.rst``
 
 Records of runs that are not layouts:
 

@@ -14,8 +14,8 @@ The figures below come from commit c0df1d0, whose RTL, constraints and flow the 
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +22.6 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t7, t6, t8 |
-| hold at FF | tile +7.7 ps (sign-off); top +7.8 ps (sign-off); flat across both routed levels +7.5 ps | t7, t6, t8 |
+| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +22.6 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t7, t6, t9 |
+| hold at FF | tile +7.7 ps (sign-off); top +7.8 ps (sign-off); flat across both routed levels +8.0 ps | t7, t6, t9 |
 | one-pass block at most 240 cycles | 224 cycles | testbench `onepass` |
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
 | size about 465,000 placed cells, 24 to 32 rows accepted | 644,056 at 32 rows, routed (16 x 37,956 + 36,760 of the top's own); 32 rows kept for the throughput limits | s1, t7 |
@@ -85,5 +85,5 @@ Open, each with its figure in `signoff/pending` where a check fails:
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
 - The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
 - The array has 644,056 cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
-- The four-state reset check runs on the RTL only, not yet on the netlists. Flat timing of the routed levels has passed in functional mode only; the shift mode has no verdict yet (t8).
+- The four-state reset check runs on the RTL only, not yet on the netlists. Flat timing of the routed levels of t6 and t7 passes in both modes (t9), but the layout after the tile's tie-cell change has not been timed flat.
 
