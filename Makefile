@@ -172,6 +172,7 @@ signoff:
 	top=1; $(MAKE) gds-top || { failed="$$failed top-layout"; top=0; }; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
+	$(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
 	$(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
 	$(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
 	$(MAKE) power-estimate || failed="$$failed power-estimate"; \

@@ -23,7 +23,6 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs
 set_case_analysis 0 [get_ports scan_en]
 buffer_outputs BUFx2_ASAP7_75t_R
-tie_outputs
 detailed_placement
 # The repeaters keep their cells and places, which placement and repair would trade for wire length. Repair
 # would also take the buffers off outputs with slack in hand, and every port needs its own.

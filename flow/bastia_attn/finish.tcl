@@ -1,6 +1,6 @@
 source flow/bastia_attn/setup.tcl
 source flow/bastia_attn/scenes.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_top_scenes $sdc
 
@@ -27,4 +27,10 @@ read_scene_constraints $sdc
 report_scenes $build/reports/finish_timing.rpt "routed, extracted"
 report_tree $build/reports/finish_clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/finish_electrical.rpt
+# The test controls are constant in both scenes, which hides their slew
+foreach scene {ss ff} {
+  set_mode $scene
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+report_check_types -max_slew -max_capacitance -violators >> $build/reports/finish_electrical.rpt
 report_design_area

@@ -20,6 +20,10 @@ report_scenes $build/reports/groute_routed.rpt "global route, before repair"
 
 # REPAIR
 global_route -start_incremental
+# Routed, test_mode reached the far tiles with 2.9 ns of slew, because the test controls are constant in both
+# scenes and their trees were left as placement built them. Their nets are repaired on the routed wires, ahead of
+# timing repair. A slew margin here buffered some 900 other nets and cost the longest feedthrough span 28 ps.
+repair_design -case_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 join_fence mid_stage

@@ -122,7 +122,8 @@ proc tie_outputs {} {
     set pin [[$tie getMTerm] getName]
     foreach bterm [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ports] 1 end] {
       set name [$bterm getName]
-      set port_net [odb::dbNet_create $block tie_[plain_name $name]]
+      # The net must not take the cell's name: a netlist with both under one name cannot be read back.
+      set port_net [odb::dbNet_create $block [plain_name $name]_tied]
       $bterm disconnect
       $bterm connect $port_net
       set cell [odb::dbInst_create $block $master tie_[plain_name $name]]

@@ -1,0 +1,56 @@
+source flow/bastia_attn/setup.tcl
+source flow/bastia_attn/scenes.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_top_scenes $sdc
+set_dont_use $::env(KIT_DONT_USE)
+unset_dont_use [get_lib_cells */SDFHx*]
+
+# EXTRACTED TIMING
+# Repair before routing works on global-route estimates, which read the longest feedthrough span a few ps better
+# than extraction. This stage repairs what extraction still finds failing, on the routed database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+write_spef $build/eco_before.spef
+foreach scene {ss ff} { read_spef -corner $scene $build/eco_before.spef }
+read_scene_constraints $sdc
+report_scenes $build/reports/eco_before.rpt "routed, extracted, before the ECO"
+
+# REPAIR
+# Unchanged cells are locked, so only new and resized cells move in legalization.
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+# Hold is left alone: its repair here pads every narrow endpoint and reroutes thousands of nets.
+repair_timing -setup -setup_margin 3 -skip_pin_swap
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+
+# REROUTE
+# Every net whose cells changed or moved loses its wires and is routed again.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+if {[dict size $touched]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+save_stage $build eco
