@@ -22,27 +22,27 @@ First review
      - First-fit packing opens pass 1 only after pass 0 row 1 refuses a sub-row, so one-row masks always pack into one pass. Back to back at about 230 cycles, with the predict pass and the bus costing the same as sustained, half load lands at 60 to 68% of sustained.
      - high
      - Half load is offered at the sustained block rate; Q lanes hold during value beats, bus and entry registers clock only for valid beats, predict uses the nibble multipliers alone. The run's mask pattern was changed again by S5.
-     - ``halfload``, ``idle`` and ``sustained`` bench runs; the power estimate of the first placed tile with its phase budget (run p1: half load 56.9%, idle 0.8% of sustained, at TT with estimated wires and ideal clocks)
+     - ``halfload``, ``idle`` and ``sustained`` bench runs; the power ratio check on the routed tile's netlist with its extracted wires, replaying tile 0's ports from each run (run p2: half load 56.6%, idle 1.6% of sustained at TT); the placed estimate with its phase budget (run p1)
    * - R2
      - 5,600 scan flops of 0.3645 um2 take 2,041 um2 of the 3,707 um2 that a 47 x 136 um tile allows at 58%, and the rest of the tile needs about as much again.
      - high
      - First outline about 51 x 145 um per tile and 910 x 151 um for the die, derived again from the first synthesis with the tile height fixed.
-     - tile floorplan script (width from the synthesized area at 58%); the floorplan check in CI
+     - tile floorplan script (width from the synthesized area at 58%); the floorplan check in CI; the outline at RTL freeze, 1,016.064 x 167.860 um at 6.05:1 with channels of 9.936 um at most (README)
    * - R3
      - ``res_ready`` falls in a predict segment; the tiles freeze but the ingress loads the next beat, which reaches no tile. A stall in the mask window makes the sequencer read stale lanes.
      - high
      - Every ``clk`` register on the operand and result paths and the sequencer hold at the same edge; ``op_ready`` comes from the same stall flop.
-     - ``backpressure`` bench run (pulses in every segment kind and in the mask and config window)
+     - ``backpressure`` bench run (pulses in every segment kind and in the mask and config window), also on the final netlists in the sign-off's gate-level runs (t11)
    * - R4
      - With ``res_ready`` low for 10 cycles a frozen output register repeats its beat every cycle; masking only ``res_valid`` sends it twice at the resume.
      - high
      - The egress output stage never freezes and loads an empty beat under stall; the stages behind it hold.
-     - ``backpressure`` bench run (1 to 20 cycles from every beat, single-cycle pulses, beats counted after each fall)
+     - ``backpressure`` bench run (1 to 20 cycles from every beat, single-cycle pulses, beats counted after each fall), also on the final netlists in the sign-off's gate-level runs (t11)
    * - R5
      - With toggle handshakes at rest, a short core reset clears the acknowledge and the core repeats the last write, then invents a second access.
      - high
      - Four-phase level handshake; holding registers without reset; a request met by a core reset runs after it, one met by a register reset is dropped without ``csr_ack``.
-     - ``core_reset`` and ``cfg_reset`` bench runs (widths, phases, access in the first cycle after)
+     - ``core_reset`` and ``cfg_reset`` bench runs (widths, phases, access in the first cycle after), also on the final netlists in the sign-off's gate-level runs (t11)
    * - R6
      - A prefetching source presents the next block's predict beat 0 after predict beat 63, and the block takes it as exact beat 0.
      - medium
@@ -52,17 +52,17 @@ First review
      - One stall flop at the west end drives tile 15's stall flop near x = 880 um in one cycle, about -180 ps at SS.
      - medium
      - Two equal stall stages, top region and mid-array, feed a stall flop in every unit; freeze four cycles after the fall, four beats.
-     - ``backpressure`` bench run; SS timing from the ``res_ready`` port flop to every stall flop (placement done; routed timing not yet run)
+     - ``backpressure`` bench run; SS timing from the ``res_ready`` port flop to every stall flop, in the stall groups of flat timing across both routed levels (t9, t11)
    * - R8
      - Ingress to tile 7 is eight tile hops: -165 ps with RVT BUFx4 repeaters, -18 ps with BUFx8.
      - medium
      - Feedthrough repeaters of the BUFx8 to BUFx12 class on M4 and M6, 45 ps per tile in both levels' constraints, and a tile entry register of 528 bits only.
-     - tile and top constraints; flat SS timing of the spans (not yet run)
+     - tile and top constraints; flat SS timing of the spans across both routed levels, in the ingress, mid-array and lane groups (t9, t11)
    * - R9
      - ``rst_n`` falls just after an edge with a transfer pending; the source counts the next transfer while the reset ingress drops it. The same holds for ``res_valid`` and ``csr_ack``.
      - medium
      - Superseded by S3: each domain's registered reset gates its handshake outputs and drives its synchronous resets, so port and logic enter reset at the same edge.
-     - ``core_reset`` and ``cfg_reset`` bench runs (each reset at several phases)
+     - ``core_reset`` and ``cfg_reset`` bench runs (each reset at several phases), also on the final netlists in the sign-off's gate-level runs (t11); the four-state reset check on the routed netlists (r1, t11)
    * - R10
      - Q = K = -113 everywhere gives every key a weight of 0 for a shift up to 10, and the weight sum is 0.
      - low
@@ -95,7 +95,7 @@ Second review
      - The source pauses, the tile drains and its tile-wide gate closes, then ``rst_n`` is pulsed: the tile's synchronous resets see no clock edge and its control keeps mid-segment state.
      - high
      - The registered reset is part of the enable of every clock gate that drives flops with a reset, at both levels, and lasts at least two cycles.
-     - ``core_reset`` bench run with the reset during a source pause; the four-state reset check (``make reset-check``) from unknown flops, on the RTL only
+     - ``core_reset`` bench run with the reset during a source pause; the four-state reset check (``make reset-check``) from unknown flops, on the RTL and on the routed netlists (r1, t11)
    * - S3
      - Asynchronous assertion of the synchronizer output gates ``op_ready`` inside the source's setup window, so the source's pointer and counter can disagree. Static timing does not see it.
      - high
@@ -110,7 +110,7 @@ Second review
      - A one-row, one-pass half-load block does a quarter of the sustained PE work, not half, so the 60% target would pass with a false margin.
      - medium
      - Half load uses masks that fill both PE rows of every tile in one pass, half of the sustained row-passes, at the sustained block rate.
-     - ``halfload`` bench run; the power estimate of the placed tile (run p1), not yet on the routed design
+     - ``halfload`` bench run; the power ratio check on the routed tile with its extracted wires (run p2)
 
 Found in verification
 =====================
