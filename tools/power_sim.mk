@@ -1,0 +1,7 @@
+# POWER ACTIVITY SIMULATION
+# The bench runs as RTL through poppy's Verilator interface, which takes Verilator's options. The tile netlist
+# then runs in poppy's four-state simulator with the kit's cell models and without their timing. The kit's
+# flops keep their state on QN, so -initreg 1 starts every register of the netlist at 0, as the RTL starts.
+POWER_THREADS := 3
+POWER_RTL_SIMULATOR = poppy verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(POWER_THREADS)
+POWER_NETLIST_SIMULATOR = poppy sim -nospecify -initreg 1 --threads $(POWER_THREADS)
