@@ -170,7 +170,7 @@ signoff:
 	$(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
 	$(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
 	$(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
-	$(MAKE) power-estimate || failed="$$failed power-estimate"; \
+	$(MAKE) power-ratio || failed="$$failed power-ratio"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 

@@ -9,7 +9,7 @@ proc fail {message} {
 
 # INPUTS
 # A missing input fails the check rather than leaving a window or a ratio out.
-foreach name {KIT_TECH_LEF KIT_CELL_LEFS KIT_RC POWER_LIBS POWER_DEF POWER_SDC POWER_SCOPE POWER_BUILD} {
+foreach name {KIT_TECH_LEF KIT_CELL_LEFS POWER_LIBS POWER_NETLIST POWER_SPEF POWER_SDC POWER_SCOPE POWER_BUILD} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "no $name given"
   }
@@ -24,8 +24,8 @@ set runs {idle halfload sustained}
 set phases {predict exact value}
 set windows [concat $runs [lmap phase $phases { string cat sustained_ $phase }]]
 
-set inputs [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(KIT_RC) $::env(POWER_LIBS) \
-  $::env(POWER_DEF) $::env(POWER_SDC)]
+set inputs [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(POWER_LIBS) $::env(POWER_NETLIST) \
+  $::env(POWER_SPEF) $::env(POWER_SDC)]
 foreach name $windows { lappend inputs [file join $build $name.vcd] }
 foreach run $runs { lappend inputs [file join $build $run.windows] [file join $build $run.figures] }
 foreach file $inputs {
@@ -46,31 +46,49 @@ read_lef $::env(KIT_TECH_LEF)
 foreach lef $::env(KIT_CELL_LEFS) { read_lef $lef }
 suppress_message STA 1212
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }
-read_def $::env(POWER_DEF)
+suppress_message ORD 2011
+read_verilog $::env(POWER_NETLIST)
+link_design attn_tile
 read_sdc $::env(POWER_SDC)
-source $::env(KIT_RC)
-estimate_parasitics -placement
+read_spef $::env(POWER_SPEF)
+set_propagated_clock [all_clocks]
 
-# IDEAL CLOCKS
-# No clock tree is built yet, so each gated clock is one net from its gate to up to 500 clock pins, and the
-# estimated wires give those pins transitions of about 2 ns. The flops' clock power is then taken far off the
-# range of their tables, so the gate outputs are held to the transition that a tree would give.
-set clock_transition 30
-set gates [get_cells -filter "ref_name =~ ICG*" *]
-set_assigned_transition $clock_transition [get_pins -of_objects $gates -filter "name == GCLK"]
+# PARASITICS
+# Only a driver without loads may go without parasitics (the unused carry and sum outputs of adders).
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare 0
+set loaded {}
+foreach line [split [string trim $annotation] "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+    if {$partial ne "" && $count > 0} { error "$count drivers with partial parasitics" }
+    continue
+  }
+  if {![regexp {^\s*(\S+)$} $line -> name]} { error "unparsed line of the parasitics report: $line" }
+  incr bare
+  # An output without a net at all comes back as NULL
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded $name
+  }
+}
+set drivers [llength [get_pins -quiet -hierarchical -filter "direction == output" *]]
+puts "power: $bare of $drivers cell outputs without parasitics, [llength $loaded] of them with loads"
+if {[llength $loaded] > 0} {
+  error "loaded drivers without parasitics in $::env(POWER_SPEF): [lrange $loaded 0 9]"
+}
 
-# PINS THAT THE DUMP NAMES
-# Flop outputs, clock gate pins and ports. All other pins take activity propagated from these.
 set flops [get_cells -filter "ref_name =~ SDF* || ref_name =~ DFF*" *]
-set named [concat [get_pins -of_objects $flops -filter "name == QN"] [get_pins -of_objects $gates] \
-  [get_ports -filter "direction == input || direction == output" *]]
+set gates [get_cells -filter "ref_name =~ ICG*" *]
 set operand_bus [get_cells feedthrough_bus_in_*]
 set result_lanes [get_cells feedthrough_res_in*]
 set period [get_property [get_clocks clk] period]
-puts [format "power: %d flops, %d clock gates, %d pins named by the dump, %d operand bus and %d result lane repeaters, clock %.1f ps" \
-  [llength $flops] [llength $gates] [llength $named] [llength $operand_bus] [llength $result_lanes] $period]
+puts [format "power: %d flops, %d clock gates, %d operand bus and %d result lane repeaters, clock %.1f ps" \
+  [llength $flops] [llength $gates] [llength $operand_bus] [llength $result_lanes] $period]
+if {[llength $flops] == 0 || [llength $gates] == 0} {
+  error "no flops or no clock gates in $::env(POWER_NETLIST)"
+}
 if {[llength $operand_bus] == 0 || [llength $result_lanes] == 0} {
-  error "no feedthrough repeaters in $::env(POWER_DEF)"
+  error "no feedthrough repeaters in $::env(POWER_NETLIST)"
 }
 
 # Power in W of the design, or the summed power of a list of cells, from the JSON report
@@ -91,27 +109,13 @@ proc power_of {args} {
 }
 
 # WINDOWS
-# Each window's dump replaces the activity of the one before on the same pins.
+# Each window's dump replaces the activity of the one before. The dump holds every net and cell pin, so all
+# pins but a few unconnected ones must take their activity from it.
 set scope $::env(POWER_SCOPE)
 set power [dict create]
 foreach name $windows {
   read_vcd -scope $scope [file join $build $name.vcd]
 
-  set origins [dict create vcd 0 clock 0 constant 0 other 0]
-  foreach pin $named {
-    set origin [lindex [get_property $pin activity] 2]
-    if {![dict exists $origins $origin]} { set origin other }
-    dict incr origins $origin
-  }
-  set known [expr {[dict get $origins vcd] + [dict get $origins clock] + [dict get $origins constant]}]
-  set share [expr {double($known) / [llength $named]}]
-  puts [format "power: %-18s %5.1f%% of named pins annotated (dump %d, clock %d, constant %d, neither %d)" \
-    $name [expr {100 * $share}] {*}[dict values $origins]]
-  if {$share < 0.9} {
-    fail "$name: only [format %.1f [expr {100 * $share}]]% of the named pins take their activity from the dump"
-  }
-
-  # Share of all pins of the netlist that the dump annotates; the rest take propagated activity
   sta::with_output_to_variable annotation { report_activity_annotation }
   set counts [dict create]
   foreach line [split [string trim $annotation] "\n"] {
@@ -122,15 +126,26 @@ foreach name $windows {
   }
   if {![dict exists $counts vcd]} { error "the annotation report of $name has no dump count" }
   set all [tcl::mathop::+ {*}[dict values $counts]]
-  puts [format "power: %-18s %d of %d netlist pins (%.1f%%) annotated from the dump, the rest propagated" \
-    $name [dict get $counts vcd] $all [expr {100.0 * [dict get $counts vcd] / $all}]]
+  set share [expr {double([dict get $counts vcd]) / $all}]
+
+  # The clock toggles twice a period in the bench, so a dump cut short or of another rate shows here
+  set clock_activity [get_property [get_ports clk] activity]
+  set transitions [expr {[lindex $clock_activity 0] * $period * 1e-12}]
+  puts [format "power: %-18s %d of %d pins (%.2f%%) annotated from the dump, clock %.3f transitions a period" \
+    $name [dict get $counts vcd] $all [expr {100 * $share}] $transitions]
+  if {$share < 0.99} {
+    fail "$name: only [format %.2f [expr {100 * $share}]]% of the pins take their activity from the dump"
+  }
+  if {abs($transitions - 2.0) > 0.01} {
+    fail "$name: the clock takes [format %.3f $transitions] transitions a period in the dump, not 2"
+  }
 
   set total [power_of]
   dict set power $name [dict merge $total [dict create bus [dict get [power_of -instances $operand_bus] total] \
     lanes [dict get [power_of -instances $result_lanes] total]]]
 }
 if {$failures > 0} {
-  error "$failures windows with too little of the dump annotated"
+  error "$failures windows with too little of the dump annotated or a clock of another rate"
 }
 
 puts ""
@@ -142,8 +157,8 @@ dict for {name figures} $power {
 }
 
 # BENCH FIGURES
-# A FIGURE line of a run, and the window table of netlist_activity.py (name, ps, cycles, then the beats of
-# predict, config, exact and value).
+# A FIGURE line of a run, and the window table of replay_windows.py (name, first edge, edge after the last,
+# period, then the beats of predict, config, exact and value).
 proc figure {run name} {
   set channel [open [file join $::env(POWER_BUILD) $run.figures]]
   set text [read $channel]
@@ -156,11 +171,11 @@ set beats [dict create]
 foreach run $runs {
   set channel [open [file join $build $run.windows]]
   foreach line [split [string trim [read $channel]] "\n"] {
-    if {![regexp {^(\w+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)$} $line -> window length cycles predict config exact value]} {
+    if {![regexp {^(\w+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)$} $line -> window first stop period_ps predict config exact value]} {
       error "unparsed line of $run.windows: $line"
     }
-    set key [expr {$window eq "run" ? $run : "${run}_$window"}]
-    dict set beats $key [dict create cycles $cycles predict $predict config $config exact $exact value $value]
+    set cycles [expr {$stop - $first}]
+    dict set beats $window [dict create cycles $cycles predict $predict config $config exact $exact value $value]
   }
   close $channel
 }

@@ -1,33 +1,45 @@
-// Activity dump of one bench run over a chosen window, for power analysis.
+// Record of tile 0's ports over one bench run, for replay into the tile netlist.
 module power_dump;
   timeunit 1ns;
   timeprecision 1ps;
 
   bastia_attn_tb bench ();
 
-  string vcd_file;
-  real from_ns;
-  real to_ns;
+  // TILE 0 PORTS
+  // In the order of tests/power/tile_replay.sv. The scan outputs are left out, because the RTL ties them to 0.
+  wire         clk = bench.dut.g_tile[0].u_tile.clk;
+  wire [1577:0] tile_inputs = {
+    bench.dut.g_tile[0].u_tile.reset, bench.dut.g_tile[0].u_tile.stall, bench.dut.g_tile[0].u_tile.margin,
+    bench.dut.g_tile[0].u_tile.shift, bench.dut.g_tile[0].u_tile.scan_en, bench.dut.g_tile[0].u_tile.test_mode,
+    bench.dut.g_tile[0].u_tile.bus_in_valid, bench.dut.g_tile[0].u_tile.bus_in_ahead,
+    bench.dut.g_tile[0].u_tile.bus_in_kind, bench.dut.g_tile[0].u_tile.bus_in_q,
+    bench.dut.g_tile[0].u_tile.bus_in_kv, bench.dut.g_tile[0].u_tile.scan_in, bench.dut.g_tile[0].u_tile.res_in};
+  wire [1539:0] tile_outputs = {
+    bench.dut.g_tile[0].u_tile.res_out, bench.dut.g_tile[0].u_tile.bus_out_valid,
+    bench.dut.g_tile[0].u_tile.bus_out_ahead, bench.dut.g_tile[0].u_tile.bus_out_kind,
+    bench.dut.g_tile[0].u_tile.bus_out_q, bench.dut.g_tile[0].u_tile.bus_out_kv};
 
-  // DUMP WINDOW
-  // The simulator ignores $dumpoff, so a window with an end stops the run there. The bench's own checks
-  // then run in a separate run without +vcd, which repeats this one cycle for cycle.
+  // RECORD
+  // A line a rising clock edge: its time in ps, then the inputs and outputs as they stand before the edge.
+  string record_file;
+  int    record;
+
   initial begin
-    if ($value$plusargs("vcd=%s", vcd_file)) begin
-      if (!$value$plusargs("from_ns=%f", from_ns))
-        from_ns = 0.0;
-      if (!$value$plusargs("to_ns=%f", to_ns))
-        to_ns = 0.0;
-      #(from_ns);
-      $dumpfile(vcd_file);
-      $dumpvars;
-      if (to_ns > from_ns) begin
-        #(to_ns - from_ns);
-        $dumpflush;
-        $display("power_dump: %s holds %0.3f ns to %0.3f ns", vcd_file, from_ns, to_ns);
-        $finish;
-      end
+    if ($value$plusargs("record=%s", record_file)) begin
+      record = $fopen(record_file, "w");
+      if (record == 0)
+        $fatal(1, "power_dump: cannot write %s", record_file);
     end
+  end
+
+  always @(posedge clk) begin
+    if (record != 0)
+      $fwrite(record, "%0d %h %h\n", longint'($realtime * 1000.0), tile_inputs, tile_outputs);
+  end
+
+  final begin
+    if (record != 0)
+      $fclose(record);
   end
 
 endmodule
