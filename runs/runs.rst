@@ -115,4 +115,5 @@ Records of runs that are not layouts:
 - ``c1_scan_shift.rst``: the scan shift of the placed netlists of both levels;
 - ``c2_project_checks.rst``: the project's own checks on bad inputs;
 - ``m1_mutants.rst``: the mutants of both levels and their survivors;
-- ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget.
+- ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget;
+- ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT.

@@ -20,8 +20,8 @@ The figures below come from commit c0df1d0, whose RTL, constraints and flow the 
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
 | size about 465,000 placed cells, 24 to 32 rows accepted | 644,056 at 32 rows, routed (16 x 37,956 + 36,760 of the top's own); 32 rows kept for the throughput limits | s1, t7 |
 | outline about 6:1, channels at most 10 um | 1,016.064 x 167.860 um, 6.05 to 1; widest channel 9.936 um | t3 |
-| idle power at most 15% of sustained | 0.8% (tile 0, TT, placed, ideal clocks; estimate) | p1 |
-| half-load power at most 60% of sustained | 56.9% at TT, 58.2% at SS (tile 0, placed, ideal clocks; estimate) | p1 |
+| idle power at most 15% of sustained | 1.6% (tile 0, TT, routed and extracted, propagated clocks, activity of the netlist) | p2 |
+| half-load power at most 60% of sustained | 56.6% at TT (tile 0, routed and extracted, propagated clocks, activity of the netlist); 58.2% at SS on the placed tile's estimate | p2, p1 |
 | at least 90% of flops behind clock gates | 99.8% of 91,961 (routed) | c2 |
 | SLVT at most 35% of cells | 10.9% of 644,056 (routed) | c2 |
 | static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 0.85% on VDD and 1.49% on VSS (sign-off, each against its share) | t7, t6 |
@@ -38,10 +38,10 @@ These are the layout messages (unconstrained endpoints, unmatched constraints, i
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
 It took 15 to 21 minutes on 15 shared cores.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix and the power estimate.
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix and the power ratio of the routed tile.
 It runs every step even after a failure and fails if any did. The tile's sign-off alone took about an hour (t7); the whole target has not been run in one go.
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check` and `make power-estimate`.
+Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check` and `make power-ratio`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -80,7 +80,7 @@ Closed:
 Open, each with its figure in `signoff/pending` where a check fails:
 
 - The top is not signed off. LVS finds 16 shorts from one tie cell holding the tile's 16 constant outputs `bus_out_q[255:240]`; the fix (a tie cell for each output in the tile flow) is not made yet. DRC at the top was stopped without a verdict. The levels and record checks wait for a whole passing run in one build.
-- The power ratios are estimates on the placed tile at TT with ideal clocks (half load 56.9% against 60%); the ratio check has not been run on the final netlists with parasitics.
+- The power ratio check has run on the routed tile of t7 at TT (half load 56.6% against 60%), not yet on a routed tile of the sign-off build, and not at SS.
 - The feedthrough setup margin of the tile is +2.1 ps at SS.
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
 - The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
