@@ -175,7 +175,7 @@ signoff:
 	$(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
 	$(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
 	$(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
-	$(MAKE) power-estimate || failed="$$failed power-estimate"; \
+	$(MAKE) power-ratio || failed="$$failed power-ratio"; \
 	$(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
 	test ! -e $(SIGNOFF_OUT)/attn_tile.failed || failed="$$failed attn_tile"; \

@@ -128,3 +128,4 @@ Records of runs that are not layouts:
 - ``m1_mutants.rst``: the mutants of both levels and their survivors;
 - ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget;
 - ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes.
+- ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT.
