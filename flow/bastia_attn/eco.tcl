@@ -25,6 +25,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 # Hold is left alone: its repair here pads every narrow endpoint and reroutes thousands of nets.
 repair_timing -setup -setup_margin 3 -skip_pin_swap
+
+# TEST CONTROL SLEW
+# The test controls are constant in both scenes, so no repair sees their slew. With their case analysis lifted,
+# each buffer that drives a net over the slew limit takes the strongest buffer of its flavour (two BUFx2 on
+# scan_en read 351 ps at sign-off against 320 ps).
+foreach scene {ss ff} {
+  set_mode $scene
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+with_output_to_variable slews { report_check_types -max_slew -violators }
+set resized {}
+foreach line [split $slews "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[get_full_name $cell] in $resized || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(\w+)$} $master -> flavour]} continue
+    replace_cell $cell BUFx12f_ASAP7_75t_$flavour
+    lappend resized [get_full_name $cell]
+  }
+}
+puts "eco: [llength $resized] test control buffers resized: $resized"
+read_scene_constraints $sdc
+
+# Cells that changed size are free to move in legalization
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
