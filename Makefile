@@ -89,10 +89,13 @@ include flow/bastia_attn.mk
 include flow/bastia_attn_route.mk
 
 # PICTURES FOR THE DOCUMENTS
-# The README's picture is the placed top, made small enough to commit.
+# The README's picture is the routed top, made small enough to commit.
 .PHONY: doc-pictures
-doc-pictures: $(TOP_BUILD)/top.png $(TILE_BUILD)/finish.odb
+doc-pictures: $(TOP_BUILD)/top.png $(TOP_BUILD)/finish.odb $(TILE_BUILD)/finish.odb
 	convert $< -resize 1200x -strip -colors 64 doc/images/bastia_attn_placed.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_BUILD)/finish.def LAYOUT_PNG=$(TOP_BUILD)/top_routed.png MACRO_LEFS=$(TILE_LEF) \
+	  openroad -exit -no_init -no_splash flow/bastia_attn/picture.tcl 2>&1 | tee $(TOP_BUILD)/logs/picture_routed.log
+	convert $(TOP_BUILD)/top_routed.png -resize 1200x -strip -colors 64 doc/images/bastia_attn_routed.png
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TILE_BUILD)/finish.def LAYOUT_PNG=$(TILE_BUILD)/tile_routed.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl 2>&1 | tee $(TILE_BUILD)/logs/picture_routed.log
 	convert $(TILE_BUILD)/tile_routed.png -resize x700 -strip -colors 64 doc/images/attn_tile_routed.png
