@@ -5,7 +5,7 @@ Integration notes
 ``bastia_attn`` is delivered as one hard macro of about 1,016 x 168 um, to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in ``interface.rst``, and the block function in ``plan.rst``.
-The block is not signed off yet; ``README.md`` lists what is open.
+Both levels are signed off (run t11 in ``runs/``); ``README.md`` lists what is still open.
 
 Views
 =====

@@ -505,6 +505,9 @@ The estimate leaves out:
 - leakage of fast silicon at high temperature, for which the kit has no library;
 - the other tiles, which pass fewer result lanes than tile 0 (tile 0 passes 15, the average tile 7.5).
 
+The routed tile with its clock tree and extracted wires, at TT with activity replayed into its own netlist, gives 0.016 for idle and 0.566 for half load (runs p2 and t11).
+Idle rose mostly by the clock-tree buffers ahead of the clock gates, and the half-load margin is 0.034.
+
 Scan
 ====
 

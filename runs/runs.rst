@@ -119,6 +119,28 @@ Area is the standard-cell area without taps and fill.
      - 644,056
      - not run
      - ``t9_flat_timing_timer.rst``
+   * - t10
+     - both
+     - routed, filled, GDS; tie cells and test-control slew by ECO stages
+     - +0.9 (tile), +17.6 (top), flow's extraction
+     - 0
+     - +8.0 (tile), +7.3 (top), FF
+     - 0 after detailed route
+     - router 0
+     - 37,971; 34,929 own
+     - 5,814 (tile)
+     - ``t10_tie_cells_and_eco.rst``
+   * - t11
+     - both, and flat
+     - full sign-off of both levels, project checks on the final databases
+     - +2.1 (tile), +11.9 (top, sign-off), +11.1 (flat)
+     - 0
+     - +7.7 (tile), +6.9 (top, sign-off), +7.3 (flat), FF
+     - 0 after detailed route
+     - 0 (sign-off, 347 sampled windows at the top)
+     - 642,465 with the top's own
+     - 5,814 (tile)
+     - ``t11_full_signoff.rst``
 
 Records of runs that are not layouts:
 
@@ -127,5 +149,6 @@ Records of runs that are not layouts:
 - ``c2_project_checks.rst``: the project's own checks on bad inputs;
 - ``m1_mutants.rst``: the mutants of both levels and their survivors;
 - ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget;
-- ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes.
-- ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT.
+- ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes;
+- ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT;
+- ``rtl_freeze.rst``: the RTL freeze and the outline it keeps.

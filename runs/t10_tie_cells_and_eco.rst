@@ -53,5 +53,5 @@ The fix
 Still open after this layout
 ============================
 
-- The top's flow report, with the test controls' case analysis lifted, still reads 357 ps of slew against 320 ps on the scan enable's branch to ``u_packer.g_pair[11]`` (``load_slew13266/A`` and its flops' SE pins). The test controls are held constant in both sign-off modes. The repair before timing repair did not hold through the later stages, and the fix is not made.
+- The top's flow report, with the test controls' case analysis lifted, still read 357 ps of slew against 320 ps on the scan enable's branch to ``u_packer.g_pair[11]`` (``load_slew13266/A`` and its flops' SE pins). The sign-off failed on it, and the top's ECO stage took the fix (t11).
 - The whole sign-off of both levels on this layout is recorded in t11.

@@ -4,28 +4,29 @@ Bastia-ATTN is the packed sparse-attention array of a transformer inference acce
 For each block of 32 queries by 64 keys it predicts the keys that matter from the upper nibbles of Q and K, packs the marked keys of each query pair onto two rows of 16 processing elements, and computes exact scores, 8-bit weights and weighted sums of V for those keys only.
 It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which places 16 copies of the hardened tile `attn_tile` in one row.
 
-![Placed top level: the top logic at the west end, tiles 0 to 7, the mid-array stage, tiles 8 to 15](doc/images/bastia_attn_placed.png)
+![Routed top level: the top logic at the west end, tiles 0 to 7, the mid-array stage, tiles 8 to 15](doc/images/bastia_attn_routed.png)
 
-The picture is the placed top of run t3 (`make doc-pictures`, which also draws the routed tile in `doc/images/attn_tile_routed.png`).
+The picture is the routed top of run t11 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
 
-**Status: not signed off.** The tile `attn_tile` gives SIGNOFF PASS (run t7).
-The top `bastia_attn` is routed to a merged GDS (run t6), but its full sign-off has not passed; what fails stands in `signoff/pending`.
-The figures below come from commit c0df1d0, whose RTL, constraints and flow the runs were made from, and name the run in `runs/` (or the testbench run) that made each.
+**Status: both levels signed off.** The tile `attn_tile` and the top `bastia_attn` each give SIGNOFF PASS in one build (run t11), and the project's own checks pass on the final databases; `signoff/pending` is empty.
+The RTL is frozen (`runs/rtl_freeze.rst`), with the outline below.
+The figures come from the layout of commit f71c071, whose RTL, constraints and flow the runs were made from, and name the run in `runs/` (or the testbench run) that made each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +22.6 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t7, t6, t9 |
-| hold at FF | tile +7.7 ps (sign-off); top +7.8 ps (sign-off); flat across both routed levels +8.0 ps | t7, t6, t9 |
+| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +11.9 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t11 |
+| hold at FF | tile +7.7 ps (sign-off); top +6.9 ps (sign-off); flat across both routed levels +7.3 ps | t11 |
 | one-pass block at most 240 cycles | 224 cycles | testbench `onepass` |
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
-| size about 465,000 placed cells, 24 to 32 rows accepted | 644,056 at 32 rows, routed (16 x 37,956 + 36,760 of the top's own); 32 rows kept for the throughput limits | s1, t7 |
-| outline about 6:1, channels at most 10 um | 1,016.064 x 167.860 um, 6.05 to 1; widest channel 9.936 um | t3 |
-| idle power at most 15% of sustained | 1.6% (tile 0, TT, routed and extracted, propagated clocks, activity of the netlist) | p2 |
-| half-load power at most 60% of sustained | 56.6% at TT (tile 0, routed and extracted, propagated clocks, activity of the netlist); 58.2% at SS on the placed tile's estimate | p2, p1 |
-| at least 90% of flops behind clock gates | 99.8% of 91,961 (routed) | c2 |
-| SLVT at most 35% of cells | 10.9% of 644,056 (routed) | c2 |
-| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 0.85% on VDD and 1.49% on VSS (sign-off, each against its share) | t7, t6 |
-| DRC, LVS | tile clean (sign-off); top: no router violation, sign-off DRC stopped without a verdict, LVS 16 shorts (see Open) | t7, t6 |
+| size about 465,000 placed cells, 24 to 32 rows accepted | 642,465 placed at 32 rows, routed (16 x 37,971 + 34,929 of the top's own), 545,044 as sign-off counts both levels; 32 rows kept for the throughput limits | s1, t11 |
+| outline about 6:1, channels at most 10 um | 1,016.064 x 167.860 um, 6.05 to 1; widest channel 9.936 um (tiles at 58% at the floorplan) | t3, `rtl_freeze.rst` |
+| idle power at most 15% of sustained | 1.6% (tile 0, TT, routed and extracted, propagated clocks, activity of the netlist) | p2, t11 |
+| half-load power at most 60% of sustained | 56.6% at TT (tile 0, as above); 58.2% at SS on the placed tile's estimate | p2, t11, p1 |
+| at least 90% of flops behind clock gates | 99.8% of 91,961 (routed) | t11 |
+| SLVT at most 35% of cells | 11.1% of 642,465 (routed, without fill and taps) | t11 |
+| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.12% on VDD and 1.32% on VSS (sign-off, each against its share); 1.41% and 1.69% together | t11 |
+| DRC, LVS | tile clean; top DRC clean in the 347 sampled windows, LVS clean to the cells' pins (sign-off) | t11 |
+| lines and branches covered at least 90% | tile 100% and 100%; top 100% and 100% | t11 |
 
 ## Using it
 
@@ -36,10 +37,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests and the four-state reset check, then three lines side by side: the testbench and mutants of each level under the sign-off command, and the layout of both levels through placement with its checks.
 These are the layout messages (unconstrained endpoints, unmatched constraints, illegal placement, unconnected supplies), the floorplan and scan targets, the equivalence of the placed tile's netlist with the RTL, the cell mix, the scan shift of both netlists and the early sign-off of each level.
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
-It took 15 to 21 minutes on 15 shared cores.
+It took 15 to 21 minutes on 15 shared cores (17 minutes for the last clean run, on commit f71c071).
 
 `make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix and the power ratio of the routed tile.
-It runs every step even after a failure and fails if any did. The tile's sign-off alone took about an hour (t7); the whole target has not been run in one go.
+The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did.
+It ran whole once (t11), where the tile's sign-off took 32 minutes on 8 cores; the top's failed one check there, and after the fix the top's steps were run again one at a time with the target's commands (the top's sign-off took 55 minutes on 12 cores).
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
 Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check` and `make power-ratio`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
@@ -70,20 +72,19 @@ The layout scripts under `flow/` use OpenROAD's commands, and the constraints un
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the design review with its fixes (`doc/design_review.rst`), the bit-exact reference model and its cases.
-- The whole RTL at full size (16 tiles of 2 x 16 PEs, `ARRAY_ROWS` = 32) and the self-checking testbench with its 11 runs, passing at both levels with both throughput limits met.
-- Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS, and the hand-off views.
-- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`).
-- The tile's full sign-off: SIGNOFF PASS (t7).
-- The top routed with setup +22.6 ps at SS and hold +7.8 ps at FF at sign-off, its structure and crossings checks passing, and its scan chains shifting on the routed netlists.
+- The specification (`doc/plan.rst`, `doc/interface.rst`), the design review with its fixes (`doc/design_review.rst`, each finding with the run that covers it in the layout), the bit-exact reference model and its cases.
+- The whole RTL at full size (16 tiles of 2 x 16 PEs, `ARRAY_ROWS` = 32) and the self-checking testbench with its 11 runs, passing at both levels with both throughput limits met. RTL freeze (`runs/rtl_freeze.rst`).
+- Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases, and the hand-off views (`make handoff`).
+- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `t9`).
+- The tile's full sign-off: SIGNOFF PASS (t11).
+- The top's full sign-off: SIGNOFF PASS (t11), with LVS, DRC and the levels check passing on the tile's GDS of the same build.
+- The project's checks on the final databases: four-state reset check on the routed netlists, scan shift, flat timing of both routed levels in both modes, cell mix and the power ratios (t11).
 
-Open, each with its figure in `signoff/pending` where a check fails:
+Open:
 
-- The top is not signed off. LVS finds 16 shorts from one tie cell holding the tile's 16 constant outputs `bus_out_q[255:240]`; the fix (a tie cell for each output in the tile flow) is not made yet. DRC at the top was stopped without a verdict. The levels and record checks wait for a whole passing run in one build.
-- The power ratio check has run on the routed tile of t7 at TT (half load 56.6% against 60%), not yet on a routed tile of the sign-off build, and not at SS.
-- The feedthrough setup margin of the tile is +2.1 ps at SS.
+- DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
+- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.034 of sustained (p2).
+- The power ratios are measured at TT only, on tile 0; the slow corner and the top's own logic are not in them.
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
 - The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
-- The array has 644,056 cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
-- The four-state reset check runs on the RTL only, not yet on the netlists. Flat timing of the routed levels of t6 and t7 passes in both modes (t9), but the layout after the tile's tie-cell change has not been timed flat.
-
+- The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
