@@ -186,8 +186,14 @@ signoff:
 	  signoff run signoff/bastia_attn.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bastia_attn \
 	    || failed="$$failed bastia_attn"; \
 	fi; \
+	$(MAKE) check-ir-sum || failed="$$failed ir-sum"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# IR drop of both levels added per rail, from their sign-off reports
+.PHONY: check-ir-sum
+check-ir-sum:
+	python3 checks/ir_sum.py $(SIGNOFF_OUT)/attn_tile/report.json $(SIGNOFF_OUT)/bastia_attn/report.json
 
 # Three independent lines run side by side, each stopping at its first failure: the testbench and mutants of
 # each level, and the layout of both levels through placement with its checks.

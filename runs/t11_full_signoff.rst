@@ -147,6 +147,8 @@ Project checks on the final databases
      - pass; setup +249.5 ps at SS, hold +7.3 ps at FF
    * - power ratio of tile 0 on the routed tile with extracted wires, TT (``make power-ratio``)
      - pass; idle 1.6%, half load 56.6% of sustained (18.86 mW back to back)
+   * - IR drop of both levels per rail (``make check-ir-sum``)
+     - pass; VDD 0.29% + 1.12% = 1.41%, VSS 0.37% + 1.32% = 1.69% (limit 3%)
 
 The flat groups, setup at SS and hold at FF, in ps:
 
@@ -182,6 +184,10 @@ The flat groups, setup at SS and hold at FF, in ps:
      - +173.7
 
 The power ratio ran on this build's tile after the whole run, with ``make power-ratio`` in place of the placed estimate that the target then still called.
+The IR sum (``checks/ir_sum.py``) was written after the run and read the two sign-off reports of this build; ``make signoff`` now runs it after the top's sign-off.
+It was seen to fail on a copy of the top's report with 2.72% on VSS (``fail  VSS: tile 0.37% + top 2.72% = 3.09% (limit 3.0%)``, exit 1) and on a missing report (exit 1).
+
+The routed top's picture is ``doc/images/bastia_attn_routed.png`` and the routed tile's ``doc/images/attn_tile_routed.png``, both drawn from this build by ``make doc-pictures``.
 
 Clock trees
 ===========

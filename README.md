@@ -24,7 +24,7 @@ The figures come from the layout of commit f71c071, whose RTL, constraints and f
 | half-load power at most 60% of sustained | 56.6% at TT (tile 0, as above); 58.2% at SS on the placed tile's estimate | p2, t11, p1 |
 | at least 90% of flops behind clock gates | 99.8% of 91,961 (routed) | t11 |
 | SLVT at most 35% of cells | 11.1% of 642,465 (routed, without fill and taps) | t11 |
-| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.12% on VDD and 1.32% on VSS (sign-off, each against its share); 1.41% and 1.69% together | t11 |
+| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.12% on VDD and 1.32% on VSS (sign-off, each against its share); 1.41% and 1.69% together (`make check-ir-sum`) | t11 |
 | DRC, LVS | tile clean; top DRC clean in the 347 sampled windows, LVS clean to the cells' pins (sign-off) | t11 |
 | lines and branches covered at least 90% | tile 100% and 100%; top 100% and 100% | t11 |
 
@@ -39,11 +39,11 @@ These are the layout messages (unconstrained endpoints, unmatched constraints, i
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
 It took 15 to 21 minutes on 15 shared cores (17 minutes for the last clean run, on commit f71c071).
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix and the power ratio of the routed tile.
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix, the power ratio of the routed tile and the IR drop of both levels added per rail.
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did.
 It ran whole once (t11), where the tile's sign-off took 32 minutes on 8 cores; the top's failed one check there, and after the fix the top's steps were run again one at a time with the target's commands (the top's sign-off took 55 minutes on 12 cores).
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check` and `make power-ratio`.
+Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` and `make check-ir-sum`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
