@@ -161,32 +161,38 @@ check-cell-mix:
 # target fails if any did.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_JOBS := 8
+# The tile's sign-off shares the machine with the top's layout and checks; the top's runs alone.
+SIGNOFF_JOBS_TILE := 8
+SIGNOFF_JOBS_TOP := 12
+# Each step's wall time and peak memory go to $(SIGNOFF_OUT)/steps.tsv
+STEP = checks/step.sh $(SIGNOFF_OUT)/steps.tsv
 FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated \
   FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
   FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
   FLAT_TOP_SPEF_SS=$(TOP_BUILD)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_BUILD)/finish.spef
 
 signoff:
-	$(MAKE) gds-tile tile-views
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/attn_tile.failed; failed=""; \
-	{ signoff run signoff/attn_tile.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/attn_tile \
-	    > $(SIGNOFF_OUT)/attn_tile.log 2>&1 || touch $(SIGNOFF_OUT)/attn_tile.failed; } & tile=$$!; \
-	top=1; $(MAKE) gds-top || { failed="$$failed top-layout"; top=0; }; \
-	$(MAKE) handoff || failed="$$failed handoff"; \
-	$(MAKE) reset-check || failed="$$failed reset-check"; \
-	$(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
-	$(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
-	$(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
-	$(MAKE) power-ratio || failed="$$failed power-ratio"; \
-	$(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
+	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
+	$(STEP) tile-layout $(MAKE) gds-tile tile-views
+	@failed=""; \
+	{ $(STEP) attn_tile-signoff signoff run signoff/attn_tile.toml --record -j $(SIGNOFF_JOBS_TILE) \
+	    --out $(SIGNOFF_OUT)/attn_tile > $(SIGNOFF_OUT)/attn_tile.log 2>&1 || touch $(SIGNOFF_OUT)/attn_tile.failed; } & tile=$$!; \
+	top=1; $(STEP) top-layout $(MAKE) gds-top || { failed="$$failed top-layout"; top=0; }; \
+	$(STEP) handoff $(MAKE) handoff || failed="$$failed handoff"; \
+	$(STEP) reset-check-rtl $(MAKE) reset-check || failed="$$failed reset-check"; \
+	$(STEP) reset-check-finish $(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
+	$(STEP) scan $(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
+	$(STEP) cell-mix $(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
+	$(STEP) power-ratio $(MAKE) power-ratio || failed="$$failed power-ratio"; \
+	$(STEP) flat-timing $(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
 	test ! -e $(SIGNOFF_OUT)/attn_tile.failed || failed="$$failed attn_tile"; \
 	if [ $$top = 1 ]; then \
-	  signoff run signoff/bastia_attn.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bastia_attn \
-	    || failed="$$failed bastia_attn"; \
+	  $(STEP) bastia_attn-signoff signoff run signoff/bastia_attn.toml --record -j $(SIGNOFF_JOBS_TOP) \
+	    --out $(SIGNOFF_OUT)/bastia_attn || failed="$$failed bastia_attn"; \
 	fi; \
-	$(MAKE) check-ir-sum || failed="$$failed ir-sum"; \
+	$(STEP) ir-sum $(MAKE) check-ir-sum || failed="$$failed ir-sum"; \
+	column -t -s "$$(printf '\t')" $(SIGNOFF_OUT)/steps.tsv; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
