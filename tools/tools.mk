@@ -14,5 +14,8 @@ LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIMULATION = poppy
 EQUIVALENCE = eqcheck
 
+# Commands of these tools that make ci calls, for .ci/run to look for
+CI_TOOLS += gatesyn laypnr poppy eqcheck
+
 # The versions enter every stage's stamp, so a new release of a tool redoes its stages
 TOOL_VERSIONS = $(shell gatesyn --version; laypnr --version)
