@@ -204,6 +204,12 @@ check-ir-sum:
 # Three independent lines run side by side, each stopping at its first failure: the testbench and mutants of
 # each level, and the layout of both levels through placement with its checks.
 .PHONY: ci-top-rtl ci-tile-rtl ci-layout
+# Commands that make ci calls besides the design tools named in tools/, for .ci/run to look for
+CI_TOOLS += signoff openroad python3 sha256sum
+.PHONY: ci-tools
+ci-tools:
+	@echo $(sort $(CI_TOOLS))
+
 ci:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 	$(MAKE) reset-check
