@@ -132,6 +132,14 @@ check-floorplan-tile: $(TILE_BUILD)/place.odb
 	@mkdir -p $(CHECKS)/attn_tile
 	LAYOUT_DEF=$(TILE_BUILD)/place.def $(FLOORPLAN_CHECK) 2>&1 | tee $(CHECKS)/attn_tile/floorplan.log
 
+# Clock arrival of each register of the routed tile, by its path through the tree (a report, not a check)
+.PHONY: report-clock-sinks
+report-clock-sinks: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/finish.spef
+	@mkdir -p $(CHECKS)/attn_tile
+	CLOCK_SINKS_OUT=$(CHECKS)/attn_tile/clock_sinks.tsv $(CHECK_LAYOUT) checks/clock_sinks.tcl \
+	  > $(CHECKS)/attn_tile/clock_sinks.log 2>&1 || { tail -5 $(CHECKS)/attn_tile/clock_sinks.log; exit 1; }
+	python3 checks/clock_sinks.py $(CHECKS)/attn_tile/clock_sinks.tsv
+
 # The top is not built here, because its flow needs the placed tile and its views first
 check-floorplan-top:
 	@test -f $(TOP_BUILD)/place.def || { echo "check-floorplan-top: FAIL, $(TOP_BUILD)/place.def does not exist (make place-top)"; exit 1; }
