@@ -24,7 +24,7 @@ Where the 88 ps comes from
 - The clock report takes the early arrival of the earliest register and the late arrival of the latest, so both 5% derates widen it, with no reconvergence credit. The rising-edge figure is 217 to 283 ps, of which about 44 ps is derate.
 - The 307 ps is the falling edge at ``ahead_q`` and ``stall_q``, the two registers of the tile that no clock gate drives. The tree builder balanced them against the gated registers with a chain of eight BUFx4 after a BUFx8, and those buffers are slower on a falling edge. Every register of the tile captures on the rising edge, so no check reads that figure.
 
-The tree has the same depth almost everywhere: root buffer, tile gate, a buffer, the group or PE gate and three buffers to 4,980 registers. The 124 registers behind the tile gate alone (control, assignment and the PE rows' pass registers) arrive 6 ps earlier on average, and placement adds no visible trend (the latest register is in the mask assignment near the middle of the tile, the earliest in the bin match beside it).
+The tree has the same depth almost everywhere: root buffer, tile gate, a buffer, the group or PE gate and three buffers to 4,980 registers. The 124 registers behind the tile gate alone (control, assignment and the PE rows' pass registers) arrive 6 ps earlier on average, and placement adds no trend along the tile: in bands of 20 um of height the mean arrival lies between 245.7 and 248.8 ps, and each band spreads over 13 to 21 ps by itself. The earliest registers (bin match, 38 um up) and the latest (mask assignment, 122 um up) both belong to the assignment logic, so the spread comes from the leaf buffers' loads and not from the tile's length.
 
 Why it stands
 =============
