@@ -2,8 +2,9 @@
 Bastia-ATTN interface
 =====================
 
-This note specifies what is seen at the ports and registers of ``bastia_attn``, fully enough to verify the block from it.
-The block function behind the ports is in ``plan.rst`` under Block function.
+``bastia_attn`` takes attention blocks on the operand stream, sends their weighted sums and weight sums on the result stream, and is set up through a register port on a clock of its own.
+This note specifies what is seen at its ports and registers, fully enough to verify the block from it.
+The function behind the ports is in the Bastia-ATTN plan, section Block function.
 
 Ports
 =====
@@ -15,7 +16,7 @@ Ports
      - dir
      - bits
      - clock
-     - edge
+     - side
      - meaning
    * - ``clk``
      - in
@@ -52,13 +53,13 @@ Ports
      - 1
      - ``clk``
      - north
-     - the block takes the beat at this edge
+     - a presented beat is taken at the next edge
    * - ``op_seg``
      - out
      - 2
      - ``clk``
      - north
-     - segment of the beats the block takes next
+     - segment of the next beat the block takes
    * - ``op_data``
      - in
      - 768
@@ -94,7 +95,7 @@ Ports
      - 1
      - ``clk``
      - south
-     - with ``res_last``: weight-sum beat of the block's last pass; without it: abort beat
+     - with ``res_last`` the weight-sum beat of the block's last pass, without it the abort beat
    * - ``csr_req``
      - in
      - 1
@@ -136,7 +137,7 @@ Ports
      - 1
      - static
      - west
-     - 0 in functional mode
+     - 0 in functional mode, 1 in shift
    * - ``scan_en``
      - in
      - 1
@@ -148,26 +149,26 @@ Ports
      - 21
      - ``clk``, ``cfg_clk``
      - west
-     - chains 0 to 15 through the tiles, 16 to 19 top ``clk`` flops, 20 the ``cfg_clk`` flops
+     - chains 0 to 15 through the tiles, 16 to 19 the top's ``clk`` flops, 20 the ``cfg_clk`` flops
    * - ``scan_out``
      - out
      - 21
      - ``clk``, ``cfg_clk``
      - west
-     - chain outputs; undefined while ``scan_en`` is 0
+     - chain outputs, undefined while ``scan_en`` is 0
 
-A beat is transferred at a rising edge of its clock.
+Inputs are sampled and beats are transferred at rising edges of the port's clock.
 Every output changes only at a rising edge of its own clock.
+In the rest of this note an edge is a rising edge of the port's own clock.
 
 Operand stream
 ==============
 
-A segment is 64 beats in the order d = 0..63.
+A block arrives in segments of 64 beats, one beat per dimension in the order d = 0..63.
 ``op_data[8q+7:8q]`` is ``Q[q][d]`` and ``op_data[256+8k+7:256+8k]`` is ``K[k][d]`` or ``V[k][d]``.
-A beat is transferred at an edge where ``op_valid`` and ``op_ready`` are both high.
-
-The block schedules the stream.
-``op_seg`` names the segment of the beats it will take next:
+A block runs a predict segment, then an exact and a value segment for each of its one to four passes.
+The block finds its number of passes itself and schedules the stream.
+``op_seg`` names the segment of the next beat it takes:
 
 .. list-table::
    :header-rows: 1
@@ -183,30 +184,54 @@ The block schedules the stream.
      - Q and K, as in predict
    * - 2
      - value pass of the current block
-     - Q (any value) and V
+     - V, with the Q lanes unused
    * - 3
      - restart after a core reset
-     - none; ``op_ready`` is low
+     - none, ``op_ready`` is low
 
-A block runs predict, then exact and value for each of its one to four passes.
-``op_seg`` changes in the cycle after the last beat of a segment is transferred, and every change alters its value.
-The source:
+``op_seg`` changes only at the edges below, and every change alters its value.
 
-- starts a segment only once ``op_seg`` shows it;
-- after each 64th beat, holds ``op_valid`` low until ``op_seg`` changes;
-- never withdraws or changes a presented beat before it is taken, except while ``op_seg`` is 3;
-- when ``op_seg`` shows 3, drops the block it was sending and starts a new block when ``op_seg`` shows 0.
+.. list-table::
+   :header-rows: 1
 
-``op_ready`` for the first predict beat of a block is high only while ``CTRL.ENABLE`` is 1.
-A block that has started runs to its end whatever ``ENABLE`` does.
-The Q lanes of value beats are not used.
+   * - ``op_seg`` before
+     - edge
+     - ``op_seg`` after
+   * - 0
+     - the 64th predict beat is transferred
+     - 1
+   * - 1
+     - the 64th exact beat is transferred
+     - 2
+   * - 2
+     - the 64th value beat of a pass other than the block's last is transferred
+     - 1
+   * - 2
+     - the 64th value beat of the block's last pass is transferred
+     - 0
+   * - 0, 1 or 2
+     - the core enters reset
+     - 3
+   * - 3
+     - the abort beat is transferred on the result stream
+     - 0
+
+Cycle by cycle, the block and the source keep these rules:
+
+- A beat is transferred at an edge at which ``op_valid`` and ``op_ready`` are both high. ``op_data`` is ignored at every other edge.
+- ``op_ready`` may rise or fall at any edge, also while ``op_valid`` is low or a beat waits. It is low whenever ``op_seg`` shows 3.
+- For the first predict beat of a block, ``op_ready`` is high only while ``CTRL.ENABLE`` is 1. Once that beat is taken, the block takes the rest of its segments whatever ``ENABLE`` does.
+- The source presents a beat only of the segment that ``op_seg`` shows. The first beat of a segment may therefore be presented in the cycle after the 64th beat of the one before, and not earlier.
+- Once presented, a beat keeps ``op_valid`` high and ``op_data`` unchanged until it is taken. While it waits, ``op_seg`` can change only to 3.
+- When ``op_seg`` shows 3, the source drops the block it was sending, including a presented beat and a beat taken at the edge at which ``op_seg`` turned 3. It starts a new block when ``op_seg`` shows 0.
+- The source may leave any number of cycles with ``op_valid`` low between two beats.
 
 Result stream
 =============
 
 Result beats carry 32 lanes of 24 bits, lane q at ``res_data[24q+23:24q]``.
-Each pass sends 64 sum beats (d = 0..63) and then one weight-sum beat with ``res_last`` high and each weight sum zero-extended in its lane.
-``res_final`` is high with ``res_last`` on the weight-sum beat of a block's last pass.
+Each pass sends 64 sum beats (d = 0..63) and then one weight-sum beat, with each weight sum zero-extended in its lane.
+A block sends as many passes as it ran exact segments on the operand stream.
 Queries with no sub-row in a pass send zeros in it.
 
 .. list-table::
@@ -223,7 +248,7 @@ Queries with no sub-row in a pass send zeros in it.
    * - 1
      - 1
      - 0
-     - weight-sum beat of a pass that is not the last
+     - weight-sum beat of a pass that is not the block's last
    * - 1
      - 1
      - 1
@@ -231,96 +256,174 @@ Queries with no sub-row in a pass send zeros in it.
    * - 1
      - 0
      - 1
-     - abort beat after a core reset (data 0); discard any partial block
+     - abort beat after a core reset, data 0
    * - 0
      - 0
      - 0
-     - no beat
+     - no beat, ``res_data`` undefined
 
-A beat is transferred at every edge with ``res_valid`` high.
-``res_ready`` is a stop request: the vector unit's skid buffer holds five beats.
-If ``res_ready`` is low at an edge e, at most five beats follow at edges e, e+1, ... while it stays low; the block sends four.
-After ``res_ready`` rises again, beats resume without gap or repeat.
+Passes are sent in order, and blocks in the order in which their first predict beats were taken.
+Beats of a pass may have gaps between them.
+On an abort beat the vector unit discards the beats it holds of any block whose final weight-sum beat has not come.
+
+The stream has no handshake.
+A beat is transferred at every edge at which ``res_valid`` is high, and the vector unit takes it whatever ``res_ready`` is.
+``res_ready`` low asks the block to stop.
+The vector unit's skid buffer holds five beats, and the block sends at most four after a fall.
+With ``res_ready`` low at edges e to f-1 and high again at edge f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - beats
+   * - e to e+3
+     - at most four, as the stream has them
+   * - e+4 to f+3
+     - none
+   * - from f+4
+     - the stream goes on with the next beat, with none lost or sent twice
+
+The abort beat obeys the same rule.
 
 Register port
 =============
 
-The register port runs on ``cfg_clk``.
-A request holds ``csr_req``, ``csr_write``, ``csr_addr`` and ``csr_wdata`` until the edge at which ``csr_ack`` is high.
-``csr_ack`` is high for exactly one cycle and carries ``csr_rdata`` for a read (0 for a write).
-The next request may be presented in the cycle after ``csr_ack``.
-Every request is acknowledged, also at an unmapped address.
+The register port runs on ``cfg_clk``, and the registers live in the ``clk`` domain.
+The register side passes each request to the core side by a four-phase handshake of levels through two-flop synchronizers.
+An access therefore takes several cycles of both clocks:
 
-The registers live in the ``clk`` domain.
-The register side passes each request to the core side by a four-phase handshake of levels through two-flop synchronizers, so an access takes several cycles of both clocks.
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cfg_clk`` edge
+   * - the port takes a request
+     - the first edge with ``csr_req`` high at which the port is out of reset and the previous access has come to rest
+   * - the core carries out the access
+     - one ``clk`` edge between the edge that takes the request and ``csr_ack``
+   * - ``csr_ack`` is high
+     - the fourth or fifth edge after the one that took the request
+   * - the port can take the next request
+     - the third or fourth edge after ``csr_ack``, at the earliest
+
+These counts hold while both clocks run at their rates and the core is out of reset.
+The fifth and the fourth edge arise where a synchronizer resolves a cycle late, and the RTL bench saw the shorter counts (run i1).
+
+The requester keeps these rules:
+
+- It holds ``csr_req``, ``csr_write``, ``csr_addr`` and ``csr_wdata`` unchanged from presenting a request up to the edge at which ``csr_ack`` is high. While ``csr_req`` is low the other three are ignored.
+- It may keep ``csr_req`` high after ``csr_ack``, and the port then takes the lines as a new request.
+
+``csr_ack`` is high for exactly one cycle.
+``csr_rdata`` carries the read data in that cycle, or 0 for a write, and is undefined at other times.
+Every request is acknowledged, also at an unmapped address.
 
 Registers
 =========
 
-Addresses are byte addresses of 32-bit registers.
-``csr_addr[1:0]`` is ignored.
-An unmapped address reads 0 and ignores writes, and a write to a read-only register is ignored.
+Addresses are byte addresses of 32-bit registers at 0x0000 to 0x001C.
+``csr_addr[1:0]`` is ignored, and every address from 0x0020 up is unmapped.
+An unmapped address reads 0 and ignores writes.
+Bits not listed read 0 and ignore writes, and writes to read-only fields are ignored.
+No access has an effect beyond writing its field, and an access carried out twice leaves the same state as one.
 
 .. list-table::
    :header-rows: 1
 
    * - address
-     - name
+     - register
+     - field
      - access
-     - bits
      - reset
+     - a write applies
      - meaning
    * - 0x0000
      - ``ID``
-     - RO
      - 31:0
+     - read-only
      - 0x4154_0001
+     -
      - block identifier and revision
    * - 0x0004
      - ``CTRL``
-     - RW
      - 0 ``ENABLE``
+     - read/write
      - 0
+     - from the next cycle
      - 1 lets new blocks start
    * - 0x0008
      - ``MARGIN``
-     - RW
      - 12:0
+     - read/write
      - 0x0100
+     - from the next block to start
      - predict margin, unsigned
    * - 0x000C
      - ``SHIFT``
-     - RW
      - 4:0
+     - read/write
      - 12
+     - from the next block to start
      - weight shift
    * - 0x0010
      - ``STATUS``
-     - RO
-     - 0 ``BUSY``, 1 ``STOPPED``
+     - 0 ``BUSY``
+     - read-only
      - 0
-     - ``BUSY``: a block has started and its final beat is not yet sent; ``STOPPED``: the array is stalled by ``res_ready``
+     -
+     - a block has started and its final weight-sum beat is not yet sent
+   * - 0x0010
+     - ``STATUS``
+     - 1 ``STOPPED``
+     - read-only
+     - not reset
+     -
+     - the array holds because ``res_ready`` is low
    * - 0x0014
      - ``LAST_PASSES``
-     - RO
      - 2:0
+     - read-only
      - 0
-     - passes of the last block whose final beat was sent
+     -
+     - passes of the last block whose final weight-sum beat was sent
    * - 0x0018
      - ``BLOCKS``
-     - RO
      - 31:0
+     - read-only
      - 0
-     - blocks whose final beat was sent, wrapping
+     -
+     - blocks whose final weight-sum beat was sent, wrapping
    * - 0x001C
      - ``PASSES``
-     - RO
      - 31:0
+     - read-only
      - 0
-     - passes sent, wrapping
+     -
+     - passes of those blocks, wrapping
 
-Bits not listed read 0 and ignore writes.
-The counters and ``LAST_PASSES`` change in the cycle after the final weight-sum beat of a block is loaded into the egress.
+A write applies at the ``clk`` edge at which the core carries it out, before its ``csr_ack``.
+A read returns the value before that edge, so a field that changes at the same edge reads its old value.
+A block takes ``MARGIN`` and ``SHIFT`` at the edge at which its first predict beat is transferred and keeps them for all its passes.
+A write of 1 to ``ENABLE`` lets ``op_ready`` rise for a first predict beat from the cycle after it applies.
+
+``BUSY`` rises at the edge at which a block's first predict beat is transferred and falls at the edge at which the final weight-sum beat of the last started block is transferred.
+``BLOCKS``, ``PASSES`` and ``LAST_PASSES`` change at the edge at which a block's final weight-sum beat is transferred.
+``STOPPED`` read at an edge is ``res_ready`` low three edges earlier, whether or not a block runs.
+It is 1 exactly at the edges at which the array holds.
+
+.. list-table:: Register reads around the resets
+   :header-rows: 1
+
+   * - reset
+     - a request presented during the reset
+     - registers after the reset
+   * - ``rst_n``
+     - waits without ``csr_ack`` and is carried out after the reset
+     - the reset column, with ``STOPPED`` following ``res_ready``
+   * - ``cfg_rst_n``
+     - is taken once the register port is out of reset
+     - unchanged
 
 Requests that meet
 ==================
@@ -331,40 +434,60 @@ Requests that meet
    * - case
      - outcome
    * - ``MARGIN`` or ``SHIFT`` written while a block runs
-     - the block keeps the values sampled at its first predict beat; the new value applies from the next block
+     - the block keeps the values it took at its first predict beat, and the new value applies from the next block
+   * - a block's first predict beat transferred while a ``MARGIN`` or ``SHIFT`` write is between the edge that took it and its ``csr_ack``
+     - the order is free, and the block takes the old or the new value. A beat transferred after ``csr_ack`` takes the new value, and one transferred before the port took the request the old one.
    * - ``CTRL.ENABLE`` cleared while a block runs
-     - the block runs to its end; no new block starts
-   * - a read of ``BLOCKS``, ``PASSES``, ``LAST_PASSES`` or ``STATUS`` in the cycle they change
-     - the read returns the value before the change
-   * - a register request while ``rst_n`` holds the core in reset
-     - it waits without ``csr_ack`` and is carried out once the core is out of reset
-   * - a register request meeting ``cfg_rst_n``
-     - it is dropped without ``csr_ack``; whether it took effect is left open
-   * - a request presented in the first cycle after ``cfg_rst_n`` ends
-     - it is acknowledged once the handshake is at rest
-   * - two requests
-     - cannot meet: the port takes one at a time
+     - the block runs to its end, and no further block starts
+   * - a first predict beat presented while a write of 0 to ``ENABLE`` is between the edge that took it and its ``csr_ack``
+     - the order is free, and the block may start at the ``clk`` edge at which the write applies or earlier. After ``csr_ack`` no block starts.
+   * - a write, then a read of the same address
+     - the read returns the written value of a read/write field, because the write applied before its ``csr_ack``
+   * - a read of ``STATUS``, ``BLOCKS``, ``PASSES`` or ``LAST_PASSES`` while they change
+     - the read returns a value that the register held at one ``clk`` edge between the edge that took the request and ``csr_ack``
+   * - two register requests
+     - cannot meet, because the port takes one at a time
+   * - a register request presented while ``rst_n`` holds the core in reset
+     - it waits without ``csr_ack`` and is carried out on the reset values once the core is out of reset
+   * - ``rst_n`` after the port took a request and before its ``csr_ack``
+     - the order is free, and the access runs before the reset, after it, or both, with one ``csr_ack``. A write holds after the reset only if it ran after it, and a read returns the value of either run.
+   * - ``cfg_rst_n`` after the port took a request and before its ``csr_ack``
+     - the request gets no ``csr_ack``, and whether the core carried it out is left open. A requester that still holds ``csr_req`` when the port leaves reset has it taken as a new request.
+   * - a request presented while the register port is in reset or in the first cycle after ``cfg_rst_n`` rises
+     - it is taken once the port is out of reset and the core side's acknowledge has fallen, and acknowledged as usual
+   * - ``rst_n`` while a block streams, also while ``res_ready`` is low
+     - the reset acts at once and the block is dropped, as in Resets below
+   * - ``res_ready`` low during the restart after a core reset
+     - the abort beat waits like any beat, and ``op_seg`` stays at 3 until it is transferred
+   * - ``cfg_rst_n`` while a block streams
+     - the block, the core's registers and both streams go on unchanged
+   * - ``rst_n`` and ``cfg_rst_n`` together
+     - each domain behaves as under its own reset, and the resets may end in either order. At power-up the rule in Resets applies.
 
 Resets
 ======
 
 Each reset is asserted asynchronously and released through a synchronizer and two more flops in its own domain.
 The domain's logic and its ports enter and leave reset together, at an edge of their clock, two to three edges after the reset pin falls and four to five after it rises.
+A reset low for one cycle of its clock or longer resets its whole domain.
 No port takes a transfer at an edge while its domain is in reset.
 
-At power-up both resets must be low together, with both clocks running, for at least four ``cfg_clk`` cycles (16 ns); they may then rise in either order.
-The core's register decode reads the register side's request level through a synchronizer, and that level is known only once ``cfg_rst_n`` has taken effect, so a core that leaves reset earlier can see an unknown request.
-The four-state reset check shows ``op_ready`` unknown after a power-up reset of 8 ``clk`` cycles and every control output known after 12.
+At power-up both resets must be low together, with both clocks running, for at least four ``cfg_clk`` cycles (16 ns), and they may then rise in either order.
+The core's register decode reads the register side's request level through a synchronizer, and that level is known only once ``cfg_rst_n`` has taken effect.
+A core that leaves reset earlier can see an unknown request, a possible spurious access.
+The four-state reset check fails with a power-up core reset of 8 ``clk`` cycles and passes from 9 (run r1).
 
 ``rst_n`` alone:
 
-- ``op_ready`` and ``res_valid`` are low, and ``op_seg`` shows 3;
-- the block in progress is dropped, and the registers take their reset values (so ``ENABLE`` is 0);
-- after the reset ends, ``op_seg`` stays at 3 with ``op_ready`` low for at least 8 cycles while the tiles leave reset, the block sends one abort beat, and ``op_seg`` then shows 0;
-- a register request waits without ``csr_ack`` and is carried out after the reset; an access the core made before the reset is undone by it.
+- From the edge at which the core enters reset, ``op_ready`` and ``res_valid`` are low and ``op_seg`` shows 3.
+- The block in progress is dropped with any of its results not yet sent, and the registers take their reset values, which clears ``ENABLE``.
+- After the reset ends, ``op_seg`` stays at 3 with ``op_ready`` low for at least 8 cycles while the tiles leave reset. The block then sends one abort beat and no other result beat in between, and ``op_seg`` shows 0 from the edge at which the abort beat is transferred.
+- A core reset during this restart begins it again.
+- No new block starts until ``ENABLE`` is written 1.
+
+The power-up reset ends in the same way, with one abort beat.
 
 ``cfg_rst_n`` alone:
 
-- ``csr_ack`` is low, and a request in progress is dropped without ``csr_ack``;
-- after the reset ends, the register side takes a new request once the core side's acknowledge has fallen;
-- the core, its registers and the streams go on unchanged.
+- From the edge at which the register port enters reset, ``csr_ack`` is low and a request in progress gets no ``csr_ack``.
+- The core, its registers and the streams go on unchanged.
