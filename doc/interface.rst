@@ -456,7 +456,7 @@ Requests that meet
    * - a request presented while the register port is in reset or in the first cycle after ``cfg_rst_n`` rises
      - it is taken once the port is out of reset and the core side's acknowledge has fallen, and acknowledged as usual
    * - ``rst_n`` while a block streams, also while ``res_ready`` is low
-     - the reset acts at once and the block is dropped, as in Resets below
+     - the reset acts whatever ``res_ready`` does, and the block is dropped as in Resets below
    * - ``res_ready`` low during the restart after a core reset
      - the abort beat waits like any beat, and ``op_seg`` stays at 3 until it is transferred
    * - ``cfg_rst_n`` while a block streams
