@@ -152,4 +152,5 @@ Records of runs that are not layouts:
 - ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes;
 - ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT;
 - ``rtl_freeze.rst``: the RTL freeze and the outline it keeps;
-- ``c3_clock_latency.rst``: the tile's clock arrivals by register, 21 ps of real spread at SS behind the 88 ps of the clock report.
+- ``c3_clock_latency.rst``: the tile's clock arrivals by register, 21 ps of real spread at SS behind the 88 ps of the clock report;
+- ``i1_register_port.rst``: the register port's access time on the RTL bench, longest 6 ``cfg_clk`` cycles as derived in the interface.
