@@ -107,3 +107,8 @@ reset-check: $(RESET_CHECK_NEEDS)
 	  || { echo "reset-check of $(RESET_CHECK_STAGE): FAIL, the simulation ended with an error or ran out of time"; exit 1; }
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/reset_check.log \
 	  || { echo "reset-check of $(RESET_CHECK_STAGE): FAIL, no pass line in $(RESET_CHECK_OUT)/reset_check.log"; exit 1; }
+
+# VIEWS READ-BACK
+# laypnr times the delivered netlist and the one-instance wrapper of the hand-off views
+VIEWS_THREADS := 2
+VIEWS_TIMER = laypnr -exit -no_init -no_splash -threads $(VIEWS_THREADS)
