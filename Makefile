@@ -106,6 +106,7 @@ include checks/scan.mk
 include checks/power.mk
 include checks/flat_timing.mk
 include flow/handoff.mk
+include checks/views.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks

@@ -1,0 +1,44 @@
+.PHONY: check-views check-views-damaged
+
+# HAND-OFF VIEWS READ BACK
+# The views of build/handoff are read as an integrator gets them: the pins and arcs of the LEF and Liberty against
+# the interface and the integration notes, then one instance of the macro timed from its LEF and Liberty with the
+# notes' budgets, and each port's slack held against the top's sign-off. VIEWS_IN and VIEWS_SIGNOFF take other
+# folders. Nothing here rebuilds the views, so a missing file fails the check.
+VIEWS_IN ?= $(HANDOFF)
+VIEWS_OUT ?= $(BUILD)/views_check
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/bastia_attn/timing/func
+# The hand-off constraints' reference pin stands within 3 ps of the sign-off's, and the model's tables add
+# well under 1 ps, so any larger gap is a difference in what the views carry.
+VIEWS_TOLERANCE := 5
+VIEWS_ENV = VIEWS_IN=$(VIEWS_IN) VIEWS_OUT=$(VIEWS_OUT) VIEWS_KIT_LIBS_SS="$(KIT_SLOW_LIBS)" \
+  VIEWS_KIT_LIBS_FF="$(KIT_FAST_LIBS)"
+
+check-views:
+	@rm -rf $(VIEWS_OUT); mkdir -p $(VIEWS_OUT)
+	python3 checks/views.py views --views $(VIEWS_IN) --interface doc/interface.rst --notes doc/integration.rst \
+	  --out $(VIEWS_OUT) 2>&1 | tee $(VIEWS_OUT)/views.log
+	$(VIEWS_ENV) $(VIEWS_TIMER) checks/views_netlist.tcl > $(VIEWS_OUT)/netlist.log 2>&1 \
+	  || { grep '^check-views' $(VIEWS_OUT)/netlist.log; echo "check-views: netlist: FAIL, see $(VIEWS_OUT)/netlist.log"; exit 1; }
+	@grep '^check-views' $(VIEWS_OUT)/netlist.log
+	$(VIEWS_ENV) $(VIEWS_TIMER) checks/views.tcl > $(VIEWS_OUT)/wrapper.log 2>&1 \
+	  || { grep '^check-views' $(VIEWS_OUT)/wrapper.log; echo "check-views: wrapper: FAIL, see $(VIEWS_OUT)/wrapper.log"; exit 1; }
+	@grep '^check-views' $(VIEWS_OUT)/wrapper.log
+	python3 checks/views.py compare --ports $(VIEWS_OUT)/ports.tsv --slacks $(VIEWS_OUT)/slacks.tsv \
+	  --netlist $(VIEWS_OUT)/netlist_slacks.tsv --signoff-setup $(VIEWS_SIGNOFF)/SS/sta.tsv \
+	  --signoff-hold $(VIEWS_SIGNOFF)/FF/sta.tsv --tolerance $(VIEWS_TOLERANCE) --out $(VIEWS_OUT)/comparison.tsv \
+	  2>&1 | tee $(VIEWS_OUT)/compare.log
+
+# DAMAGED VIEWS
+# Copies of the views with one setup arc taken out of the SS Liberty and one pin moved off its edge in the LEF.
+# The check must fail on them, naming both faults.
+VIEWS_DAMAGED := $(BUILD)/views_damaged
+
+check-views-damaged:
+	python3 checks/views_damage.py $(HANDOFF) $(VIEWS_DAMAGED)/views
+	! $(MAKE) --no-print-directory check-views VIEWS_IN=$(VIEWS_DAMAGED)/views VIEWS_OUT=$(VIEWS_DAMAGED)/check \
+	  > $(VIEWS_DAMAGED)/check.log 2>&1
+	grep 'FAIL' $(VIEWS_DAMAGED)/check.log
+	grep -q 'op_data\[5\] lacks its setup_rising arc from clk' $(VIEWS_DAMAGED)/check.log
+	grep -q 'res_valid has a shape at .* off the south edge' $(VIEWS_DAMAGED)/check.log
+	@echo "check-views-damaged: PASS, the check failed on both damaged views"
