@@ -2,64 +2,376 @@
 Integration notes
 ==================
 
-``bastia_attn`` is delivered as one hard macro of about 1,016 x 168 um, to be placed between the activation buffer to the north and the vector unit to the south.
+``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t11), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
-Ports, registers and protocols are specified in ``interface.rst``, and the block function in ``plan.rst``.
-Both levels are signed off (run t11 in ``runs/``); ``README.md`` lists what is still open.
-
-Views
-=====
-
-``make handoff`` writes the views of the routed array into ``build/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-   * - ``bastia_attn.gds``
-     - the merged layout, with the 16 tiles' own layout in place
-   * - ``bastia_attn.lef``
-     - the abstract, pins on their edges up to M7, supply straps on M9
-   * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written in a session of its own from the routed top with extracted wires and propagated clocks
-   * - ``bastia_attn.v``, ``attn_tile.v``
-     - the final netlists of both levels, the top instantiating ``attn_tile``
-   * - ``bastia_attn.spef``, ``attn_tile.spef``
-     - extracted parasitics of both levels, one set of rules for every corner
-   * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
-     - the top's constraints by mode, as the timer holds them on the routed top
-
-The port budgets count from the mean clock arrival at the port registers of the routed clock tree at SS.
-The written constraints hold that arrival as a reference pin (``-reference_pin``) of the delivered netlist, so they need no procedures of the project and match only that netlist.
-The timing models carry no driving cell on the clock ports, so the integrating level adds its own.
+Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
+Both levels are signed off in run t11, and run h1 read the hand-off views back as an integrator gets them.
+Every figure below names the run that made it.
 
 Placement
 =========
 
-- Place the macro R0: the operand stream enters on the north edge, west half, and the result stream leaves on the south edge, west half.
-- The register port, ``clk``, ``cfg_clk``, the resets and the test ports are on the west edge.
-- The macro routes signals up to M7; M8 and M9 above it carry only its own power mesh. Keep other routing off M7 over the macro.
-- Feed each rail from the bumps above the macro. The top's static drop of 2% per rail was judged from feed points on M9 under a 50 um bump pitch, and the tile's 1% comes on top.
+The macro is placed R0, the only orientation it was built and signed off in.
+The operand stream enters on the north edge and the result stream leaves on the south edge, both over the top logic at the west end of the macro (x from 1.0 to 53.8 um), so the neighbours' stream logic belongs at the macro's west end.
+Clocks, resets, the register port and the test ports are on the west edge, and the east edge has no pins.
+No pin stands on the north or south edge over the 16 tiles.
+
+Pin map
+=======
+
+Every signal pin is a small rectangle on the macro's edge (0.024 x 0.084 um on M4 and M5, 0.032 x 0.070 um on M6 and M7), on its layer's tracks.
+Ports alternate between the two layers of their edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports, in order
+     - span (um)
+   * - north
+     - M5, M7
+     - west to east: ``op_valid``, ``op_ready``, ``op_seg``, then ``op_data`` in bit order
+     - x 1.0 to 53.8
+   * - south
+     - M5, M7
+     - west to east: ``res_valid``, ``res_ready``, ``res_last``, ``res_final``, then ``res_data`` in bit order
+     - x 1.0 to 53.8
+   * - west
+     - M4, M6
+     - south to north: chain ends in the south channel; clocks, resets, test controls and the top's own chains; the register port, with the tile chains' inputs between its pins
+     - y 1.2 to 166.4
+   * - east
+     -
+     - none
+     -
+
+The west edge in more detail, from the floorplan script and the delivered abstract (h1):
+
+- y 1.2 to 4.7: ``scan_out[0]`` to ``scan_out[15]``, ``scan_in[19]`` and ``scan_out[19]``, which run along the south channel;
+- y 6.2 to 8.5: ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``cfg_clk`` and ``cfg_rst_n``;
+- y 9.6 to 13.1: ``scan_in`` and ``scan_out`` of chains 16, 17, 18 and 20;
+- y 16.1 to 165.7: ``scan_in[0]`` to ``scan_in[15]``, each level with tile 0's chain input, about 10 um apart, all on M4;
+- y 127.3 to 166.4: ``csr_req``, ``csr_write``, ``csr_ack``, ``csr_addr``, ``csr_wdata`` and ``csr_rdata``.
 
 Clocks and resets
 =================
 
-- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at 250 MHz, asynchronous to each other. In scan shift both run at 100 MHz.
-- Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 888.9 ps
+     - 10,000 ps
+     - 27 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 4,000 ps
+     - 10,000 ps
+     - 27 ps
+     - 8 ps
+
+The two clocks are asynchronous to each other.
+They meet only in the register port's handshake, which the macro synchronizes itself, so the integrating level needs no timing between them.
+Each clock has its own tree inside the macro.
+At SS the tree brings ``clk`` to the port registers in 592 ps and ``cfg_clk`` in 118 ps on average, with 12 ps and 3 ps of skew among those registers (sign-off, t11).
+The Liberty views give each clock pin's insertion delay as clock tree path arcs, for the integrating level's tree to balance against.
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, ``rst_n`` in ``clk`` and ``cfg_rst_n`` in ``cfg_clk``:
+
 - At power-up both resets must be low together, with both clocks running, for at least four ``cfg_clk`` cycles (16 ns). They may then rise in either order.
-- After a core reset alone, the operand source must follow the restart rule of ``interface.rst`` (``op_seg`` shows 3, then one abort beat on the result stream).
+- A reset of one domain alone is allowed. After ``rst_n`` alone, the operand source must follow the restart rule of the interface (``op_seg`` shows 3, and one abort beat follows on the result stream). After ``cfg_rst_n`` alone, the core and its streams go on unchanged.
+- The release of each reset is timed inside the macro, bounded to one ``clk`` period from the pin.
 
 Port timing
 ===========
 
-The streams have 355 ps of the period outside the macro on each side, and the register port 2.2 ns of the ``cfg_clk`` period.
-Every output of the streams and the register port comes from a register, gated at most by its domain's registered reset.
-The vector unit must hold five beats after it drops ``res_ready``.
+Each budget is the time that the integrating level may use outside the macro, counted from the clock's arrival at the macro's own port registers.
+Every stream output and every register port output comes from a register, gated at most by its domain's registered reset.
+The budgets hold with a ``BUFx4_ASAP7_75t_R`` driving every input, clocks included, and 5 fF on every output, as in the sign-off.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max
+     - outside, min
+   * - ``op_valid``, ``op_data``, ``res_ready``
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``csr_req``, ``csr_write``, ``csr_addr[15:2]``, ``csr_wdata[12:0]``
+     - ``cfg_clk``
+     - 2,200 ps
+     - 0 ps
+   * - ``csr_ack``, ``csr_rdata``
+     - ``cfg_clk``
+     - 2,200 ps
+     - 0 ps
+   * - ``scan_in[19:0]``
+     - ``clk``
+     - 355.56 ps
+     - 0 ps
+   * - ``scan_in[20]``
+     - ``cfg_clk``
+     - 1,600 ps
+     - 0 ps
+   * - ``scan_out[19:0]``
+     - ``clk``
+     - shift only
+     - none
+   * - ``scan_out[20]``
+     - ``cfg_clk``
+     - shift only
+     - none
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous
+     - none
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - asynchronous
+     - none
+   * - ``scan_en``, ``test_mode``
+     - static
+     - none
+     - none
+   * - ``csr_addr[1:0]``, ``csr_wdata[31:13]``
+     - not read
+     - none
+     - none
+
+In scan shift every port has 40% of the 10 ns period outside, on the clock of its domain.
+The vector unit must hold five beats after it drops ``res_ready`` (interface, Result stream).
+
+The Liberty arcs count from the macro's clock pin, so the budgets need the clock's arrival at the port registers added.
+The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run h1 read it there with the delivered parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference pin
+     - SS, early
+     - SS, late
+     - FF, early
+     - FF, late
+   * - ``clk``
+     - ``u_ingress.bus_kv[1]$_DFF_P_/CLK``
+     - 533.8 ps
+     - 613.8 ps
+     - 352.4 ps
+     - 402.5 ps
+   * - ``cfg_clk``
+     - ``u_csr_cfg.request_data[11]$_DFF_P_/CLK``
+     - 106.5 ps
+     - 129.0 ps
+     - 68.5 ps
+     - 81.1 ps
+
+An input's outside register launches late, so its max delay at the macro pin is the SS late arrival plus the budget, and its min delay the FF early arrival plus the min budget.
+An output's outside register captures early for setup, so its max output delay is the budget less the SS early arrival, and its min output delay the min budget less the FF late arrival.
+No clock path inside the macro is shared with an outside register, so none is credited.
+
+Read-back against the sign-off
+==============================
+
+Run h1 (``make check-views``) checked the views against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the budgets above.
+The pins, edges, layers, arcs, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
+The port slacks, however, differ from the sign-off's (t11) by more than the check's 5 ps at 1,640 of 3,254 figures, so the check fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - Liberty, worst
+     - delivered netlist, worst
+     - sign-off, worst
+   * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
+     - setup, SS
+     - +18.5 ps
+     - +18.2 ps
+     - +11.9 ps
+   * - stream inputs
+     - hold, FF
+     - +27.3 ps
+     - +25.6 ps
+     - +23.6 ps
+   * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
+     - setup, SS
+     - +181.8 ps
+     - +139.0 ps
+     - +225.1 ps
+   * - stream outputs
+     - hold, FF
+     - +34.2 ps
+     - +12.1 ps
+     - +61.8 ps
+   * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
+     - setup, SS
+     - +1,531.5 ps
+     - +1,531.1 ps
+     - +1,533.0 ps
+   * - register port inputs
+     - hold, FF
+     - +11.0 ps
+     - +11.0 ps
+     - +11.8 ps
+   * - register port outputs (``csr_ack``, ``csr_rdata``)
+     - setup, SS
+     - +1,497.5 ps
+     - +1,478.9 ps
+     - +1,500.3 ps
+   * - register port outputs
+     - hold, FF
+     - +51.0 ps
+     - +43.9 ps
+     - +55.3 ps
+   * - chain inputs (``scan_in``)
+     - setup, SS
+     - +125.9 ps
+     - +125.5 ps
+     - +121.8 ps
+   * - chain inputs
+     - hold, FF
+     - +16.7 ps
+     - +16.6 ps
+     - +15.0 ps
+
+The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
+Three things set the figures apart:
+
+- The sign-off credits the clock path that an output register shares with the reference register, which no outside register shares, so its stream output figures are 23 to 51 ps higher than the Liberty's.
+- The Liberty's clock-to-output arcs are shorter at SS and longer at FF than the delivered netlist's own paths, by 37 to 43 ps and 22 to 25 ps at the stream outputs. At ``op_ready``, 29 ps of the 40 ps at SS is the 5% late derate of the launching clock path.
+- The Liberty and the delivered parasitics come from the flow's extraction, and the sign-off extracts its own. The inputs follow the delivered netlist within 0.4 ps (``op_data`` within 6.7 ps), and differ from the sign-off by up to 12.6 ps (``op_data``) and 6.6 ps at ``op_valid``, whose setup is the tightest of the macro.
+
+Until the views are written to match the sign-off, the integrating level should take the output margins of the delivered netlist above, not the Liberty's, and keep 7 ps more setup margin at ``op_valid`` and ``op_data`` than the Liberty shows.
+
+Supply and IR drop
+==================
+
+The macro takes its supply on M9 only, from straps 1.6 um wide that run north to south over the whole height (y 1.07 to 166.87 um).
+Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 50 um (21 straps) and ``VDD`` 25 um east of each (20 straps).
+Each strap must be fed from a bump above it, as the sign-off assumed.
+
+The static IR limit of 3% per rail is shared between the levels: 1% inside a tile and 2% at the top, which add.
+The sign-off of t11 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (limit 1%)
+     - top (limit 2%)
+     - together (limit 3%)
+   * - ``VDD``
+     - 0.29%
+     - 1.12%
+     - 1.41%
+   * - ``VSS``
+     - 0.37%
+     - 1.32%
+     - 1.69%
+
+The chip's own drop down to the bumps is not part of these figures, and must stay within what is left of the 3%.
+
+Power
+=====
+
+.. power table: see runs/p3_macro_power.rst
+
+Keep-outs and routing
+=====================
+
+Tiles route on M1 to M6, and the top routes its signals up to M7, which runs north to south over the tiles.
+M8 and M9 carry only the macro's power mesh.
+The abstract obstructs the whole outline on every metal layer from M1 to M9 and on the threshold implant layers, so the integrating level can route nothing over the macro, and meets its pins only at the edge.
+No placement halo was derived for the macro.
+The neighbours' wires reach the stream pins on M5 and M7 from the north and south and the west pins on M4 and M6.
+
+Scan
 ====
 
-- ``scan_en`` and ``test_mode`` held at 1 select shift. The 21 chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 15 through all 16 tiles (5,104 or 5,120 flops), 16 to 18 over the top's ``clk`` flops, 19 over the mid-array stage and 20 over the ``cfg_clk`` flops (68 flops).
-- Every scan flop has an inverted output. Chain 16 shifts its data inverted and the others unchanged, as the scan shift simulation of the placed netlists found (``runs/c1_scan_shift.rst``).
-- In functional mode ``scan_out`` carries no data and is timed in shift mode only.
+``scan_en`` and ``test_mode`` held at 1 select shift, and both are 0 in functional mode.
+The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the placed netlists, c1, and of the final netlists, t11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - path
+   * - 0 to 15
+     - ``clk``
+     - 5,104, and 5,120 for chains 7 and 15
+     - through tiles 0 to 15, back along the south channel
+   * - 16 to 18
+     - ``clk``
+     - 3,047, 3,048, 3,048
+     - the top's own ``clk`` flops
+   * - 19
+     - ``clk``
+     - 1,050
+     - the mid-array stage
+   * - 20
+     - ``cfg_clk``
+     - 68
+     - the register port
+
+Every scan flop has only an inverted output.
+Chain 16 shifts its data inverted and the others unchanged, as the scan shift of the netlists found (c1).
+``scan_out`` carries no data in functional mode and is timed in shift only.
+
+Views
+=====
+
+``make handoff`` writes the views of the routed array into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - left out
+   * - ``bastia_attn.gds``, ``attn_tile.gds``
+     - the merged layout of the top with the 16 tiles' layout in place, and the tile's own
+     - metal fill, which the flow does not draw
+   * - ``bastia_attn.lef``
+     - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
+     - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
+   * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF, each written in a session of its own from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
+     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the launching clock's derate in the clock-to-output arcs (h1); the outline's area, since ``area`` is the sum of the cells (99,074 um2)
+   * - ``bastia_attn.v``, ``attn_tile.v``
+     - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
+     - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
+   * - ``bastia_attn.spef``, ``attn_tile.spef``
+     - the flow's extraction of both levels
+     - corners, because the kit has one set of extraction rules and both SS and FF read the same wires; the sign-off's own extraction
+   * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
+     - the top's constraints by mode, as the timer holds them on the routed top
+     - a meaning outside the delivered netlist, because every budget counts from a reference pin inside it
+
+The hand-off constraints name their reference pins from the SS corner alone, while the sign-off picked the register nearest the mean arrival at every corner.
+The two pins' arrivals differ by 2.8 ps at most (h1), within the comparison's tolerance.
+
+Open
+====
+
+- The read-back of the views fails: their port slacks differ from the sign-off's by more than 5 ps at 1,640 of 3,254 figures, and the Liberty's output arcs are optimistic against the delivered netlist by up to 43 ps (h1).
+- DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
+- The tile's feedthrough setup margin is +2.1 ps at SS (t11).
+- The power ratios are measured at TT only, on tile 0, and the slow corner and the top's own logic are not in them (p2).
+- Metal fill is not drawn, and its effect on timing is not known.
