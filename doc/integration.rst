@@ -254,7 +254,7 @@ Three things set the figures apart:
 
 - The sign-off credits the clock path that an output register shares with the reference register, which no outside register shares, so its stream output figures are 23 to 51 ps higher than the Liberty's.
 - The Liberty's clock-to-output arcs are shorter at SS and longer at FF than the delivered netlist's own paths, by 37 to 43 ps and 22 to 25 ps at the stream outputs. At ``op_ready``, 29 ps of the 40 ps at SS is the 5% late derate of the launching clock path.
-- The Liberty and the delivered parasitics come from the flow's extraction, and the sign-off extracts its own. The inputs follow the delivered netlist within 0.4 ps (``op_data`` within 6.7 ps), and differ from the sign-off by up to 12.6 ps (``op_data``) and 6.6 ps at ``op_valid``, whose setup is the tightest of the macro.
+- The Liberty and the delivered parasitics come from the flow's extraction, and the sign-off extracts its own. The inputs follow the delivered netlist within 0.4 ps (``op_data`` within 6.7 ps and ``scan_in`` within 3.1 ps), and differ from the sign-off by up to 12.6 ps (``op_data``) and 6.6 ps at ``op_valid``, whose setup is the tightest of the macro.
 
 Until the views are written to match the sign-off, the integrating level should take the output margins of the delivered netlist above, not the Liberty's, and keep 7 ps more setup margin at ``op_valid`` and ``op_data`` than the Liberty shows.
 
@@ -352,7 +352,7 @@ Views
      - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
      - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written in a session of its own from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
+     - timing models at SS (0.63 V, 100 C), TT and FF, each written by a run of the timer of its own from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
      - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the launching clock's derate in the clock-to-output arcs (h1); the outline's area, since ``area`` is the sum of the cells (99,074 um2)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``

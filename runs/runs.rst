@@ -151,4 +151,5 @@ Records of runs that are not layouts:
 - ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget;
 - ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes;
 - ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT;
-- ``rtl_freeze.rst``: the RTL freeze and the outline it keeps.
+- ``rtl_freeze.rst``: the RTL freeze and the outline it keeps;
+- ``h1_views_readback.rst``: the hand-off views of t11 read back in a one-instance wrapper from the LEF and Liberty; pins, arcs and budgets agree, and 1,640 of 3,254 port figures lie more than 5 ps from the sign-off's, so ``make check-views`` fails.

@@ -43,7 +43,7 @@ It took 15 to 21 minutes on 15 shared cores (17 minutes for the last clean run, 
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did.
 It ran whole once (t11), where the tile's sign-off took 32 minutes on 8 cores; the top's failed one check there, and after the fix the top's steps were run again one at a time with the target's commands (the top's sign-off took 55 minutes on 12 cores).
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` and `make check-ir-sum`.
+Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio`, `make check-ir-sum` and `make check-views`, which reads the hand-off views back as an integrator does.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -86,5 +86,6 @@ Open:
 - The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.034 of sustained (p2).
 - The power ratios are measured at TT only, on tile 0; the slow corner and the top's own logic are not in them.
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
+- The read-back of the hand-off views fails: 1,640 of 3,254 port figures of the Liberty views lie more than 5 ps from the sign-off's, and their clock-to-output arcs are up to 43 ps optimistic against the delivered netlist (`runs/h1_views_readback.rst`).
 - The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
 - The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
