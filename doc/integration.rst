@@ -20,7 +20,8 @@ Pin map
 =======
 
 Every signal pin is a small rectangle on the macro's edge (0.024 x 0.084 um on M4 and M5, 0.032 x 0.070 um on M6 and M7), on its layer's tracks.
-Ports alternate between the two layers of their edge.
+Ports alternate between the two layers of their edge, so the data bits stand in pairs, the even bit on M5 and the odd bit on M7 at the same x.
+Each ``res_data`` bit lies at the same x as the ``op_data`` bit of the same index.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +32,11 @@ Ports alternate between the two layers of their edge.
      - span (um)
    * - north
      - M5, M7
-     - west to east: ``op_valid``, ``op_ready``, ``op_seg``, then ``op_data`` in bit order
+     - west to east: ``op_valid``, ``op_ready`` and ``op_seg`` within the first 0.3 um, then ``op_data`` in bit order
      - x 1.0 to 53.8
    * - south
      - M5, M7
-     - west to east: ``res_valid``, ``res_ready``, ``res_last``, ``res_final``, then ``res_data`` in bit order
+     - west to east: ``res_valid``, ``res_ready``, ``res_last`` and ``res_final`` within the first 0.3 um, then ``res_data`` in bit order
      - x 1.0 to 53.8
    * - west
      - M4, M6
@@ -152,7 +153,7 @@ The budgets hold with a ``BUFx4_ASAP7_75t_R`` driving every input, clocks includ
      - none
 
 In scan shift every port has 40% of the 10 ns period outside, on the clock of its domain.
-The vector unit must hold five beats after it drops ``res_ready`` (interface, Result stream).
+The vector unit must hold five beats after it drops ``res_ready`` (Bastia-ATTN interface, Result stream).
 
 The Liberty arcs count from the macro's clock pin, so the budgets need the clock's arrival at the port registers added.
 The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run h1 read it there with the delivered parasitics:
@@ -256,7 +257,7 @@ Three things set the figures apart:
 - The Liberty's clock-to-output arcs are shorter at SS and longer at FF than the delivered netlist's own paths, by 37 to 43 ps and 22 to 25 ps at the stream outputs. At ``op_ready``, 29 ps of the 40 ps at SS is the 5% late derate of the launching clock path.
 - The Liberty and the delivered parasitics come from the flow's extraction, and the sign-off extracts its own. The inputs follow the delivered netlist within 0.4 ps (``op_data`` within 6.7 ps and ``scan_in`` within 3.1 ps), and differ from the sign-off by up to 12.6 ps (``op_data``) and 6.6 ps at ``op_valid``, whose setup is the tightest of the macro.
 
-Until the views are written to match the sign-off, the integrating level should take the output margins of the delivered netlist above, not the Liberty's, and keep 7 ps more setup margin at ``op_valid`` and ``op_data`` than the Liberty shows.
+Until the views are written to match the sign-off, the integrating level should take the output margins of the delivered netlist above, not the Liberty's, and count on up to 13 ps less setup slack and 9 ps less hold slack at the stream inputs than the Liberty shows.
 
 Supply and IR drop
 ==================
@@ -265,7 +266,7 @@ The macro takes its supply on M9 only, from straps 1.6 um wide that run north to
 Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 50 um (21 straps) and ``VDD`` 25 um east of each (20 straps).
 Each strap must be fed from a bump above it, as the sign-off assumed.
 
-The static IR limit of 3% per rail is shared between the levels: 1% inside a tile and 2% at the top, which add.
+The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
 The sign-off of t11 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
 
 .. list-table::
@@ -284,7 +285,7 @@ The sign-off of t11 judged the top from feed points on M9 under each bump of a 5
      - 1.32%
      - 1.69%
 
-The chip's own drop down to the bumps is not part of these figures, and must stay within what is left of the 3%.
+The drop in the chip's own grid down to the bumps is not in these figures.
 
 Power
 =====
@@ -352,7 +353,7 @@ Views
      - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
      - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written by a run of the timer of its own from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
+     - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
      - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the launching clock's derate in the clock-to-output arcs (h1); the outline's area, since ``area`` is the sum of the cells (99,074 um2)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
@@ -372,6 +373,7 @@ Open
 
 - The read-back of the views fails: their port slacks differ from the sign-off's by more than 5 ps at 1,640 of 3,254 figures, and the Liberty's output arcs are optimistic against the delivered netlist by up to 43 ps (h1).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +2.1 ps at SS (t11).
+- The tile's feedthrough setup margin is +2.1 ps at SS (t11), and the half-load power margin 0.034 of sustained (p2).
 - The power ratios are measured at TT only, on tile 0, and the slow corner and the top's own logic are not in them (p2).
+- Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (m1).
 - Metal fill is not drawn, and its effect on timing is not known.
