@@ -12,14 +12,14 @@ Placement
 =========
 
 The macro is placed R0, the only orientation it was built and signed off in.
-The operand stream enters on the north edge and the result stream leaves on the south edge, both over the top logic at the west end of the macro (x from 1.0 to 53.8 um), so the neighbours' stream logic belongs at the macro's west end.
+The operand stream enters on the north edge and the result stream leaves on the south edge, both over the top logic at the west end of the macro (x from 1.0 to 53.8 um in the delivered abstract, h1), so the neighbours' stream logic belongs at the macro's west end.
 Clocks, resets, the register port and the test ports are on the west edge, and the east edge has no pins.
 No pin stands on the north or south edge over the 16 tiles.
 
 Pin map
 =======
 
-Every signal pin is a small rectangle on the macro's edge (0.024 x 0.084 um on M4 and M5, 0.032 x 0.070 um on M6 and M7), on its layer's tracks.
+Every signal pin is a small rectangle on the macro's edge (0.024 x 0.084 um on M4 and M5, 0.032 x 0.070 um on M6 and M7, h1), on its layer's tracks.
 Ports alternate between the two layers of their edge, so the data bits stand in pairs, the even bit on M5 and the odd bit on M7 at the same x.
 Each ``res_data`` bit lies at the same x as the ``op_data`` bit of the same index.
 
@@ -263,7 +263,7 @@ Supply and IR drop
 ==================
 
 The macro takes its supply on M9 only, from straps 1.6 um wide that run north to south over the whole height (y 1.07 to 166.87 um).
-Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 50 um (21 straps) and ``VDD`` 25 um east of each (20 straps).
+Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 50 um (21 straps) and ``VDD`` 25 um east of each (20 straps), as the delivered abstract gives them (h1).
 Each strap must be fed from a bump above it, as the sign-off assumed.
 
 The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
@@ -354,7 +354,7 @@ Views
      - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
-     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the launching clock's derate in the clock-to-output arcs (h1); the outline's area, since ``area`` is the sum of the cells (99,074 um2)
+     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the launching clock's derate in the clock-to-output arcs (h1); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
      - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
