@@ -30,8 +30,8 @@ check-views:
 	  2>&1 | tee $(VIEWS_OUT)/compare.log
 
 # DAMAGED VIEWS
-# Copies of the views with one setup arc taken out of the SS Liberty and one pin moved off its edge in the LEF.
-# The check must fail on them, naming both faults.
+# Copies of the views with one setup arc taken out of the SS Liberty, one pin moved off its edge in the LEF and
+# the late derate of the functional constraints set to 1. The check must fail on them, naming all three faults.
 VIEWS_DAMAGED := $(BUILD)/views_damaged
 
 check-views-damaged:
@@ -41,4 +41,5 @@ check-views-damaged:
 	grep 'FAIL' $(VIEWS_DAMAGED)/check.log
 	grep -q 'op_data\[5\] lacks its setup_rising arc from clk' $(VIEWS_DAMAGED)/check.log
 	grep -q 'res_valid has a shape at .* off the south edge' $(VIEWS_DAMAGED)/check.log
-	@echo "check-views-damaged: PASS, the check failed on both damaged views"
+	grep -q 'late derate of cell delays 1.0, and the notes give 1.05' $(VIEWS_DAMAGED)/check.log
+	@echo "check-views-damaged: PASS, the check failed on all three damaged views"

@@ -173,6 +173,26 @@ def expectations(findings, interface, notes):
     return bits, clocks, layers
 
 
+def derates(findings, notes):
+    """The notes' on-chip variation derate, early and late, of cell and of net delays."""
+    found = {}
+    for row in list_table(findings, notes, "On-chip variation"):
+        delays = column(findings, row, "delays", "On-chip variation")
+        kind = {"cells": "cell", "nets": "net"}.get(delays.split(",")[0].split()[0])
+        if kind is None or kind in found:
+            findings.stop(f"the on-chip variation row '{delays}' does not parse")
+        factors = []
+        for side in ("early", "late"):
+            text = column(findings, row, side, "On-chip variation")
+            if not re.fullmatch(r"[0-9]+\.[0-9]+", text):
+                findings.stop(f"the {side} derate of {kind} delays, '{text}', is no factor")
+            factors.append(float(text))
+        found[kind] = tuple(factors)
+    if set(found) != {"cell", "net"}:
+        findings.stop("the notes' on-chip variation table needs one row of cells and one of nets")
+    return found
+
+
 # LEF
 LEF_IGNORED = ("FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "SHAPE", "PROPERTY", "ANTENNA")
 
@@ -376,13 +396,23 @@ def check_liberty(findings, path, corner, bits):
 
 
 # HAND-OFF CONSTRAINTS
-def check_sdc(findings, path, bits):
-    """The budgets and the reference pin of each clock, as the hand-off constraints give them."""
+def check_sdc(findings, path, bits, variation):
+    """The budgets, the derates and the reference pin of each clock, as the hand-off constraints give them."""
     delays = {}
     references = {}
+    derated = {}
     pattern = re.compile(r"set_(input|output)_delay\s+(-?[0-9.]+)\s+-clock\s+\[get_clocks \{(\w+)\}\]\s+-(min|max)"
                          r"\s+-add_delay(?:\s+-reference_pin\s+\[get_pins \{([^}]+)\}\])?\s+\[get_ports \{([^}]+)\}\]$")
     for number, line in enumerate(read_text(findings, path).splitlines(), 1):
+        if re.match(r"set_timing_derate\b", line):
+            match = re.fullmatch(r"set_timing_derate\s+-(early|late)((?:\s+-(?:cell|net)_delay)*)\s+([0-9.]+)",
+                                 line.strip())
+            if not match:
+                findings.stop(f"{path}:{number}: unparsed line '{line.strip()}'")
+            side, kinds, value = match.groups()
+            for kind in re.findall(r"(cell|net)_delay", kinds) or ("cell", "net"):
+                derated[(kind, side)] = float(value)
+            continue
         if not re.match(r"set_(input|output)_delay\b", line):
             continue
         match = pattern.match(line.strip())
@@ -403,6 +433,14 @@ def check_sdc(findings, path, bits):
             elif given[0] != side or given[2] != entry["clock"] or abs(given[1] - entry[bound]) > 0.01:
                 findings.fail(f"hand-off constraints: {bit} has a {bound} {given[0]} delay of {given[1]} ps on "
                               f"{given[2]}, and the notes give {entry[bound]} ps on {entry['clock']}")
+    for kind, factors in variation.items():
+        for side, factor in zip(("early", "late"), factors):
+            given = derated.get((kind, side))
+            if given is None:
+                findings.fail(f"hand-off constraints: no {side} derate of {kind} delays")
+            elif abs(given - factor) > 1e-6:
+                findings.fail(f"hand-off constraints: {side} derate of {kind} delays {given}, and the notes give "
+                              f"{factor}")
     for clock, pins in references.items():
         if len(pins) != 1:
             findings.fail(f"hand-off constraints: {clock} has {len(pins)} reference pins")
@@ -428,11 +466,12 @@ def write_wrapper(path, interface):
 def static(arguments):
     findings = Findings("views")
     bits, clocks, layers = expectations(findings, arguments.interface, arguments.notes)
+    variation = derates(findings, arguments.notes)
     views = arguments.views
     check_lef(findings, os.path.join(views, f"{DESIGN}.lef"), bits, layers)
     for corner in CORNERS:
         check_liberty(findings, os.path.join(views, f"{DESIGN}_{corner}.lib"), corner, bits)
-    references = check_sdc(findings, os.path.join(views, f"{DESIGN}_func.sdc"), bits)
+    references = check_sdc(findings, os.path.join(views, f"{DESIGN}_func.sdc"), bits, variation)
     for clock in clocks:
         if clock not in references:
             findings.fail(f"hand-off constraints: no reference pin for {clock}")
@@ -443,6 +482,9 @@ def static(arguments):
         for bit, entry in bits.items():
             handle.write("\t".join([bit, entry["dir"], entry["kind"], entry.get("clock", "-"),
                                     str(entry.get("max", "-")), str(entry.get("min", "-"))]) + "\n")
+    with open(os.path.join(arguments.out, "derates.tsv"), "w") as handle:
+        for kind, (early, late) in variation.items():
+            handle.write(f"{kind}\t{early}\t{late}\n")
     with open(os.path.join(arguments.out, "clocks.tsv"), "w") as handle:
         for clock, entry in clocks.items():
             handle.write("\t".join([clock, str(entry["period"]), str(entry["setup_uncertainty"]),

@@ -41,6 +41,15 @@ foreach row [read_rows $out/clocks.tsv] {
 }
 set_propagated_clock [all_clocks]
 
+# ON-CHIP VARIATION
+# As for any cell, the notes' derates scale the macro's delay arcs, which the Liberty gives without them. Its setup
+# and hold arcs already hold the derates of the paths inside, and a derate of cell delays leaves them as they are.
+foreach row [read_rows $out/derates.tsv] {
+  lassign $row kind early late
+  set_timing_derate -early -${kind}_delay $early
+  set_timing_derate -late -${kind}_delay $late
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

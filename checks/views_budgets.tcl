@@ -1,7 +1,6 @@
 # Port budgets of the notes on the ports of the current design, counted from the clock's arrival at the macro's
-# port registers. The register outside launches late and captures early for setup at SS, and the reverse for hold
-# at FF. It shares no clock path inside the macro, so no common path is credited. Returns the timed ports, each
-# with its direction.
+# port registers. The arrival is the late one in the setup check at SS and the early one in the hold check at FF,
+# for inputs and outputs alike, with no common path credited. Returns the timed ports, each with its direction.
 proc apply_budgets {ports_file reference_file} {
   foreach row [read_rows $reference_file] {
     lassign $row clock corner early late
@@ -20,8 +19,8 @@ proc apply_budgets {ports_file reference_file} {
           set_input_delay -clock $clock -max [expr {$arrival($clock,ss,late) + $high}] [get_ports $port]
           set_input_delay -clock $clock -min [expr {$arrival($clock,ff,early) + $low}] [get_ports $port]
         } else {
-          set_output_delay -clock $clock -max [expr {$high - $arrival($clock,ss,early)}] [get_ports $port]
-          set_output_delay -clock $clock -min [expr {$low - $arrival($clock,ff,late)}] [get_ports $port]
+          set_output_delay -clock $clock -max [expr {$high - $arrival($clock,ss,late)}] [get_ports $port]
+          set_output_delay -clock $clock -min [expr {$low - $arrival($clock,ff,early)}] [get_ports $port]
         }
         lappend timed $port $direction
       }

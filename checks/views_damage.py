@@ -1,4 +1,4 @@
-"""Copies of the hand-off views with two faults: one setup arc taken out of the SS Liberty and one pin moved off its edge in the LEF."""
+"""Copies of the hand-off views with three faults: one setup arc taken out of the SS Liberty, one pin moved off its edge in the LEF and the late derate dropped from the functional constraints."""
 import os
 import re
 import shutil
@@ -40,6 +40,13 @@ def move_pin(text):
     return text[:match.start(2)] + moved + text[match.end(5):]
 
 
+def drop_late_derate(text):
+    pattern = re.compile(r"^(set_timing_derate -late )([0-9.]+)$", re.M)
+    if not pattern.search(text):
+        fail("no late derate in the functional constraints")
+    return pattern.sub(r"\g<1>1.0000", text)
+
+
 def main(views, out):
     if os.path.exists(out):
         shutil.rmtree(out)
@@ -48,14 +55,15 @@ def main(views, out):
         source = os.path.join(views, name)
         if os.path.isfile(source):
             os.symlink(os.path.abspath(source), os.path.join(out, name))
-    for name, damage in (("bastia_attn_ss.lib", drop_setup_arc), ("bastia_attn.lef", move_pin)):
+    for name, damage in (("bastia_attn_ss.lib", drop_setup_arc), ("bastia_attn.lef", move_pin),
+                         ("bastia_attn_func.sdc", drop_late_derate)):
         os.remove(os.path.join(out, name))
         with open(os.path.join(views, name)) as handle:
             text = handle.read()
         with open(os.path.join(out, name), "w") as handle:
             handle.write(damage(text))
     print(f"views_damage: {out} holds the views with the setup arc of {ARC_PIN} taken out of the SS Liberty "
-          f"and {MOVED_PIN} moved {MOVE_UM} um north in the LEF")
+          f"{MOVED_PIN} moved {MOVE_UM} um north in the LEF and the late derate set to 1 in the constraints")
 
 
 if __name__ == "__main__":

@@ -89,6 +89,28 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 - A reset of one domain alone is allowed. After ``rst_n`` alone, the operand source must follow the restart rule of the interface (``op_seg`` shows 3, and one abort beat follows on the result stream). After ``cfg_rst_n`` alone, the core and its streams go on unchanged.
 - The release of each reset is timed inside the macro, bounded to one ``clk`` period from the pin.
 
+On-chip variation
+=================
+
+The sign-off derates every cell and net delay at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delays
+     - early
+     - late
+   * - cells, the macro's arcs included
+     - 0.95
+     - 1.05
+   * - nets
+     - 0.95
+     - 1.05
+
+The Liberty's delay arcs, clock-to-output and clock tree path alike, carry no derate, so the integrating level must derate the macro's cell delays as it derates its own cells (run h2).
+The setup and hold arcs already hold the derates of the paths inside the macro.
+A derate of cell delays leaves them unchanged, and they must not be derated again as checks.
+
 Port timing
 ===========
 
