@@ -5,7 +5,7 @@ Integration notes
 ``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t11), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off in run t11, and run h1 read the hand-off views back as an integrator gets them.
+Both levels are signed off in run t11, and runs h1 and h2 read the hand-off views back as an integrator gets them.
 Every figure below names the run that made it.
 
 Placement
@@ -202,16 +202,22 @@ The hand-off constraints hold that arrival as a reference pin in the delivered n
      - 68.5 ps
      - 81.1 ps
 
-An input's outside register launches late, so its max delay at the macro pin is the SS late arrival plus the budget, and its min delay the FF early arrival plus the min budget.
-An output's outside register captures early for setup, so its max output delay is the budget less the SS early arrival, and its min output delay the min budget less the FF late arrival.
-No clock path inside the macro is shared with an outside register, so none is credited.
+Inputs and outputs take the same arrival, the late one at SS for setup and the early one at FF for hold:
+
+- An input's max delay at the macro pin is the SS late arrival plus the budget, and its min delay the FF early arrival plus the min budget.
+- An output's max output delay is the budget less the SS late arrival, and its min output delay the min budget less the FF early arrival.
+
+This is how the sign-off times the reference pin (run h2).
+Its clock path is taken on the same side of the derate as the path under check, whether it launches or captures, and no common clock path is credited.
+For an output, the sign-off thus assumes an outside register whose clock arrives as late as the port registers' at setup and as early at hold.
+The difference between the two arrivals (80 ps at SS and 50 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
 
 Read-back against the sign-off
 ==============================
 
-Run h1 (``make check-views``) checked the views against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the budgets above.
-The pins, edges, layers, arcs, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
-The port slacks, however, differ from the sign-off's (t11) by more than the check's 5 ps at 1,640 of 3,254 figures, so the check fails:
+Run h2 (``make check-views``) checked the views of t11 against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the derates and budgets above.
+The pins, edges, layers, arcs, derates, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
+The port slacks agree with the sign-off's (t11) within the check's 5 ps at 2,613 of 3,254 figures, and the check fails on the other 641:
 
 .. list-table::
    :header-rows: 1
@@ -221,65 +227,77 @@ The port slacks, however, differ from the sign-off's (t11) by more than the chec
      - Liberty, worst
      - delivered netlist, worst
      - sign-off, worst
+     - Liberty less sign-off
    * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
      - setup, SS
-     - +18.5 ps
      - +18.2 ps
+     - +18.1 ps
      - +11.9 ps
+     - -8.7 to +11.7 ps
    * - stream inputs
      - hold, FF
-     - +27.3 ps
+     - +26.8 ps
      - +25.6 ps
      - +23.6 ps
+     - -2.9 to +8.2 ps
    * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
      - setup, SS
-     - +181.8 ps
-     - +139.0 ps
+     - +218.9 ps
+     - +218.9 ps
      - +225.1 ps
+     - -10.5 to -0.3 ps
    * - stream outputs
      - hold, FF
-     - +34.2 ps
-     - +12.1 ps
+     - +62.1 ps
+     - +62.2 ps
      - +61.8 ps
+     - -1.6 to +2.8 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - setup, SS
-     - +1,531.5 ps
+     - +1,531.2 ps
      - +1,531.1 ps
      - +1,533.0 ps
+     - -1.8 to +0.6 ps
    * - register port inputs
      - hold, FF
-     - +11.0 ps
+     - +10.9 ps
      - +11.0 ps
      - +11.8 ps
+     - -1.0 to 0.0 ps
    * - register port outputs (``csr_ack``, ``csr_rdata``)
      - setup, SS
-     - +1,497.5 ps
-     - +1,478.9 ps
-     - +1,500.3 ps
+     - +1,501.0 ps
+     - +1,501.5 ps
+     - +1,500.2 ps
+     - -5.0 to +0.7 ps
    * - register port outputs
      - hold, FF
-     - +51.0 ps
-     - +43.9 ps
+     - +56.6 ps
+     - +56.5 ps
      - +55.3 ps
+     - +0.9 to +2.5 ps
    * - chain inputs (``scan_in``)
      - setup, SS
-     - +125.9 ps
+     - +125.6 ps
      - +125.5 ps
      - +121.8 ps
+     - -2.4 to +6.5 ps
    * - chain inputs
      - hold, FF
-     - +16.7 ps
+     - +16.6 ps
      - +16.6 ps
      - +15.0 ps
+     - -0.8 to +2.3 ps
 
 The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
 Three things set the figures apart:
 
-- The sign-off credits the clock path that an output register shares with the reference register, which no outside register shares, so its stream output figures are 23 to 51 ps higher than the Liberty's.
-- The Liberty's clock-to-output arcs are shorter at SS and longer at FF than the delivered netlist's own paths, by 37 to 43 ps and 22 to 25 ps at the stream outputs. At ``op_ready``, 29 ps of the 40 ps at SS is the 5% late derate of the launching clock path.
-- The Liberty and the delivered parasitics come from the flow's extraction, and the sign-off extracts its own. The inputs follow the delivered netlist within 0.4 ps (``op_data`` within 6.7 ps and ``scan_in`` within 3.1 ps), and differ from the sign-off by up to 12.6 ps (``op_data``) and 6.6 ps at ``op_valid``, whose setup is the tightest of the macro.
+- The Liberty and the delivered parasitics come from the flow's extraction, which gives the vias no resistance, while the sign-off extracts with the kit's via resistances. Views written from the sign-off's own extraction of the same layout agree with the sign-off within 3.2 ps at every port but the inputs below (h2).
+- A Liberty input pin is one lumped capacitance. Where the wire from an input pin to its first cell inside the macro is long, the driver is slower into that capacitance than into the real wire, so the Liberty shows less setup slack and more hold slack than the delivered netlist. With the sign-off's extraction the gap stays under 1.1 ps below 5 fF of pin capacitance, and reaches 10.6 ps at setup and 6.9 ps at hold at 10 to 20 fF. It exceeds 5 ps at 50 ``op_data`` bits, all above 8.9 fF, and at ``scan_in[18]`` (h2). No view carries it.
+- The hand-off constraints name the reference register nearest the mean arrival at SS in the flow's extraction, whose SS late arrival lies up to 2.1 ps before that of the sign-off's own reference register (h2).
 
-Until the views are written to match the sign-off, the integrating level should take the output margins of the delivered netlist above, not the Liberty's, and count on up to 13 ps less setup slack and 9 ps less hold slack at the stream inputs than the Liberty shows.
+Until views from the new extraction are delivered, the integrating level should count on up to 12 ps less setup slack and 8 ps less hold slack at the stream inputs than the Liberty shows, and on 6 ps less setup slack at ``op_valid``, whose setup is the tightest of the macro (+11.9 ps at sign-off).
+At the inputs with a pin capacitance above 8 fF it should count on up to 7 ps less hold slack than the Liberty shows in any case.
 
 Supply and IR drop
 ==================
@@ -375,8 +393,8 @@ Views
      - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
      - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the flow's extracted wires, propagated clocks and 5% derates, and clock tree path arcs on both clock pins
-     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the launching clock's derate in the clock-to-output arcs (h1); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
+     - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the flow's extracted wires and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
+     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
      - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
@@ -393,7 +411,7 @@ The two pins' arrivals differ by 2.8 ps at most (h1), within the comparison's to
 Open
 ====
 
-- The read-back of the views fails: their port slacks differ from the sign-off's by more than 5 ps at 1,640 of 3,254 figures, and the Liberty's output arcs are optimistic against the delivered netlist by up to 43 ps (h1).
+- The read-back of the views fails: their port slacks differ from the sign-off's by more than 5 ps at 641 of 3,254 figures, mostly because the flow's extraction gives the vias no resistance (h2). Views from an extraction with via resistances are still to be read back, and the inputs with long wires inside the macro (50 ``op_data`` bits and ``scan_in[18]``) will stay up to 10.6 ps apart, because a Liberty pin is one lumped capacitance.
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
 - The tile's feedthrough setup margin is +2.1 ps at SS (t11), and the half-load power margin 0.034 of sustained (p2).
 - The power ratios are measured at TT only, on tile 0, and the slow corner and the top's own logic are not in them (p2).
