@@ -8,8 +8,9 @@
 VIEWS_IN ?= $(HANDOFF)
 VIEWS_OUT ?= $(BUILD)/views_check
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/bastia_attn/timing/func
-# The hand-off constraints' reference pin stands within 3 ps of the sign-off's, and the model's tables add
-# well under 1 ps, so any larger gap is a difference in what the views carry.
+# The hand-off constraints' reference pin stands within 3 ps of the sign-off's, and the model follows the delivered
+# netlist within about 1 ps but at inputs with long wires inside the macro, so any larger gap is a difference in
+# what the views carry.
 VIEWS_TOLERANCE := 5
 VIEWS_ENV = VIEWS_IN=$(VIEWS_IN) VIEWS_OUT=$(VIEWS_OUT) VIEWS_KIT_LIBS_SS="$(KIT_SLOW_LIBS)" \
   VIEWS_KIT_LIBS_FF="$(KIT_FAST_LIBS)"
