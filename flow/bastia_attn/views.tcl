@@ -14,6 +14,8 @@ read_spef build/bastia_attn/finish.spef
 # TIMING VIEW
 # The routed top with its extracted wires, its propagated clocks and the tiles' views of the same corner. The
 # clock ports are left undriven under timing_views, because a model counts their driving cell into every arc.
+# The derates reach the model's setup and hold arcs only. Its delay arcs come out without them, and the
+# integrating level derates those as it derates its own cells.
 set ::timing_views 1
 set ::clock_tree_built 1
 read_constraints constraints/bastia_attn/func.sdc
