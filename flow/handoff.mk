@@ -4,17 +4,31 @@
 # What chip integration takes of the array: the merged GDS, the abstract, timing models at SS, TT and FF, each
 # written in a session of its own, the netlists and parasitics of both levels, and the constraints by mode.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_COPIES := $(HANDOFF)/bastia_attn.gds $(HANDOFF)/bastia_attn.v $(HANDOFF)/bastia_attn.spef \
-  $(HANDOFF)/attn_tile.gds $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef
+HANDOFF_COPIES := $(HANDOFF)/bastia_attn.gds $(HANDOFF)/bastia_attn.v $(HANDOFF)/attn_tile.gds \
+  $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef
 HANDOFF_SDC := $(HANDOFF)/bastia_attn_func.sdc $(HANDOFF)/bastia_attn_shift.sdc
 
-handoff: $(HANDOFF)/bastia_attn.lef $(foreach corner,ss tt ff,$(HANDOFF)/bastia_attn_$(corner).lib) $(HANDOFF_COPIES) $(HANDOFF_SDC)
+handoff: $(HANDOFF)/bastia_attn.lef $(foreach corner,ss tt ff,$(HANDOFF)/bastia_attn_$(corner).lib) $(HANDOFF_COPIES) \
+  $(HANDOFF)/bastia_attn.spef $(HANDOFF_SDC)
 
-HANDOFF_VIEW_INPUTS = $(TOP_BUILD)/finish.odb $(TOP_BUILD)/finish.spef flow/bastia_attn/views.tcl $(TILE_LEF) \
+# PARASITICS
+# The top's wires extracted by OpenROAD from the final DEF with the kit's cut resistances, as the sign-off extracts
+# them. The router's own extraction gives the clock trunk's wires 15 to 25% less delay, which the views would carry.
+.PRECIOUS: $(HANDOFF)/stamps/spef
+$(HANDOFF)/stamps/spef: $(TOP_BUILD)/finish.odb FORCE
+	$(call stamp,$(TOP_BUILD)/finish.def flow/bastia_attn/handoff_spef.tcl $(TILE_LEF) $(KIT_TECH_LEF) \
+	  $(KIT_CELL_LEFS) $(KIT_RC) $(KIT_RCX),openroad)
+
+$(HANDOFF)/bastia_attn.spef: $(HANDOFF)/stamps/spef
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF=$(HANDOFF) openroad -threads $(THREADS) -exit -no_init -no_splash flow/bastia_attn/handoff_spef.tcl 2>&1 \
+	  | tee $(HANDOFF)/logs/spef.log
+
+HANDOFF_VIEW_INPUTS = $(TOP_BUILD)/finish.odb $(HANDOFF)/bastia_attn.spef flow/bastia_attn/views.tcl $(TILE_LEF) \
   $(wildcard flow/lib/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_RC)
 
 .PRECIOUS: $(HANDOFF)/stamps/%
-$(HANDOFF)/stamps/%: $(TOP_BUILD)/finish.odb $(TILE_VIEWS)/attn_tile_%.lib FORCE
+$(HANDOFF)/stamps/%: $(TOP_BUILD)/finish.odb $(HANDOFF)/bastia_attn.spef $(TILE_VIEWS)/attn_tile_%.lib FORCE
 	$(call stamp,$(HANDOFF_VIEW_INPUTS) $(TILE_VIEWS)/attn_tile_$*.lib $(VIEW_LIBS_$*),$(LAYOUT) $(TOOL_VERSIONS))
 
 define handoff_session
@@ -33,7 +47,7 @@ $(HANDOFF)/bastia_attn_%.lib: $(HANDOFF)/stamps/%
 # COPIES
 $(HANDOFF)/bastia_attn.gds: $(TOP_BUILD)/bastia_attn.gds
 $(HANDOFF)/attn_tile.gds: $(TILE_BUILD)/attn_tile.gds
-$(HANDOFF)/bastia_attn.v $(HANDOFF)/bastia_attn.spef: $(HANDOFF)/bastia_attn.%: $(TOP_BUILD)/finish.%
+$(HANDOFF)/bastia_attn.v: $(TOP_BUILD)/finish.v
 $(HANDOFF)/attn_tile.v $(HANDOFF)/attn_tile.spef: $(HANDOFF)/attn_tile.%: $(TILE_BUILD)/finish.%
 
 $(HANDOFF_COPIES):
@@ -43,7 +57,7 @@ $(HANDOFF_COPIES):
 # CONSTRAINTS
 # Each mode's constraints as the timer holds them on the routed top, written in a session of its own
 .PRECIOUS: $(HANDOFF)/stamps/sdc_%
-$(HANDOFF)/stamps/sdc_%: $(TOP_BUILD)/finish.odb FORCE
+$(HANDOFF)/stamps/sdc_%: $(TOP_BUILD)/finish.odb $(HANDOFF)/bastia_attn.spef FORCE
 	$(call stamp,$(HANDOFF_VIEW_INPUTS) flow/bastia_attn/handoff_sdc.tcl constraints/bastia_attn/$*.sdc,$(LAYOUT) $(TOOL_VERSIONS))
 
 $(HANDOFF)/bastia_attn_%.sdc: $(HANDOFF)/stamps/sdc_%

@@ -9,7 +9,7 @@ foreach lib $::env(KIT_SLOW_LIBS) { read_liberty $lib }
 read_liberty build/attn_tile_views/attn_tile_ss.lib
 foreach script [lsort [glob flow/lib/*.tcl]] { source $script }
 read_db build/bastia_attn/finish.odb
-read_spef build/bastia_attn/finish.spef
+read_spef $handoff/bastia_attn.spef
 
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival of the routed tree at SS. Written out by the timer, they hold

@@ -9,7 +9,7 @@ foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_liberty build/attn_tile_views/attn_tile_$corner.lib
 foreach script [lsort [glob flow/lib/*.tcl]] { source $script }
 read_db build/bastia_attn/finish.odb
-read_spef build/bastia_attn/finish.spef
+read_spef $handoff/bastia_attn.spef
 
 # TIMING VIEW
 # The routed top with its extracted wires, its propagated clocks and the tiles' views of the same corner. The
@@ -20,7 +20,7 @@ set ::timing_views 1
 set ::clock_tree_built 1
 read_constraints constraints/bastia_attn/func.sdc
 set_propagated_clock [all_clocks]
-read_spef build/bastia_attn/finish.spef
+read_spef $handoff/bastia_attn.spef
 report_clock_latency
 write_timing_model -library_name bastia_attn_$corner -cell_name bastia_attn $handoff/bastia_attn_$corner.lib
 
