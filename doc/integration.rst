@@ -178,7 +178,7 @@ In scan shift every port has 40% of the 10 ns period outside, on the clock of it
 The vector unit must hold five beats after it drops ``res_ready`` (Bastia-ATTN interface, Result stream).
 
 The Liberty arcs count from the macro's clock pin, so the budgets need the clock's arrival at the port registers added.
-The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run h1 read it there with the delivered parasitics:
+The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run h2 read it there with the delivered parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,15 @@ The hand-off constraints hold that arrival as a reference pin in the delivered n
      - FF, early
      - FF, late
    * - ``clk``
-     - ``u_ingress.bus_kv[1]$_DFF_P_/CLK``
-     - 533.8 ps
-     - 613.8 ps
-     - 352.4 ps
-     - 402.5 ps
+     - ``u_packer.g_pair[8].u_pair.assignment[19]$_DFF_P_/CLK``
+     - 550.2 ps
+     - 633.2 ps
+     - 367.1 ps
+     - 419.1 ps
    * - ``cfg_clk``
-     - ``u_csr_cfg.request_data[11]$_DFF_P_/CLK``
+     - ``u_csr_cfg.csr_rdata[11]$_DFF_P_/CLK``
      - 106.5 ps
-     - 129.0 ps
+     - 129.2 ps
      - 68.5 ps
      - 81.1 ps
 
@@ -210,14 +210,15 @@ Inputs and outputs take the same arrival, the late one at SS for setup and the e
 This is how the sign-off times the reference pin (run h2).
 Its clock path is taken on the same side of the derate as the path under check, whether it launches or captures, and no common clock path is credited.
 For an output, the sign-off thus assumes an outside register whose clock arrives as late as the port registers' at setup and as early at hold.
-The difference between the two arrivals (80 ps at SS and 50 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
+The difference between the two arrivals (83 ps at SS and 52 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
 
 Read-back against the sign-off
 ==============================
 
-Run h2 (``make check-views``) checked the views of t11 against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the derates and budgets above.
+Run h2 (``make check-views``) checked the views against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the derates and budgets above.
+The views were written by the hand-off's scripts from the layout of t11, with the top's parasitics extracted as the sign-off extracts them.
 The pins, edges, layers, arcs, derates, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
-The port slacks agree with the sign-off's (t11) within the check's 5 ps at 2,613 of 3,254 figures, and the check fails on the other 641:
+The port slacks agree with the sign-off's (t11) within the check's 5 ps at 3,209 of 3,254 figures, and the check fails on 45 figures of ``op_data``:
 
 .. list-table::
    :header-rows: 1
@@ -230,74 +231,94 @@ The port slacks agree with the sign-off's (t11) within the check's 5 ps at 2,613
      - Liberty less sign-off
    * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
      - setup, SS
-     - +18.2 ps
-     - +18.1 ps
+     - +12.6 ps
+     - +12.5 ps
      - +11.9 ps
-     - -8.7 to +11.7 ps
+     - -10.2 to +0.7 ps
    * - stream inputs
      - hold, FF
-     - +26.8 ps
-     - +25.6 ps
+     - +24.8 ps
+     - +22.9 ps
      - +23.6 ps
-     - -2.9 to +8.2 ps
+     - -0.8 to +6.1 ps
    * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
      - setup, SS
-     - +218.9 ps
-     - +218.9 ps
+     - +224.3 ps
+     - +224.6 ps
      - +225.1 ps
-     - -10.5 to -0.3 ps
+     - -1.5 to 0.0 ps
    * - stream outputs
      - hold, FF
-     - +62.1 ps
-     - +62.2 ps
+     - +62.5 ps
+     - +62.5 ps
      - +61.8 ps
-     - -1.6 to +2.8 ps
+     - +0.3 to +0.8 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - setup, SS
-     - +1,531.2 ps
-     - +1,531.1 ps
+     - +1,533.1 ps
      - +1,533.0 ps
-     - -1.8 to +0.6 ps
+     - +1,533.0 ps
+     - 0.0 to +0.1 ps
    * - register port inputs
      - hold, FF
-     - +10.9 ps
      - +11.0 ps
+     - +11.1 ps
      - +11.8 ps
-     - -1.0 to 0.0 ps
+     - -0.8 ps
    * - register port outputs (``csr_ack``, ``csr_rdata``)
      - setup, SS
-     - +1,501.0 ps
-     - +1,501.5 ps
+     - +1,499.7 ps
      - +1,500.2 ps
-     - -5.0 to +0.7 ps
+     - +1,500.2 ps
+     - -0.6 to -0.2 ps
    * - register port outputs
      - hold, FF
-     - +56.6 ps
-     - +56.5 ps
+     - +56.1 ps
+     - +56.1 ps
      - +55.3 ps
-     - +0.9 to +2.5 ps
+     - +0.8 ps
    * - chain inputs (``scan_in``)
      - setup, SS
-     - +125.6 ps
-     - +125.5 ps
+     - +122.5 ps
+     - +122.4 ps
      - +121.8 ps
-     - -2.4 to +6.5 ps
+     - -4.4 to +0.7 ps
    * - chain inputs
      - hold, FF
-     - +16.6 ps
-     - +16.6 ps
+     - +14.2 ps
+     - +14.2 ps
      - +15.0 ps
-     - -0.8 to +2.3 ps
+     - -0.8 to +1.9 ps
 
 The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
-Three things set the figures apart:
+The hand-off constraints name the reference register nearest the mean arrival at SS, whose arrivals lie within 0.7 ps of those of the sign-off's reference register at each corner.
 
-- The Liberty and the delivered parasitics come from the flow's extraction, which gives the vias no resistance, while the sign-off extracts with the kit's via resistances. Views written from the sign-off's own extraction of the same layout agree with the sign-off within 3.2 ps at every port but the inputs below (h2).
-- A Liberty input pin is one lumped capacitance. Where the wire from an input pin to its first cell inside the macro is long, the driver is slower into that capacitance than into the real wire, so the Liberty shows less setup slack and more hold slack than the delivered netlist. With the sign-off's extraction the gap stays under 1.1 ps below 5 fF of pin capacitance, and reaches 10.6 ps at setup and 6.9 ps at hold at 10 to 20 fF. It exceeds 5 ps at 50 ``op_data`` bits, all above 8.9 fF, and at ``scan_in[18]`` (h2). No view carries it.
-- The hand-off constraints name the reference register nearest the mean arrival at SS in the flow's extraction, whose SS late arrival lies up to 2.1 ps before that of the sign-off's own reference register (h2).
+The 45 figures that fail come from the Liberty's input pins, each of which is one lumped capacitance.
+Where the wire from an input pin to its first cell inside the macro is long, the driver is slower into that capacitance than into the real wire, so the Liberty shows less setup slack and more hold slack than the delivered netlist:
 
-Until views from the new extraction are delivered, the integrating level should count on up to 12 ps less setup slack and 8 ps less hold slack at the stream inputs than the Liberty shows, and on 6 ps less setup slack at ``op_valid``, whose setup is the tightest of the macro (+11.9 ps at sign-off).
-At the inputs with a pin capacitance above 8 fF it should count on up to 7 ps less hold slack than the Liberty shows in any case.
+.. list-table::
+   :header-rows: 1
+
+   * - input pin capacitance
+     - inputs
+     - Liberty less delivered netlist, setup
+     - Liberty less delivered netlist, hold
+   * - below 5 fF
+     - 544
+     - down to -1.1 ps
+     - up to +0.8 ps
+   * - 5 to 10 fF
+     - 194
+     - down to -6.3 ps
+     - up to +3.6 ps
+   * - 10 to 20.4 fF
+     - 66
+     - down to -10.6 ps
+     - up to +6.9 ps
+
+The 45 figures belong to 39 ``op_data`` bits, all above 9.7 fF, and ``scan_in[18]`` (10.1 fF) comes within 4.4 ps of the sign-off.
+No Liberty view carries this, so the check stays failing on them.
+The integrating level should count on up to 7 ps less hold slack than the Liberty shows at the inputs above 5 fF (``op_data`` hold is +23.6 ps at sign-off), while their setup slack is up to 10.6 ps better than the Liberty shows.
 
 Supply and IR drop
 ==================
@@ -393,25 +414,25 @@ Views
      - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
      - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the flow's extracted wires and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
+     - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the wires of ``bastia_attn.spef`` and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
      - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
      - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
    * - ``bastia_attn.spef``, ``attn_tile.spef``
-     - the flow's extraction of both levels
-     - corners, because the kit has one set of extraction rules and both SS and FF read the same wires; the sign-off's own extraction
+     - the top's wires extracted by OpenROAD with the kit's cut resistances, as the sign-off extracts them, and the tile's from the router's extraction
+     - corners, because the kit has one set of extraction rules and both SS and FF read the same wires
    * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
      - the top's constraints by mode, as the timer holds them on the routed top
      - a meaning outside the delivered netlist, because every budget counts from a reference pin inside it
 
 The hand-off constraints name their reference pins from the SS corner alone, while the sign-off picked the register nearest the mean arrival at every corner.
-The two pins' arrivals differ by 2.8 ps at most (h1), within the comparison's tolerance.
+The two pins' arrivals differ by 0.7 ps at most (h2).
 
 Open
 ====
 
-- The read-back of the views fails: their port slacks differ from the sign-off's by more than 5 ps at 641 of 3,254 figures, mostly because the flow's extraction gives the vias no resistance (h2). Views from an extraction with via resistances are still to be read back, and the inputs with long wires inside the macro (50 ``op_data`` bits and ``scan_in[18]``) will stay up to 10.6 ps apart, because a Liberty pin is one lumped capacitance.
+- The read-back of the views fails on 45 of 3,254 port figures, at 39 ``op_data`` bits whose long wires inside the macro a Liberty pin cannot carry (h2).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
 - The tile's feedthrough setup margin is +2.1 ps at SS (t11), and the half-load power margin 0.034 of sustained (p2).
 - The power ratios are measured at TT only, on tile 0, and the slow corner and the top's own logic are not in them (p2).
