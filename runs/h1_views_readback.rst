@@ -238,6 +238,7 @@ Three causes account for the gaps:
 The first makes the views pessimistic at the outputs, the second optimistic, and the third goes both ways.
 Timed with the same budgets, the delivered netlist meets every port (worst +139.0 ps setup and +12.1 ps hold at ``res_data``), so the macro itself is not in question, but the Liberty overstates the output margins against it.
 The flow's view scripts were left as they are.
+Run h2 traced the three causes, changed the read-back's method and the hand-off's extraction, and its figures replace these.
 
 Damaged views
 =============

@@ -153,3 +153,4 @@ Records of runs that are not layouts:
 - ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT;
 - ``rtl_freeze.rst``: the RTL freeze and the outline it keeps;
 - ``h1_views_readback.rst``: the hand-off views of t11 read back in a one-instance wrapper from the LEF and Liberty; pins, arcs and budgets agree, and 1,640 of 3,254 port figures lie more than 5 ps from the sign-off's, so ``make check-views`` fails.
+- ``h2_views_derates_references.rst``: the read-back with the chip's derates on the model's delay arcs and the sign-off's reference arrivals, and views from the top's parasitics extracted as the sign-off extracts them; 45 of 3,254 port figures stay more than 5 ps off, at ``op_data`` bits with long wires inside the macro.

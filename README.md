@@ -86,6 +86,6 @@ Open:
 - The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.034 of sustained (p2).
 - The power ratios are measured at TT only, on tile 0; the slow corner and the top's own logic are not in them.
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
-- The read-back of the hand-off views fails: 1,640 of 3,254 port figures of the Liberty views lie more than 5 ps from the sign-off's, and their clock-to-output arcs are up to 43 ps optimistic against the delivered netlist (`runs/h1_views_readback.rst`).
+- The read-back of the hand-off views fails at 45 of 3,254 port figures, at `op_data` bits whose long wires inside the macro a Liberty pin cannot carry; the Liberty shows up to 10.2 ps less setup and 6.1 ps more hold slack there than the sign-off (`runs/h2_views_derates_references.rst`).
 - The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
 - The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
