@@ -216,7 +216,7 @@ Read-back against the sign-off
 ==============================
 
 Run h2 (``make check-views``) checked the views against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the derates and budgets above.
-The views were written by the hand-off's scripts from the layout of t11, with the top's parasitics extracted as the sign-off extracts them.
+The views were written by ``make handoff`` from the layout of t11, with the top's parasitics extracted as the sign-off extracts them.
 The pins, edges, layers, arcs, derates, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
 The port slacks agree with the sign-off's (t11) within the check's 5 ps at 3,209 of 3,254 figures, and the check fails on 45 figures of ``op_data``:
 

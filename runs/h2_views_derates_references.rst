@@ -6,7 +6,7 @@ Run h1 left 1,640 of 3,254 port figures of the hand-off views more than 5 ps fro
 We traced each one to its source, changed the read-back where it modelled the integrating level wrongly and the hand-off where the views carried the wrong wires, and read back two sets of views with ``make check-views`` on 2 threads, in about 17 s each:
 
 - the views of the t11 build, as delivered (called "t11 views" below);
-- views written from t11's layout by the hand-off scripts of this change ("new views"). We ran the steps of ``make handoff`` by hand, in its order and with its commands, from a folder that links t11's layout databases, because this build folder holds no layout. ``make handoff`` itself was not run.
+- views written from t11's layout by ``make handoff`` as changed here ("new views"), on 2 threads in 1 min 45 s. This build folder linked t11's layout databases, and make was told with ``-o`` not to remake the layout files and the tile's views, so only the hand-off's own steps ran.
 
 Both were compared with the endpoint tables of t11's functional sign-off, which is the sign-off of the same layout.
 
@@ -266,7 +266,7 @@ Damaged views and bad notes
 ===========================
 
 ``checks/views_damage.py`` now also sets the late derate of the copied functional constraints to 1.0.
-``make check-views-damaged`` on t11 views:
+``make check-views-damaged`` on the new views:
 
 .. code-block:: text
 
@@ -281,7 +281,7 @@ The notes' derate table was seen to stop the check twice by hand, once with the 
 Not checked
 ===========
 
-- ``make handoff`` was not run through make; its new rules were only listed with ``make -n``, and the views came from the same commands run by hand.
+- No new layout and no new sign-off were run. The hand-off was rebuilt from t11's layout, whose sign-off extracted the same SPEF as the new hand-off, so its tables stand for the comparison.
 - The tile's SPEF and views were not compared with the tile's sign-off.
 - TT, the shift mode and the resets are checked as in h1, for pins and arcs only.
 - The delivered netlist is timed with empty tiles, as in h1, so the tile chains' inputs have no netlist figure.
