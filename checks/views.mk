@@ -8,7 +8,7 @@
 VIEWS_IN ?= $(HANDOFF)
 VIEWS_OUT ?= $(BUILD)/views_check
 VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/bastia_attn/timing/func
-# The hand-off constraints' reference pin stands within 3 ps of the sign-off's, and the model follows the delivered
+# The hand-off constraints' reference pin stands within 1 ps of the sign-off's, and the model follows the delivered
 # netlist within about 1 ps but at inputs with long wires inside the macro, so any larger gap is a difference in
 # what the views carry.
 VIEWS_TOLERANCE := 5
