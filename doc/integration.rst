@@ -317,7 +317,7 @@ Where the wire from an input pin to its first cell inside the macro is long, the
      - up to +6.9 ps
 
 The 45 figures belong to 39 ``op_data`` bits, all above 9.7 fF, and ``scan_in[18]`` (10.1 fF) comes within 4.4 ps of the sign-off.
-No Liberty view carries this, so the check stays failing on them.
+No Liberty pin can carry this, so the check stays failing on them.
 The integrating level should count on up to 7 ps less hold slack than the Liberty shows at the inputs above 5 fF (``op_data`` hold is +23.6 ps at sign-off), while their setup slack is up to 10.6 ps better than the Liberty shows.
 
 Supply and IR drop

@@ -49,7 +49,7 @@ With the clock port undriven, as the view script leaves it, the routed top gives
      - 602.8 ps
      - 241.3 ps
      - 844.1 ps
-   * - model's late arc at zero clock slew and 5 fF
+   * - model's late arc at zero clock slew and 5 fF, interpolated
      -
      -
      - 803.9 ps
@@ -58,7 +58,7 @@ The 40 ps of h1 are therefore 29 ps of clock path and 11.4 ps of register and ou
 With the clock driven by ``BUFx4_ASAP7_75t_R`` in both the wrapper and the delivered netlist, the two agree within 0.6 ps at ``op_ready`` once the wrapper derates the arcs.
 
 The integration notes now give the derates in a table of their own (On-chip variation), and the read-back applies them to cell and net delays in the wrapper.
-The view script's output is unchanged, and its comment now says which arcs hold the derates.
+The view script writes its models with the derates as before, and its comment now says which arcs hold them.
 ``checks/views.py`` also checks that the hand-off constraints carry the notes' derates.
 
 Reference arrival of outputs
