@@ -2,64 +2,439 @@
 Integration notes
 ==================
 
-``bastia_attn`` is delivered as one hard macro of about 1,016 x 168 um, to be placed between the activation buffer to the north and the vector unit to the south.
+``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t11), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
-Ports, registers and protocols are specified in ``interface.rst``, and the block function in ``plan.rst``.
-Both levels are signed off (run t11 in ``runs/``); ``README.md`` lists what is still open.
-
-Views
-=====
-
-``make handoff`` writes the views of the routed array into ``build/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-   * - ``bastia_attn.gds``
-     - the merged layout, with the 16 tiles' own layout in place
-   * - ``bastia_attn.lef``
-     - the abstract, pins on their edges up to M7, supply straps on M9
-   * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT and FF, each written in a session of its own from the routed top with extracted wires and propagated clocks
-   * - ``bastia_attn.v``, ``attn_tile.v``
-     - the final netlists of both levels, the top instantiating ``attn_tile``
-   * - ``bastia_attn.spef``, ``attn_tile.spef``
-     - extracted parasitics of both levels, one set of rules for every corner
-   * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
-     - the top's constraints by mode, as the timer holds them on the routed top
-
-The port budgets count from the mean clock arrival at the port registers of the routed clock tree at SS.
-The written constraints hold that arrival as a reference pin (``-reference_pin``) of the delivered netlist, so they need no procedures of the project and match only that netlist.
-The timing models carry no driving cell on the clock ports, so the integrating level adds its own.
+Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
+Both levels are signed off in run t11, and runs h1 and h2 read the hand-off views back as an integrator gets them.
+Every figure below names the run that made it.
 
 Placement
 =========
 
-- Place the macro R0: the operand stream enters on the north edge, west half, and the result stream leaves on the south edge, west half.
-- The register port, ``clk``, ``cfg_clk``, the resets and the test ports are on the west edge.
-- The macro routes signals up to M7; M8 and M9 above it carry only its own power mesh. Keep other routing off M7 over the macro.
-- Feed each rail from the bumps above the macro. The top's static drop of 2% per rail was judged from feed points on M9 under a 50 um bump pitch, and the tile's 1% comes on top.
+The macro is placed R0, the only orientation it was built and signed off in.
+The operand stream enters on the north edge and the result stream leaves on the south edge, both over the top logic at the west end of the macro (x from 1.0 to 53.8 um in the delivered abstract, h1), so the neighbours' stream logic belongs at the macro's west end.
+Clocks, resets, the register port and the test ports are on the west edge, and the east edge has no pins.
+No pin stands on the north or south edge over the 16 tiles.
+
+Pin map
+=======
+
+Every signal pin is a small rectangle on the macro's edge (0.024 x 0.084 um on M4 and M5, 0.032 x 0.070 um on M6 and M7, h1), on its layer's tracks.
+Ports alternate between the two layers of their edge, so the data bits stand in pairs, the even bit on M5 and the odd bit on M7 at the same x.
+Each ``res_data`` bit lies at the same x as the ``op_data`` bit of the same index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports, in order
+     - span (um)
+   * - north
+     - M5, M7
+     - west to east: ``op_valid``, ``op_ready`` and ``op_seg`` within the first 0.3 um, then ``op_data`` in bit order
+     - x 1.0 to 53.8
+   * - south
+     - M5, M7
+     - west to east: ``res_valid``, ``res_ready``, ``res_last`` and ``res_final`` within the first 0.3 um, then ``res_data`` in bit order
+     - x 1.0 to 53.8
+   * - west
+     - M4, M6
+     - south to north: chain ends in the south channel; clocks, resets, test controls and the top's own chains; the register port, with the tile chains' inputs between its pins
+     - y 1.2 to 166.4
+   * - east
+     -
+     - none
+     -
+
+The west edge in more detail, from the floorplan script and the delivered abstract (h1):
+
+- y 1.2 to 4.7: ``scan_out[0]`` to ``scan_out[15]``, ``scan_in[19]`` and ``scan_out[19]``, which run along the south channel;
+- y 6.2 to 8.5: ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``cfg_clk`` and ``cfg_rst_n``;
+- y 9.6 to 13.1: ``scan_in`` and ``scan_out`` of chains 16, 17, 18 and 20;
+- y 16.1 to 165.7: ``scan_in[0]`` to ``scan_in[15]``, each level with tile 0's chain input, about 10 um apart, all on M4;
+- y 127.3 to 166.4: ``csr_req``, ``csr_write``, ``csr_ack``, ``csr_addr``, ``csr_wdata`` and ``csr_rdata``.
 
 Clocks and resets
 =================
 
-- ``clk`` runs at 1.125 GHz and ``cfg_clk`` at 250 MHz, asynchronous to each other. In scan shift both run at 100 MHz.
-- Each reset is asserted asynchronously and released through a synchronizer in its own domain.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 888.9 ps
+     - 10,000 ps
+     - 27 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 4,000 ps
+     - 10,000 ps
+     - 27 ps
+     - 8 ps
+
+The two clocks are asynchronous to each other.
+They meet only in the register port's handshake, which the macro synchronizes itself, so the integrating level needs no timing between them.
+Each clock has its own tree inside the macro.
+At SS the tree brings ``clk`` to the port registers in 592 ps and ``cfg_clk`` in 118 ps on average, with 12 ps and 3 ps of skew among those registers (sign-off, t11).
+The Liberty views give each clock pin's insertion delay as clock tree path arcs, for the integrating level's tree to balance against.
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, ``rst_n`` in ``clk`` and ``cfg_rst_n`` in ``cfg_clk``:
+
 - At power-up both resets must be low together, with both clocks running, for at least four ``cfg_clk`` cycles (16 ns). They may then rise in either order.
-- After a core reset alone, the operand source must follow the restart rule of ``interface.rst`` (``op_seg`` shows 3, then one abort beat on the result stream).
+- A reset of one domain alone is allowed. After ``rst_n`` alone, the operand source must follow the restart rule of the interface (``op_seg`` shows 3, and one abort beat follows on the result stream). After ``cfg_rst_n`` alone, the core and its streams go on unchanged.
+- The release of each reset is timed inside the macro, bounded to one ``clk`` period from the pin.
+
+On-chip variation
+=================
+
+The sign-off derates every cell and net delay at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delays
+     - early
+     - late
+   * - cells, the macro's arcs included
+     - 0.95
+     - 1.05
+   * - nets
+     - 0.95
+     - 1.05
+
+The Liberty's delay arcs, clock-to-output and clock tree path alike, carry no derate, so the integrating level must derate the macro's cell delays as it derates its own cells (run h2).
+The setup and hold arcs already hold the derates of the paths inside the macro.
+A derate of cell delays leaves them unchanged, and they must not be derated again as checks.
 
 Port timing
 ===========
 
-The streams have 355 ps of the period outside the macro on each side, and the register port 2.2 ns of the ``cfg_clk`` period.
-Every output of the streams and the register port comes from a register, gated at most by its domain's registered reset.
-The vector unit must hold five beats after it drops ``res_ready``.
+Each budget is the time that the integrating level may use outside the macro, counted from the clock's arrival at the macro's own port registers.
+Every stream output and every register port output comes from a register, gated at most by its domain's registered reset.
+The budgets hold with a ``BUFx4_ASAP7_75t_R`` driving every input, clocks included, and 5 fF on every output, as in the sign-off.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max
+     - outside, min
+   * - ``op_valid``, ``op_data``, ``res_ready``
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``csr_req``, ``csr_write``, ``csr_addr[15:2]``, ``csr_wdata[12:0]``
+     - ``cfg_clk``
+     - 2,200 ps
+     - 0 ps
+   * - ``csr_ack``, ``csr_rdata``
+     - ``cfg_clk``
+     - 2,200 ps
+     - 0 ps
+   * - ``scan_in[19:0]``
+     - ``clk``
+     - 355.56 ps
+     - 0 ps
+   * - ``scan_in[20]``
+     - ``cfg_clk``
+     - 1,600 ps
+     - 0 ps
+   * - ``scan_out[19:0]``
+     - ``clk``
+     - shift only
+     - none
+   * - ``scan_out[20]``
+     - ``cfg_clk``
+     - shift only
+     - none
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous
+     - none
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - asynchronous
+     - none
+   * - ``scan_en``, ``test_mode``
+     - static
+     - none
+     - none
+   * - ``csr_addr[1:0]``, ``csr_wdata[31:13]``
+     - not read
+     - none
+     - none
+
+In scan shift every port has 40% of the 10 ns period outside, on the clock of its domain.
+The vector unit must hold five beats after it drops ``res_ready`` (Bastia-ATTN interface, Result stream).
+
+The Liberty arcs count from the macro's clock pin, so the budgets need the clock's arrival at the port registers added.
+The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run h2 read it there with the delivered parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference pin
+     - SS, early
+     - SS, late
+     - FF, early
+     - FF, late
+   * - ``clk``
+     - ``u_packer.g_pair[8].u_pair.assignment[19]$_DFF_P_/CLK``
+     - 550.2 ps
+     - 633.2 ps
+     - 367.1 ps
+     - 419.1 ps
+   * - ``cfg_clk``
+     - ``u_csr_cfg.csr_rdata[11]$_DFF_P_/CLK``
+     - 106.5 ps
+     - 129.2 ps
+     - 68.5 ps
+     - 81.1 ps
+
+Inputs and outputs take the same arrival, the late one at SS for setup and the early one at FF for hold:
+
+- An input's max delay at the macro pin is the SS late arrival plus the budget, and its min delay the FF early arrival plus the min budget.
+- An output's max output delay is the budget less the SS late arrival, and its min output delay the min budget less the FF early arrival.
+
+This is how the sign-off times the reference pin (run h2).
+Its clock path is taken on the same side of the derate as the path under check, whether it launches or captures, and no common clock path is credited.
+For an output, the sign-off thus assumes an outside register whose clock arrives as late as the port registers' at setup and as early at hold.
+The difference between the two arrivals (83 ps at SS and 52 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
+
+Read-back against the sign-off
+==============================
+
+Run h2 (``make check-views``) checked the views against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the derates and budgets above.
+The views were written by ``make handoff`` from the layout of t11, with the top's parasitics extracted as the sign-off extracts them.
+The pins, edges, layers, arcs, derates, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
+The port slacks agree with the sign-off's (t11) within the check's 5 ps at 3,209 of 3,254 figures, and the check fails on 45 figures of ``op_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - Liberty, worst
+     - delivered netlist, worst
+     - sign-off, worst
+     - Liberty less sign-off
+   * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
+     - setup, SS
+     - +12.6 ps
+     - +12.5 ps
+     - +11.9 ps
+     - -10.2 to +0.7 ps
+   * - stream inputs
+     - hold, FF
+     - +24.8 ps
+     - +22.9 ps
+     - +23.6 ps
+     - -0.8 to +6.1 ps
+   * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
+     - setup, SS
+     - +224.3 ps
+     - +224.6 ps
+     - +225.1 ps
+     - -1.5 to 0.0 ps
+   * - stream outputs
+     - hold, FF
+     - +62.5 ps
+     - +62.5 ps
+     - +61.8 ps
+     - +0.3 to +0.8 ps
+   * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
+     - setup, SS
+     - +1,533.1 ps
+     - +1,533.0 ps
+     - +1,533.0 ps
+     - 0.0 to +0.1 ps
+   * - register port inputs
+     - hold, FF
+     - +11.0 ps
+     - +11.1 ps
+     - +11.8 ps
+     - -0.8 ps
+   * - register port outputs (``csr_ack``, ``csr_rdata``)
+     - setup, SS
+     - +1,499.7 ps
+     - +1,500.2 ps
+     - +1,500.2 ps
+     - -0.6 to -0.2 ps
+   * - register port outputs
+     - hold, FF
+     - +56.1 ps
+     - +56.1 ps
+     - +55.3 ps
+     - +0.8 ps
+   * - chain inputs (``scan_in``)
+     - setup, SS
+     - +122.5 ps
+     - +122.4 ps
+     - +121.8 ps
+     - -4.4 to +0.7 ps
+   * - chain inputs
+     - hold, FF
+     - +14.2 ps
+     - +14.2 ps
+     - +15.0 ps
+     - -0.8 to +1.9 ps
+
+The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
+The hand-off constraints name the reference register nearest the mean arrival at SS, whose arrivals lie within 0.7 ps of those of the sign-off's reference register at each corner.
+
+The 45 figures that fail come from the Liberty's input pins, each of which is one lumped capacitance.
+Where the wire from an input pin to its first cell inside the macro is long, the driver is slower into that capacitance than into the real wire, so the Liberty shows less setup slack and more hold slack than the delivered netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input pin capacitance
+     - inputs
+     - Liberty less delivered netlist, setup
+     - Liberty less delivered netlist, hold
+   * - below 5 fF
+     - 544
+     - down to -1.1 ps
+     - up to +0.8 ps
+   * - 5 to 10 fF
+     - 194
+     - down to -6.3 ps
+     - up to +3.6 ps
+   * - 10 to 20.4 fF
+     - 66
+     - down to -10.6 ps
+     - up to +6.9 ps
+
+The 45 figures belong to 39 ``op_data`` bits, all above 9.7 fF, and ``scan_in[18]`` (10.1 fF) comes within 4.4 ps of the sign-off.
+No Liberty pin can carry this, so the check stays failing on them.
+The integrating level should count on up to 7 ps less hold slack than the Liberty shows at the inputs above 5 fF (``op_data`` hold is +23.6 ps at sign-off), while their setup slack is up to 10.6 ps better than the Liberty shows.
+
+Supply and IR drop
+==================
+
+The macro takes its supply on M9 only, from straps 1.6 um wide that run north to south over the whole height (y 1.07 to 166.87 um).
+Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 50 um (21 straps) and ``VDD`` 25 um east of each (20 straps), as the delivered abstract gives them (h1).
+Each strap must be fed from a bump above it, as the sign-off assumed.
+
+The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
+The sign-off of t11 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (limit 1%)
+     - top (limit 2%)
+     - together (limit 3%)
+   * - ``VDD``
+     - 0.29%
+     - 1.12%
+     - 1.41%
+   * - ``VSS``
+     - 0.37%
+     - 1.32%
+     - 1.69%
+
+The drop in the chip's own grid down to the bumps is not in these figures.
+
+Power
+=====
+
+.. power table: see runs/p3_macro_power.rst
+
+Keep-outs and routing
+=====================
+
+Tiles route on M1 to M6, and the top routes its signals up to M7, which runs north to south over the tiles.
+M8 and M9 carry only the macro's power mesh.
+The abstract obstructs the whole outline on every metal layer from M1 to M9 and on the threshold implant layers, so the integrating level can route nothing over the macro, and meets its pins only at the edge.
+No placement halo was derived for the macro.
+The neighbours' wires reach the stream pins on M5 and M7 from the north and south and the west pins on M4 and M6.
+
+Scan
 ====
 
-- ``scan_en`` and ``test_mode`` held at 1 select shift. The 21 chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 15 through all 16 tiles (5,104 or 5,120 flops), 16 to 18 over the top's ``clk`` flops, 19 over the mid-array stage and 20 over the ``cfg_clk`` flops (68 flops).
-- Every scan flop has an inverted output. Chain 16 shifts its data inverted and the others unchanged, as the scan shift simulation of the placed netlists found (``runs/c1_scan_shift.rst``).
-- In functional mode ``scan_out`` carries no data and is timed in shift mode only.
+``scan_en`` and ``test_mode`` held at 1 select shift, and both are 0 in functional mode.
+The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the placed netlists, c1, and of the final netlists, t11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - path
+   * - 0 to 15
+     - ``clk``
+     - 5,104, and 5,120 for chains 7 and 15
+     - through tiles 0 to 15, back along the south channel
+   * - 16 to 18
+     - ``clk``
+     - 3,047, 3,048, 3,048
+     - the top's own ``clk`` flops
+   * - 19
+     - ``clk``
+     - 1,050
+     - the mid-array stage
+   * - 20
+     - ``cfg_clk``
+     - 68
+     - the register port
+
+Every scan flop has only an inverted output.
+Chain 16 shifts its data inverted and the others unchanged, as the scan shift of the netlists found (c1).
+``scan_out`` carries no data in functional mode and is timed in shift only.
+
+Views
+=====
+
+``make handoff`` writes the views of the routed array into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - left out
+   * - ``bastia_attn.gds``, ``attn_tile.gds``
+     - the merged layout of the top with the 16 tiles' layout in place, and the tile's own
+     - metal fill, which the flow does not draw
+   * - ``bastia_attn.lef``
+     - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
+     - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
+   * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the wires of ``bastia_attn.spef`` and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
+     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
+   * - ``bastia_attn.v``, ``attn_tile.v``
+     - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
+     - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
+   * - ``bastia_attn.spef``, ``attn_tile.spef``
+     - the top's wires extracted by OpenROAD with the kit's cut resistances, as the sign-off extracts them, and the tile's from the router's extraction
+     - corners, because the kit has one set of extraction rules and both SS and FF read the same wires
+   * - ``bastia_attn_func.sdc``, ``bastia_attn_shift.sdc``
+     - the top's constraints by mode, as the timer holds them on the routed top
+     - a meaning outside the delivered netlist, because every budget counts from a reference pin inside it
+
+The hand-off constraints name their reference pins from the SS corner alone, while the sign-off picked the register nearest the mean arrival at every corner.
+The two pins' arrivals differ by 0.7 ps at most (h2).
+
+Open
+====
+
+- The read-back of the views fails on 45 of 3,254 port figures, at 39 ``op_data`` bits whose long wires inside the macro a Liberty pin cannot carry (h2).
+- DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
+- The tile's feedthrough setup margin is +2.1 ps at SS (t11), and the half-load power margin 0.034 of sustained (p2).
+- The power ratios are measured at TT only, on tile 0, and the slow corner and the top's own logic are not in them (p2).
+- Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (m1).
+- Metal fill is not drawn, and its effect on timing is not known.
