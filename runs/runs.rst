@@ -154,5 +154,5 @@ Records of runs that are not layouts:
 - ``rtl_freeze.rst``: the RTL freeze and the outline it keeps;
 - ``c3_clock_latency.rst``: the tile's clock arrivals by register, 21 ps of real spread at SS behind the 88 ps of the clock report;
 - ``i1_register_port.rst``: the register port's access time on the RTL bench, longest 6 ``cfg_clk`` cycles as derived in the interface;
-- ``h1_views_readback.rst``: the hand-off views of t11 read back in a one-instance wrapper from the LEF and Liberty; pins, arcs and budgets agree, and 1,640 of 3,254 port figures lie more than 5 ps from the sign-off's, so ``make check-views`` fails.
+- ``h1_views_readback.rst``: the hand-off views of t11 read back in a one-instance wrapper from the LEF and Liberty; pins, arcs and budgets agree, and 1,640 of 3,254 port figures lie more than 5 ps from the sign-off's, so ``make check-views`` fails;
 - ``h2_views_derates_references.rst``: the read-back with the chip's derates on the model's delay arcs and the sign-off's reference arrivals, and views from the top's parasitics extracted as the sign-off extracts them; 45 of 3,254 port figures stay more than 5 ps off, at ``op_data`` bits with long wires inside the macro.
