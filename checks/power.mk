@@ -29,3 +29,34 @@ power-ratio: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_MODELS)
 	  POWER_LIBS="$(KIT_TYPICAL_LIBS)" POWER_SCOPE=tile_replay/dut \
 	  openroad -exit -no_init -no_splash -threads $(POWER_THREADS) checks/power_ratio.tcl 2>&1 \
 	  | tee $(POWER_BUILD)/power_ratio.log
+
+# MACRO POWER
+# Power of the whole routed macro, the top's own logic and every tile with its own activity, in the same three
+# runs at TT. The bench runs once on the RTL, which gives each run's window and a record of the macro's ports,
+# and once on the routed netlists of both levels, whose ports must match that record and whose nets are dumped
+# over the window. One power analysis then reads the flat hierarchy with both levels' SPEF.
+.PHONY: power-macro
+POWER_MACRO_BUILD := $(BUILD)/power_macro
+POWER_MACRO_TILE_NETLIST ?= $(TILE_BUILD)/finish.v
+POWER_MACRO_TILE_SPEF ?= $(TILE_BUILD)/finish.spef
+POWER_MACRO_TOP_NETLIST ?= $(TOP_BUILD)/finish.v
+POWER_MACRO_TOP_SPEF ?= $(TOP_BUILD)/finish.spef
+
+power-macro: $(POWER_MODELS)
+	@for file in $(POWER_MACRO_TILE_NETLIST) $(POWER_MACRO_TILE_SPEF) $(POWER_MACRO_TOP_NETLIST) $(POWER_MACRO_TOP_SPEF); do \
+	  test -s $$file || { echo "power-macro: FAIL, $$file is missing or empty"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_MACRO_BUILD)
+	rm -f $(POWER_MACRO_BUILD)/*.json $(POWER_MACRO_BUILD)/*.rpt $(POWER_MACRO_BUILD)/clock_cells.txt
+	POWER_BUILD=$(POWER_MACRO_BUILD) POWER_TOP_NETLIST=$(POWER_MACRO_TOP_NETLIST) \
+	  POWER_TILE_NETLIST=$(POWER_MACRO_TILE_NETLIST) POWER_MODELS="$(POWER_MODELS)" \
+	  POWER_RTL_SIMULATOR="$(POWER_MACRO_RTL_SIMULATOR)" POWER_NETLIST_SIMULATOR="$(POWER_MACRO_NETLIST_SIMULATOR)" \
+	  tests/power/macro_activity.sh 2>&1 | tee $(POWER_MACRO_BUILD)/activity.log
+	POWER_BUILD=$(POWER_MACRO_BUILD) POWER_SCOPE=macro_dump/bench/dut POWER_SDC=$(TOP_SDC) \
+	  POWER_LIBS="$(KIT_TYPICAL_LIBS)" POWER_SS_LIBS="$(KIT_SLOW_LIBS)" POWER_FF_LIBS="$(KIT_FAST_LIBS)" \
+	  POWER_TILE_NETLIST=$(POWER_MACRO_TILE_NETLIST) POWER_TILE_SPEF=$(POWER_MACRO_TILE_SPEF) \
+	  POWER_TOP_NETLIST=$(POWER_MACRO_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_MACRO_TOP_SPEF) \
+	  $(POWER_MACRO_ANALYSIS) checks/power_macro.tcl 2>&1 | tee $(POWER_MACRO_BUILD)/analysis.log
+	@grep -q '^power-macro: reports written' $(POWER_MACRO_BUILD)/analysis.log \
+	  || { echo "power-macro: FAIL, the power analysis ended early (see $(POWER_MACRO_BUILD)/analysis.log)"; exit 1; }
+	python3 checks/power_macro.py $(POWER_MACRO_BUILD) 2>&1 | tee $(POWER_MACRO_BUILD)/power_macro.log
