@@ -79,6 +79,23 @@ def read_cells(path, clock_cells):
     return levels, sums
 
 
+def dump_span(path):
+    """First and last time in ps of a dump."""
+    first = None
+    with open(path, "rb") as handle:
+        for line in handle:
+            if line.startswith(b"$timescale") and b"1 ps" not in line and b"1ps" not in line:
+                fail(f"{path} is not in ps: {line.decode().strip()}")
+            if line.startswith(b"#"):
+                first = int(line[1:])
+                break
+        handle.seek(max(0, handle.seek(0, 2) - 65536))
+        times = [line for line in handle.read().split(b"\n") if line.startswith(b"#")]
+    if first is None or not times:
+        fail(f"{path} holds no time steps")
+    return first, int(times[-1][1:])
+
+
 def read_figure(path, name):
     for line in read_text(path).splitlines():
         words = line.split()
@@ -109,6 +126,15 @@ def main():
         windows[run] = [int(word) for word in words[1:]]
         first, stop, period, edges = windows[run]
         print(f"power-macro: {run} window {first / 1000:.0f} to {stop / 1000:.0f} ns, {edges} cycles of {period} ps")
+
+    # Each dump must span its run's window exactly, so that no dump stands in for another
+    mismatched = 0
+    for run in RUNS:
+        first, stop = windows[run][:2]
+        span = dump_span(build / f"{run}.vcd")
+        if span != (first, stop):
+            print(f"power-macro: FAIL, the dump of {run} spans {span[0]} to {span[1]} ps, its window {first} to {stop} ps")
+            mismatched += 1
 
     # POWER PER LEVEL
     # Every cell's power must add up to the report's total, and the clock network's to its clock group.
@@ -193,8 +219,13 @@ def main():
               f"{back_to_back:.3f} against blocks back to back")
         if ratio > limit:
             failures += 1
+    reasons = []
+    if mismatched:
+        reasons.append(f"{mismatched} dumps do not span their windows")
     if failures:
-        fail(f"{failures} of the specification's power ratios are not met by the macro")
+        reasons.append(f"{failures} of the specification's power ratios are not met by the macro")
+    if reasons:
+        fail(", and ".join(reasons))
     print("power-macro: pass")
 
 

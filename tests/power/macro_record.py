@@ -96,7 +96,7 @@ def compare(arguments):
     print(f"macro_record: {arguments.name}, {len(expected)} edges to {stop} ps compared, {differing} differ, "
           f"the RTL's outputs partly unknown at {unknown_edges}")
     if differing:
-        fail(f"the netlist's outputs differ from the RTL's at {differing} edges")
+        fail(f"the netlist's outputs differ from the RTL's at {differing} of {len(expected)} edges")
     if last_unknown is not None and last_unknown >= first:
         fail(f"the RTL's outputs are partly unknown at {last_unknown} ps, inside the window")
     print(f"macro_record: {arguments.name}, the netlist's outputs match the bench's")
