@@ -20,8 +20,8 @@ The figures come from the layout of commit f71c071, whose RTL, constraints and f
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
 | size about 465,000 placed cells, 24 to 32 rows accepted | 642,465 placed at 32 rows, routed (16 x 37,971 + 34,929 of the top's own), 545,044 as sign-off counts both levels; 32 rows kept for the throughput limits | s1, t11 |
 | outline about 6:1, channels at most 10 um | 1,016.064 x 167.860 um, 6.05 to 1; widest channel 9.936 um (tiles at 58% at the floorplan) | t3, `rtl_freeze.rst` |
-| idle power at most 15% of sustained | 1.6% (tile 0, TT, routed and extracted, propagated clocks, activity of the netlist) | p2, t11 |
-| half-load power at most 60% of sustained | 56.6% at TT (tile 0, as above); 58.2% at SS on the placed tile's estimate | p2, t11, p1 |
+| idle power at most 15% of sustained | 2.3% (whole macro, TT, routed and extracted, propagated clocks, the testbench run on both final netlists) | p3 |
+| half-load power at most 60% of sustained | 57.1% at TT (whole macro, as above); 58.2% at SS on the placed tile's estimate | p3, p1 |
 | at least 90% of flops behind clock gates | 99.8% of 91,961 (routed) | t11 |
 | SLVT at most 35% of cells | 11.1% of 642,465 (routed, without fill and taps) | t11 |
 | static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.12% on VDD and 1.32% on VSS (sign-off, each against its share); 1.41% and 1.69% together (`make check-ir-sum`) | t11 |
@@ -43,7 +43,7 @@ It took 15 to 21 minutes on 15 shared cores (17 minutes for the last clean run, 
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did.
 It ran whole once (t11), where the tile's sign-off took 32 minutes on 8 cores; the top's failed one check there, and after the fix the top's steps were run again one at a time with the target's commands (the top's sign-off took 55 minutes on 12 cores).
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` and `make check-ir-sum`.
+Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio`, `make power-macro` and `make check-ir-sum`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -83,8 +83,8 @@ Closed:
 Open:
 
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.034 of sustained (p2).
-- The power ratios are measured at TT only, on tile 0; the slow corner and the top's own logic are not in them.
+- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.029 of sustained at the macro (p3).
+- The power ratios are measured at TT only, without glitch power; the slow corner is not in them. `make signoff` still runs the tile's `power-ratio`, not `power-macro` (13 minutes on 6 threads).
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
 - The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
 - The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
