@@ -15,3 +15,7 @@ POWER_MACRO_THREADS := 6
 POWER_MACRO_RTL_SIMULATOR = poppy sim --threads $(POWER_MACRO_SIM_THREADS)
 POWER_MACRO_NETLIST_SIMULATOR = poppy sim -nospecify -initreg 1 --threads $(POWER_MACRO_SIM_THREADS)
 POWER_MACRO_ANALYSIS = laypnr -exit -no_init -no_splash -threads $(POWER_MACRO_THREADS)
+
+# The dump holds the tiles' nets without their cell pins, and laypnr's read_vcd -nets gives each pin its net's
+# activity where the pin has none of its own.
+POWER_MACRO_READ_ACTIVITY := read_vcd -nets
