@@ -17,6 +17,7 @@ proc setting {name} {
 # INPUTS
 set build [setting POWER_BUILD]
 set scope [setting POWER_SCOPE]
+set read_activity [setting POWER_READ_ACTIVITY]
 set windows {idle halfload sustained}
 set corners {tt ss ff}
 set libraries [dict create tt [setting POWER_LIBS] ss [setting POWER_SS_LIBS] ff [setting POWER_FF_LIBS]]
@@ -83,11 +84,11 @@ set cells [get_cells -hierarchical -filter "ref_name != attn_tile && ref_name !~
 puts "power-macro: [llength $cells] cells with power"
 
 # WINDOWS
-# Each dump holds the nets of both levels and the top's cell pins, so every pin takes a net's activity where it
-# has none of its own. Almost every pin must be annotated from the dump, and each clock must toggle twice a
+# Each dump holds the nets of both levels and the top's cell pins, and the reader gives every pin its net's
+# activity where it has none of its own. Almost every pin must be annotated from the dump, and each clock must toggle twice a
 # period, or the dump was cut short or the scope is wrong.
 foreach name $windows {
-  read_vcd -nets -scope $scope [file join $build $name.vcd]
+  {*}$read_activity -scope $scope [file join $build $name.vcd]
 
   sta::with_output_to_variable annotation { report_activity_annotation }
   set counts [dict create]

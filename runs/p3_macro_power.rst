@@ -24,7 +24,7 @@ We simulate the routed macro itself, driven by the testbench, and analyse it as 
 - The netlist run must drive the same inputs at every edge as the RTL run, so the bench took the same course, and its outputs must equal every output bit that the RTL knows.
   The RTL's data outputs are unknown until reset, where the netlist's start at 0; the last such edge must lie before the window.
 - One session of the layout tool reads both netlists, the top's SPEF and the tile's SPEF once for each tile instance (``read_spef -path``), as flat timing does, and the top's functional constraints with propagated clocks.
-  Each dump is read with ``read_vcd -nets``, which gives every pin its net's activity, and the power of every cell is reported at TT, and its leakage at SS and FF.
+  Each dump is read so that a pin without a value of its own takes its net's activity, and the power of every cell is reported at TT, and its leakage at SS and FF.
 - ``checks/power_macro.py`` adds up the cells by level, and splits the dynamic power into the clock network (every cell whose output carries a clock, the report's clock group) and the rest.
 
 The whole bench on the whole netlist was chosen over replaying each tile's recorded ports into its own netlist, because a separate analysis of each level drops the energy that crosses the boundary.
