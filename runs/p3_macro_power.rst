@@ -185,9 +185,11 @@ Leakage of a loaded tile varies by the state of its cells.
 
 The kit's FF libraries are taken at 0 C, so FF leakage lies below TT; leakage of fast silicon at high temperature has no library and is not given.
 
-The target took 13.3 minutes (800 s) on 6 threads beside other work on the machine, and peaked at 6.7 GB in the power analysis:
+The target took 11.6 and 13.3 minutes in two runs (699 and 800 s) on 6 threads beside other work on the machine, and peaked at 6.7 GB in the power analysis.
+Both runs wrote the same reports, byte for byte.
+The first run's time went to:
 
-- 10 s for the three RTL runs;
+- about 10 s for the three RTL runs;
 - 6 minutes for the three netlist runs side by side, most of it in the sustained run (about 2 GB each);
 - 7.5 minutes of power analysis, of which 20 s to link the macro and read its 17 SPEF annotations, then about 1.5 minutes to read each dump and under a minute for its reports at three corners;
 - 40 s to add up the reports.
