@@ -85,8 +85,8 @@ puts "power-macro: [llength $cells] cells with power"
 
 # WINDOWS
 # Each dump holds the nets of both levels and the top's cell pins, and the reader gives every pin its net's
-# activity where it has none of its own. Almost every pin must be annotated from the dump, and each clock must toggle twice a
-# period, or the dump was cut short or the scope is wrong.
+# activity where it has none of its own. Almost every pin must be annotated from the dump, and each clock must
+# toggle twice a period, or the dump was cut short or the scope is wrong.
 foreach name $windows {
   {*}$read_activity -scope $scope [file join $build $name.vcd]
 
