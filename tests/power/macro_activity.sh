@@ -60,7 +60,11 @@ for run in "${runs[@]}"; do
 done
 failed=0
 for index in "${!runs[@]}"; do
-  wait "${pids[$index]}" || { echo "activity: FAIL, the netlist run of ${runs[$index]} ended with an error (see $netlist/${runs[$index]}.log)"; failed=1; }
+  run=${runs[$index]}
+  if ! wait "${pids[$index]}"; then
+    echo "activity: FAIL, the netlist run of $run ended with an error (see $netlist/$run.log)"
+    failed=1
+  fi
 done
 if [[ $failed != 0 ]]; then
   exit 1
