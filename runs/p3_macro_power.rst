@@ -199,7 +199,7 @@ The dumps take 1.1 GB and the reports 1 GB in ``build/power_macro``.
 Failures
 ========
 
-The check was seen to fail on three bad inputs:
+The check was seen to fail on four bad inputs:
 
 - The idle and sustained dumps swapped, in a copy of ``build/power_macro`` (``build/power_macro_bad``) on which the power analysis and ``checks/power_macro.py`` ran with the target's own commands.
   The analysis itself passed, since both dumps are complete, and the script exited with 1:
@@ -220,12 +220,19 @@ The check was seen to fail on three bad inputs:
      macro_record: sustained, 1981 edges to 1441000 ps compared, 1 differ, the RTL's outputs partly unknown at 79
      macro_record: FAIL, the netlist's outputs differ from the RTL's at 1 of 1981 edges
 
+- ``tests/power/macro_activity.sh`` with ``false`` as the netlist simulator exited with 1 after the three RTL runs:
+
+  .. code-block:: text
+
+     activity: FAIL, the netlist run of sustained ended with an error (see build/power_macro_check/netlist/sustained.log)
+
 - ``make power-macro POWER_MACRO_TOP_SPEF=build/missing.spef`` stopped before any run with exit code 2:
 
   .. code-block:: text
 
      power-macro: FAIL, build/missing.spef is missing or empty
 
+The wait for the three netlist runs in ``tests/power/macro_activity.sh`` was rewritten after the two full runs, and only this failing case ran on the new version.
 The scripts also fail on a missing window or FIGURE line, an unparsed record line, a netlist run without its closing line, a report without its clock group or total, a level without leakage, and fewer than 99% of the pins annotated from a dump; these cases were not run.
 
 Not run
