@@ -158,7 +158,7 @@ The top's other dynamic power scales as the tiles' do (0.571), and its clock net
 Idle power is 6.3 mW, half of it leakage, and the top's clock network gives 1.6 mW of it, where each tile's gives 0.07 mW behind its tile-wide gate.
 
 Tile 0 gives 19.64 mW sustained and 9.96 mW half load here, against 18.86 and 9.59 mW when its recorded ports drove its netlist alone (p2).
-The tile's ports now see the slews of their real drivers and the loads of the top's wires and the next tile's inputs, where p2 had ideal inputs and the constraint's output loads.
+The tile's ports now see the slews of their real drivers and the loads of the top's wires and the next tile's inputs, where p2 had the tile constraints' driving cells and 5 fF output loads.
 Its idle figures are the same in both runs.
 Tile power falls by about 12% from tile 0 to tile 15, which pass 15 and no result lanes of other tiles.
 Leakage of a loaded tile varies by the state of its cells.
@@ -232,7 +232,7 @@ The check was seen to fail on four bad inputs:
 
      power-macro: FAIL, build/missing.spef is missing or empty
 
-The wait for the three netlist runs in ``tests/power/macro_activity.sh`` was rewritten after the two full runs, and only this failing case ran on the new version.
+The wait for the three netlist runs in ``tests/power/macro_activity.sh`` was rewritten after the first two full runs; a third full run on the final scripts passed in 12.8 minutes (768 s) with the same reports.
 The scripts also fail on a missing window or FIGURE line, an unparsed record line, a netlist run without its closing line, a report without its clock group or total, a level without leakage, and fewer than 99% of the pins annotated from a dump; these cases were not run.
 
 Not run
