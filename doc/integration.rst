@@ -351,7 +351,78 @@ The drop in the chip's own grid down to the bumps is not in these figures.
 Power
 =====
 
-.. power table: see runs/p3_macro_power.rst
+The macro draws 277 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 158 mW at half load and 6.3 mW idle.
+These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks (run p3, ``runs/p3_macro_power.rst``).
+Activity comes from the testbench itself running on the final netlists of both levels, in the steady-state window of each run, and every netlist run gave the same outputs as the RTL at every clock edge.
+
+.. list-table:: Power of the macro at TT (mW)
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - total
+     - clock network
+     - other dynamic
+     - leakage
+   * - sustained, blocks back to back (359 cycles a block)
+     - 802 to 1,441
+     - 307.9
+     - 62.9
+     - 242.7
+     - 2.3
+   * - sustained, one block every 400 cycles
+     - 802 to 1,441, and idle
+     - 277.0
+     - 56.7
+     - 217.9
+     - 2.4
+   * - half load, one block every 400 cycles
+     - 357 to 1,068
+     - 158.1
+     - 37.0
+     - 118.7
+     - 2.4
+   * - idle, clocks running after configuration
+     - 242 to 597
+     - 6.3
+     - 2.8
+     - 0.4
+     - 3.2
+
+The windows are in the time of the ``sustained``, ``halfload`` and ``idle`` testbench runs.
+The clock network holds every cell whose output carries a clock (the clock tree buffers and the clock gates), with the wires they drive.
+The sustained row at 400 cycles a block spreads the energy of a block over 400 cycles, with the macro idle for the 41 cycles left, which is how the specification's ratios are judged.
+On that basis, idle is 0.023 of sustained and half load 0.571, against limits of 0.15 and 0.60.
+The tiles carry 95% of the sustained power, and tile 15, which passes no result lanes of other tiles, draws about 12% less than tile 0, which passes 15.
+
+Leakage depends on temperature far more than on the run:
+
+.. list-table:: Leakage of the macro (mW)
+   :header-rows: 1
+
+   * - corner
+     - idle
+     - half load
+     - sustained
+   * - SS (0.63 V, 100 C)
+     - 22.4
+     - 16.5
+     - 15.7
+   * - TT (0.7 V, 25 C)
+     - 3.2
+     - 2.4
+     - 2.3
+   * - FF (0.77 V, 0 C)
+     - 1.9
+     - 1.5
+     - 1.4
+
+Every figure here is an estimate in these respects:
+
+- The netlists were simulated without cell delays, so glitches are not counted. They would add to the loaded runs, mostly in the tiles' multipliers and adders, and hardly to idle.
+- The power models are the kit's typical libraries, and leakage at SS and FF was taken with the same activity, without parasitics. The kit's FF libraries are at 0 C, so fast silicon at high temperature, which leaks most, has no figure.
+- The outputs drive the constraints' load of 5 fF each. The wires of the macro's inputs are charged by the drivers outside it and are not counted.
+- The runs are three testbench cases of a few hundred cycles each; other data, masks or block rates give other figures.
 
 Keep-outs and routing
 =====================
