@@ -192,7 +192,7 @@ signoff:
 	$(STEP) reset-check-finish $(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
 	$(STEP) scan $(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
 	$(STEP) cell-mix $(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
-	$(STEP) power-ratio $(MAKE) power-ratio || failed="$$failed power-ratio"; \
+	$(STEP) power-macro $(MAKE) power-macro || failed="$$failed power-macro"; \
 	$(STEP) flat-timing $(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
 	test ! -e $(SIGNOFF_OUT)/attn_tile.failed || failed="$$failed attn_tile"; \
@@ -201,6 +201,7 @@ signoff:
 	    --out $(SIGNOFF_OUT)/bastia_attn || failed="$$failed bastia_attn"; \
 	fi; \
 	$(STEP) ir-sum $(MAKE) check-ir-sum || failed="$$failed ir-sum"; \
+	$(STEP) views $(MAKE) check-views || failed="$$failed views"; \
 	column -t -s "$$(printf '\t')" $(SIGNOFF_OUT)/steps.tsv; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
