@@ -151,4 +151,5 @@ Records of runs that are not layouts:
 - ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget;
 - ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes;
 - ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT;
+- ``b2_bench_time.rst``: the run time of the testbench, 18% fewer instructions over the 11 runs with the same port traces;
 - ``rtl_freeze.rst``: the RTL freeze and the outline it keeps.

@@ -86,5 +86,5 @@ Open:
 - The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.034 of sustained (p2).
 - The power ratios are measured at TT only, on tile 0; the slow corner and the top's own logic are not in them.
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
-- The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
+- The testbench runs took 32 to 40 s under load before b2, which cut their instructions by 18% with the same port traces; they now take about 24 s at a load average of 20 to 22, against the 40 s of the testbench limit (`runs/b2_bench_time.rst`).
 - The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
