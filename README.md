@@ -87,5 +87,5 @@ Open:
 - The power ratios are measured at TT only, without glitch power; the slow corner is not in them. `make signoff` still runs the tile's `power-ratio`, not `power-macro` (13 minutes on 6 threads).
 - Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
 - The read-back of the hand-off views fails at 45 of 3,254 port figures, at `op_data` bits whose long wires inside the macro a Liberty pin cannot carry; the Liberty shows up to 10.2 ps less setup and 6.1 ps more hold slack there than the sign-off (`runs/h2_views_derates_references.rst`).
-- The testbench runs took 32 to 40 s under load, against the 40 s of the testbench limit.
+- The testbench runs took 32 to 40 s under load before b2, which cut their instructions by 18% with the same port traces; they now take about 24 s at a load average of 20 to 22, against the 40 s of the testbench limit (`runs/b2_bench_time.rst`).
 - The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
