@@ -16,7 +16,7 @@ Ports
      - dir
      - bits
      - clock
-     - side
+     - edge
      - meaning
    * - ``clk``
      - in
