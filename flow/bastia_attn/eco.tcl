@@ -23,8 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-# Hold is left alone: its repair here pads every narrow endpoint and reroutes thousands of nets.
 repair_timing -setup -setup_margin 3 -skip_pin_swap
+# Hold is repaired only where extraction finds it under 3 ps. The margin of the earlier stages would pad every
+# narrow endpoint here and reroute thousands of nets, while a scan path between registers far apart on the tree
+# can still fall below zero at SS once the wires are extracted.
+repair_timing -hold -hold_margin 3
 
 # TEST CONTROL SLEW
 # The test controls are constant in both scenes, so no repair sees their slew. With their case analysis lifted,

@@ -75,7 +75,16 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS
+# Input buffers are held beside their pins. Timing-driven placement otherwise draws them up to 110 um towards
+# their registers, and the level above then drives that wire through a pin that its timing model shows as one
+# lumped capacitance.
 buffer_ports -inputs
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend fixed [$iterm getInst] }
+  }
+}
 buffer_outputs BUFx2_ASAP7_75t_R
 detailed_placement
 foreach inst $fixed { $inst setPlacementStatus FIRM }
