@@ -312,6 +312,8 @@ def check_lef(findings, path, bits, layers):
     for layer in ROUTING_LAYERS:
         if not covers(obstructions.get(layer, []), width, height):
             findings.fail(f"LEF: the obstructions on {layer} do not cover the outline")
+    if obstructions.get(SUPPLY_LAYER):
+        findings.fail(f"LEF: {SUPPLY_LAYER} carries obstructions, and it must hold only the supply pins")
     above = sorted(set(obstructions) - set(ROUTING_LAYERS), key=lambda name: (len(name), name))
     print(f"check-views: LEF: {DESIGN} {width} x {height} um, {len(bits)} signal pins, "
           f"obstructions also on {', '.join(above) or 'no other layer'}")

@@ -25,6 +25,18 @@ report_clock_latency
 write_timing_model -library_name bastia_attn_$corner -cell_name bastia_attn $handoff/bastia_attn_$corner.lib
 
 # ABSTRACT
+# M9 holds only the supply stripes, which are the macro's VDD and VSS pins, so the blanket obstruction that the
+# writer puts on every occupied layer is taken off M9 and the chip's M9 straps can land on the pins.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $handoff/bastia_attn.lef
+  set channel [open $handoff/bastia_attn.lef]
+  set text [read $channel]
+  close $channel
+  set obstruction {\n(\s*)LAYER M9 ;\n\s*RECT [^;]*;}
+  set start [string first "\n  OBS" $text]
+  if {$start < 0 || ![regexp -start $start $obstruction $text]} { error "views: the abstract has no M9 obstruction to take off" }
+  set text [regsub -start $start $obstruction $text ""]
+  set channel [open $handoff/bastia_attn.lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
