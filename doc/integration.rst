@@ -429,7 +429,8 @@ Keep-outs and routing
 
 Tiles route on M1 to M6, and the top routes its signals up to M7, which runs north to south over the tiles.
 M8 and M9 carry only the macro's power mesh.
-The abstract obstructs the whole outline on every metal layer from M1 to M9 and on the threshold implant layers, so the integrating level can route nothing over the macro, and meets its pins only at the edge.
+The abstract obstructs the whole outline on every metal layer from M1 to M8 and on the threshold implant layers, so the integrating level can route no signal over the macro, and meets its pins only at the edge.
+M9 carries no obstruction, only the ``VDD`` and ``VSS`` straps as pins, so the chip's M9 straps can land on them; the chip must keep its own M9 shapes over the macro to those straps or to the gaps between them.
 No placement halo was derived for the macro.
 The neighbours' wires reach the stream pins on M5 and M7 from the north and south and the west pins on M4 and M6.
 
@@ -482,8 +483,8 @@ Views
      - the merged layout of the top with the 16 tiles' layout in place, and the tile's own
      - metal fill, which the flow does not draw
    * - ``bastia_attn.lef``
-     - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M9
-     - any gap in the mesh on M8 and M9, since the obstructions are bloated to the outline
+     - the abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, obstructions over the whole outline from M1 to M8, none on M9
+     - any gap in the mesh on M8, since its obstruction is bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the wires of ``bastia_attn.spef`` and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
      - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
