@@ -211,7 +211,7 @@ signoff:
 check-ir-sum:
 	python3 checks/ir_sum.py $(SIGNOFF_OUT)/attn_tile/report.json $(SIGNOFF_OUT)/bastia_attn/report.json
 
-# Three independent lines run side by side, each stopping at its first failure: the testbench and mutants of
+# Three independent lines run side by side, each stopping at its first failure: the testbench, coverage and mutants of
 # each level, and the layout of both levels through placement with its checks.
 .PHONY: ci-top-rtl ci-tile-rtl ci-layout
 # Commands that make ci calls besides the design tools named in tools/, for .ci/run to look for
@@ -226,10 +226,10 @@ ci:
 	$(MAKE) -j3 --output-sync=target ci-top-rtl ci-tile-rtl ci-layout
 
 ci-top-rtl:
-	signoff run signoff/bastia_attn.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bastia_attn
+	signoff run signoff/bastia_attn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bastia_attn
 
 ci-tile-rtl:
-	signoff run signoff/attn_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/attn_tile
+	signoff run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/attn_tile
 
 ci-layout:
 	$(MAKE) place-tile

@@ -34,7 +34,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's unit tests and the four-state reset check, then three lines side by side: the testbench and mutants of each level under the sign-off command, and the layout of both levels through placement with its checks.
+It runs the model's unit tests and the four-state reset check, then three lines side by side: the testbench, coverage and mutants of each level under the sign-off command, and the layout of both levels through placement with its checks.
 These are the layout messages (unconstrained endpoints, unmatched constraints, illegal placement, unconnected supplies), the floorplan and scan targets, the equivalence of the placed tile's netlist with the RTL, the cell mix, the scan shift of both netlists and the early sign-off of each level.
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
 It took 15 to 21 minutes on 15 shared cores (17 minutes for the last clean run, on commit f71c071).
