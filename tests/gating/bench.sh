@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Build the testbench from a folder of RTL and run some of its tests: bench.sh RTL_DIR OUT_DIR TEST...
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+rtl=$1
+out=$2
+shift 2
+mkdir -p "$out"
+
+mapfile -t sources < <(python3 - "$rtl" <<'PY'
+import json, sys
+design = json.load(open("design.json"))
+rtl = sys.argv[1]
+print("\n".join([name.replace("rtl/", rtl + "/", 1) for name in design["files"]] + design["bench"]["files"]))
+PY
+)
+
+verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module bastia_attn_tb -o bench \
+  --x-initial unique --x-assign unique --output-groups 4 --Mdir "$out/obj" -I"$rtl" -Itb \
+  tb/models/icg_model.v "${sources[@]}" > "$out/build.log" 2>&1
+make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1
+
+status=0
+for test in "$@"; do
+  "$out/obj/bench" +test=$test +period_ns=0.8889 > "$out/$test.log" 2>&1 || true
+  if [[ $(tail -n 1 "$out/$test.log") == "BENCH PASS" ]] && ! grep -q '%Error\|BENCH FAIL' "$out/$test.log"; then
+    echo "$test: pass"
+  else
+    echo "$test: fail"
+    status=1
+  fi
+done
+exit $status
