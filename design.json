@@ -51,7 +51,8 @@
     "top": "bastia_attn_tb",
     "files": [
       "tb/attn_tb_pkg.sv",
-      "tb/bastia_attn_tb.sv"
+      "tb/bastia_attn_tb.sv",
+      "tb/attn_gating_checks.sv"
     ],
     "inc": [],
     "data": [

@@ -39,7 +39,8 @@
       "rtl/attn_csr_core.sv",
       "rtl/bastia_attn.sv",
       "tb/attn_tb_pkg.sv",
-      "tb/bastia_attn_tb.sv"
+      "tb/bastia_attn_tb.sv",
+      "tb/attn_gating_checks.sv"
     ],
     "inc": [],
     "data": [
