@@ -154,6 +154,11 @@ check-cell-mix:
 	  $(CELL_MIX) 2>&1 | tee $(CHECKS)/cell_mix/bastia_attn.log
 	python3 checks/cell_mix.py $(CHECKS)/cell_mix/attn_tile.txt $(CHECKS)/cell_mix/bastia_attn.txt
 
+# Clock gate rules of the testbench, each seen to fail on a copy of the RTL with a fault built in
+.PHONY: check-gating-faults
+check-gating-faults:
+	tests/gating/faults.sh $(BUILD)/gating_faults
+
 # FULL SIGN-OFF
 # Both levels to GDS, the sign-off command on each, tile first, and the project's own checks on the final
 # databases. The tile's sign-off runs beside the top's layout and the checks, which need only its views; the top's

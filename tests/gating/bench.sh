@@ -16,19 +16,23 @@ print("\n".join([name.replace("rtl/", rtl + "/", 1) for name in design["files"]]
 PY
 )
 
+# BUILD
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module bastia_attn_tb -o bench \
-  --x-initial unique --x-assign unique --output-groups 4 --Mdir "$out/obj" -I"$rtl" -Itb \
-  tb/models/icg_model.v "${sources[@]}" > "$out/build.log" 2>&1
-make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --Mdir "$out/obj" \
+  -I"$rtl" -Itb tb/models/icg_model.v "${sources[@]}" > "$out/build.log" 2>&1
+make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-3}" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1
 
+# RUNS
 status=0
 for test in "$@"; do
-  "$out/obj/bench" +test=$test +period_ns=0.8889 > "$out/$test.log" 2>&1 || true
-  if [[ $(tail -n 1 "$out/$test.log") == "BENCH PASS" ]] && ! grep -q '%Error\|BENCH FAIL' "$out/$test.log"; then
-    echo "$test: pass"
+  start=$(date +%s.%N)
+  "$out/obj/bench" +verilator+seed+1 +test=$test +period_ns=0.8889 > "$out/$test.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if grep -qx "BENCH PASS" "$out/$test.log" && ! grep -q '%Error\|BENCH FAIL' "$out/$test.log"; then
+    printf '%s: pass (%.2f s)\n' "$test" "$seconds"
   else
-    echo "$test: fail"
+    printf '%s: fail (%.2f s)\n' "$test" "$seconds"
     status=1
   fi
 done
