@@ -154,8 +154,13 @@ check-cell-mix:
 	  $(CELL_MIX) 2>&1 | tee $(CHECKS)/cell_mix/bastia_attn.log
 	python3 checks/cell_mix.py $(CHECKS)/cell_mix/attn_tile.txt $(CHECKS)/cell_mix/bastia_attn.txt
 
-# Clock gate rules of the testbench, each seen to fail on a copy of the RTL with a fault built in
-.PHONY: check-gating-faults
+# CLOCK GATE CHECKS
+# The bench with its clock gate checks bound in, every run on the RTL, and each fault patch on a copy of it. The
+# sign-off's bench takes no bind, so the checks run here.
+.PHONY: check-gating check-gating-faults
+check-gating:
+	tests/gating/runs.sh $(BUILD)/gating_runs
+
 check-gating-faults:
 	tests/gating/faults.sh $(BUILD)/gating_faults
 

@@ -51,8 +51,7 @@
     "top": "bastia_attn_tb",
     "files": [
       "tb/attn_tb_pkg.sv",
-      "tb/bastia_attn_tb.sv",
-      "tb/attn_gating_checks.sv"
+      "tb/bastia_attn_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -39,8 +39,7 @@
       "rtl/attn_csr_core.sv",
       "rtl/bastia_attn.sv",
       "tb/attn_tb_pkg.sv",
-      "tb/bastia_attn_tb.sv",
-      "tb/attn_gating_checks.sv"
+      "tb/bastia_attn_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Build the testbench from a folder of RTL and run some of its tests: bench.sh RTL_DIR OUT_DIR TEST...
+# Build the testbench with the clock gate checks from a folder of RTL and run some of its tests:
+# bench.sh RTL_DIR OUT_DIR TEST...
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,7 +13,8 @@ mapfile -t sources < <(python3 - "$rtl" <<'PY'
 import json, sys
 design = json.load(open("design.json"))
 rtl = sys.argv[1]
-print("\n".join([name.replace("rtl/", rtl + "/", 1) for name in design["files"]] + design["bench"]["files"]))
+print("\n".join([name.replace("rtl/", rtl + "/", 1) for name in design["files"]] + design["bench"]["files"] +
+                ["tb/attn_gating_checks.sv"]))
 PY
 )
 
