@@ -148,6 +148,7 @@ Records of runs that are not layouts:
 - ``c1_scan_shift.rst``: the scan shift of the placed netlists of both levels;
 - ``c2_project_checks.rst``: the project's own checks on bad inputs;
 - ``m1_mutants.rst``: the mutants of both levels and their survivors;
+- ``m2_gating_checks.rst``: the testbench rule that no tile clock gate passes an edge while the array is idle, run by ``make check-gating`` outside the sign-off, which catches the faults of survivors 92, 98, 99 and top 29;
 - ``p1_power_estimate.rst``: the power estimate of the placed tile and its phase budget;
 - ``r1_reset_netlist.rst``: the four-state reset check on the routed netlists of t6 to t8, which passes;
 - ``p2_power_final.rst``: power of the routed tile of t7 from its own netlist's activity, idle / sustained 0.016 and half load / sustained 0.566 at TT;
