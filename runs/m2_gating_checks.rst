@@ -42,7 +42,7 @@ The sign-off's design check refuses any ``bind`` in the testbench, also one into
    FAIL  design       13 of 14 items passed, 12 s
            fail bench/inside: 2 places where the bench reaches inside the design: tb/attn_gating_checks.sv:115 bind bastia_attn_tb, tb/attn_gating_checks.sv:130 bind ICGx1_ASAP7_75t_R
 
-The checks are therefore not in the bench files of ``design.json`` or ``designs/attn_tile.json``.
+The checks are therefore not in the bench files of ``design.json`` or ``designs/attn_tile.json``, and without them the design check passes again at both levels (14 of 14 items, ``--only lock,design``).
 ``make check-gating`` builds the testbench with them bound in (``tests/gating/bench.sh``, Verilator as the sign-off calls it, with ``tb/models/icg_model.v`` for the gate cell) and runs all 11 runs of ``design.json`` on the RTL.
 ``make check-gating-faults`` builds it again from a copy of the RTL for each fault patch in ``tests/gating/`` and passes only if the fault's run fails with the rule's message.
 
