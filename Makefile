@@ -240,6 +240,7 @@ ci-top-rtl:
 
 ci-tile-rtl:
 	signoff run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/attn_tile
+	$(MAKE) check-gating
 
 ci-layout:
 	$(MAKE) place-tile
