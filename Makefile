@@ -225,7 +225,7 @@ check-ir-sum:
 # each level, and the layout of both levels through placement with its checks.
 .PHONY: ci-top-rtl ci-tile-rtl ci-layout
 # Commands that make ci calls besides the design tools named in tools/, for .ci/run to look for
-CI_TOOLS += signoff openroad python3 sha256sum
+CI_TOOLS += signoff openroad python3 sha256sum verilator
 .PHONY: ci-tools
 ci-tools:
 	@echo $(sort $(CI_TOOLS))
