@@ -141,6 +141,17 @@ Area is the standard-cell area without taps and fill.
      - 642,465 with the top's own
      - 5,814 (tile)
      - ``t11_full_signoff.rst``
+   * - t12
+     - both, and flat
+     - ``make signoff`` whole from a clean checkout; top input buffers held at their pins, hold repaired in the top's ECO
+     - +2.1 (tile), +17.5 (top, sign-off), +11.1 (flat)
+     - 0
+     - +7.7 (tile), +8.4 (top, sign-off), +8.4 (flat), FF
+     - 0 after detailed route
+     - 0 (sign-off, 347 sampled windows at the top)
+     - 643,421 with the top's own
+     - 5,814 (tile)
+     - ``t12_whole_signoff.rst``
 
 Records of runs that are not layouts:
 

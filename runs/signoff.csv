@@ -33,16 +33,16 @@ bastia_attn,bench_onepass_to_ns,955
 bastia_attn,bench_sustained_cycles_per_block,359
 bastia_attn,bench_sustained_from_ns,794
 bastia_attn,bench_sustained_to_ns,1433
-bastia_attn,cell_area_um2,6043.12
+bastia_attn,cell_area_um2,6109.71
 bastia_attn,core_area_um2,168085
 bastia_attn,die_area_um2,170557
 bastia_attn,excepted_endpoints,385
 bastia_attn,exceptions,17
-bastia_attn,hold_slack_ns,0.006915
+bastia_attn,hold_slack_ns,0.008379
 bastia_attn,max_delays_ns,0.8889
 bastia_attn,period_ns,0.8889
-bastia_attn,power_mw,257.043
-bastia_attn,setup_slack_ns,0.011949
+bastia_attn,power_mw,257.539
+bastia_attn,setup_slack_ns,0.017472
 bastia_attn,synth_cells,21670
 bastia_attn,timed_endpoints,61285
-bastia_attn,wire_length_um,390888
+bastia_attn,wire_length_um,398927
