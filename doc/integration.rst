@@ -2,10 +2,10 @@
 Integration notes
 ==================
 
-``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t11), to be placed between the activation buffer to the north and the vector unit to the south.
+``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t12), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off in run t11, and runs h1 and h2 read the hand-off views back as an integrator gets them.
+Both levels are signed off by one whole ``make signoff`` in run t12, which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
 Every figure below names the run that made it.
 
 Placement
@@ -80,7 +80,7 @@ Clocks and resets
 The two clocks are asynchronous to each other.
 They meet only in the register port's handshake, which the macro synchronizes itself, so the integrating level needs no timing between them.
 Each clock has its own tree inside the macro.
-At SS the tree brings ``clk`` to the port registers in 592 ps and ``cfg_clk`` in 118 ps on average, with 12 ps and 3 ps of skew among those registers (sign-off, t11).
+At SS the tree brings ``clk`` to the port registers in 582 ps and ``cfg_clk`` in 118 ps on average, with 16 ps of skew among the port registers (sign-off, t12).
 The Liberty views give each clock pin's insertion delay as clock tree path arcs, for the integrating level's tree to balance against.
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain, ``rst_n`` in ``clk`` and ``cfg_rst_n`` in ``cfg_clk``:
@@ -215,10 +215,9 @@ The difference between the two arrivals (83 ps at SS and 52 ps at FF for ``clk``
 Read-back against the sign-off
 ==============================
 
-Run h2 (``make check-views``) checked the views against the interface and these notes, and timed one instance of the macro from its LEF and Liberty with the derates and budgets above.
-The views were written by ``make handoff`` from the layout of t11, with the top's parasitics extracted as the sign-off extracts them.
-The pins, edges, layers, arcs, derates, budgets and obstructions all agree, and every port meets setup at SS and hold at FF.
-The port slacks agree with the sign-off's (t11) within the check's 5 ps at 3,209 of 3,254 figures, and the check fails on 45 figures of ``op_data``:
+``make check-views`` checks the views against the interface and these notes, and times one instance of the macro from its LEF and Liberty with the derates and budgets above.
+In run t12 it read the views that ``make handoff`` wrote from the final layout, with the top's parasitics extracted as the sign-off extracts them, and held every port's slack against that run's sign-off of the top.
+The pins, edges, layers, arcs, derates, budgets and obstructions all agree, every port meets setup at SS and hold at FF, and all 3,254 port figures lie within the check's 5 ps of the sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -226,99 +225,76 @@ The port slacks agree with the sign-off's (t11) within the check's 5 ps at 3,209
    * - ports
      - check
      - Liberty, worst
-     - delivered netlist, worst
      - sign-off, worst
      - Liberty less sign-off
+     - Liberty less delivered netlist
    * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
      - setup, SS
-     - +12.6 ps
-     - +12.5 ps
-     - +11.9 ps
-     - -10.2 to +0.7 ps
+     - +50.2 ps
+     - +48.3 ps
+     - +0.4 to +2.1 ps
+     - -1.3 to +0.1 ps
    * - stream inputs
      - hold, FF
-     - +24.8 ps
-     - +22.9 ps
-     - +23.6 ps
-     - -0.8 to +6.1 ps
+     - +22.5 ps
+     - +22.7 ps
+     - -0.2 to +0.8 ps
+     - -0.1 to +0.9 ps
    * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
      - setup, SS
-     - +224.3 ps
-     - +224.6 ps
-     - +225.1 ps
-     - -1.5 to 0.0 ps
+     - +213.3 ps
+     - +215.6 ps
+     - -3.0 to -1.5 ps
+     - -0.9 to +0.5 ps
    * - stream outputs
      - hold, FF
-     - +62.5 ps
-     - +62.5 ps
-     - +61.8 ps
-     - +0.3 to +0.8 ps
+     - +53.2 ps
+     - +53.2 ps
+     - -0.4 to +0.1 ps
+     - -0.5 to -0.1 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - setup, SS
-     - +1,533.1 ps
-     - +1,533.0 ps
-     - +1,533.0 ps
-     - 0.0 to +0.1 ps
+     - +1,543.0 ps
+     - +1,542.9 ps
+     - +0.2 ps
+     - +0.1 ps
    * - register port inputs
      - hold, FF
-     - +11.0 ps
-     - +11.1 ps
-     - +11.8 ps
-     - -0.8 ps
+     - +9.1 ps
+     - +10.1 ps
+     - -0.9 ps
+     - -0.1 ps
    * - register port outputs (``csr_ack``, ``csr_rdata``)
      - setup, SS
-     - +1,499.7 ps
-     - +1,500.2 ps
-     - +1,500.2 ps
-     - -0.6 to -0.2 ps
+     - +1,498.9 ps
+     - +1,499.4 ps
+     - -0.5 to -0.2 ps
+     - -0.5 to -0.2 ps
    * - register port outputs
      - hold, FF
-     - +56.1 ps
-     - +56.1 ps
      - +55.3 ps
-     - +0.8 ps
+     - +54.4 ps
+     - +0.8 to +0.9 ps
+     - +0.1 ps
    * - chain inputs (``scan_in``)
      - setup, SS
-     - +122.5 ps
-     - +122.4 ps
-     - +121.8 ps
-     - -4.4 to +0.7 ps
+     - +119.7 ps
+     - +117.6 ps
+     - +0.2 to +2.2 ps
+     - +0.1 ps
    * - chain inputs
      - hold, FF
-     - +14.2 ps
-     - +14.2 ps
-     - +15.0 ps
-     - -0.8 to +1.9 ps
+     - +16.8 ps
+     - +16.9 ps
+     - -0.9 to -0.1 ps
+     - -0.1 ps
 
 The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
-The hand-off constraints name the reference register nearest the mean arrival at SS, whose arrivals lie within 0.7 ps of those of the sign-off's reference register at each corner.
+The hand-off constraints name the reference register nearest the mean arrival at SS.
 
-The 45 figures that fail come from the Liberty's input pins, each of which is one lumped capacitance.
-Where the wire from an input pin to its first cell inside the macro is long, the driver is slower into that capacitance than into the real wire, so the Liberty shows less setup slack and more hold slack than the delivered netlist:
-
-.. list-table::
-   :header-rows: 1
-
-   * - input pin capacitance
-     - inputs
-     - Liberty less delivered netlist, setup
-     - Liberty less delivered netlist, hold
-   * - below 5 fF
-     - 544
-     - down to -1.1 ps
-     - up to +0.8 ps
-   * - 5 to 10 fF
-     - 194
-     - down to -6.3 ps
-     - up to +3.6 ps
-   * - 10 to 20.4 fF
-     - 66
-     - down to -10.6 ps
-     - up to +6.9 ps
-
-The 45 figures belong to 39 ``op_data`` bits, all above 9.7 fF, and ``scan_in[18]`` (10.1 fF) comes within 4.4 ps of the sign-off.
-No Liberty pin can carry this, so the check stays failing on them.
-The integrating level should count on up to 7 ps less hold slack than the Liberty shows at the inputs above 5 fF (``op_data`` hold is +23.6 ps at sign-off), while their setup slack is up to 10.6 ps better than the Liberty shows.
+A Liberty input pin is one lumped capacitance, so it cannot carry a long wire between the pin and the first cell inside the macro.
+The top's flow therefore holds every input buffer beside its pin.
+In the layout of t11 the placer had drawn some ``op_data`` buffers up to 112 um into the macro, and 45 figures of those bits lay up to 10.2 ps from the sign-off (run h2).
 
 Supply and IR drop
 ==================
@@ -328,7 +304,7 @@ Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 5
 Each strap must be fed from a bump above it, as the sign-off assumed.
 
 The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
-The sign-off of t11 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
+The sign-off of t12 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +319,16 @@ The sign-off of t11 judged the top from feed points on M9 under each bump of a 5
      - 1.41%
    * - ``VSS``
      - 0.37%
-     - 1.32%
-     - 1.69%
+     - 1.56%
+     - 1.93%
 
 The drop in the chip's own grid down to the bumps is not in these figures.
 
 Power
 =====
 
-The macro draws 277 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 158 mW at half load and 6.3 mW idle.
-These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks (run p3, ``runs/p3_macro_power.rst``).
+The macro draws 278 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 158 mW at half load and 6.5 mW idle.
+These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks, as ``make power-macro`` measured them in run t12 (method in p3).
 Activity comes from the testbench itself running on the final netlists of both levels, in the steady-state window of each run, and every netlist run gave the same outputs as the RTL at every clock edge.
 
 .. list-table:: Power of the macro at TT (mW)
@@ -366,27 +342,27 @@ Activity comes from the testbench itself running on the final netlists of both l
      - leakage
    * - sustained, blocks back to back (359 cycles a block)
      - 802 to 1,441
-     - 307.9
-     - 62.9
-     - 242.7
+     - 308.5
+     - 63.0
+     - 243.2
      - 2.3
    * - sustained, one block every 400 cycles
      - 802 to 1,441, and idle
-     - 277.0
-     - 56.7
-     - 217.9
+     - 277.5
+     - 56.9
+     - 218.3
      - 2.4
    * - half load, one block every 400 cycles
      - 357 to 1,068
-     - 158.1
-     - 37.0
-     - 118.7
+     - 158.4
+     - 37.1
+     - 118.9
      - 2.4
    * - idle, clocks running after configuration
      - 242 to 597
-     - 6.3
-     - 2.8
-     - 0.4
+     - 6.5
+     - 3.0
+     - 0.3
      - 3.2
 
 The windows are in the time of the ``sustained``, ``halfload`` and ``idle`` testbench runs.
@@ -405,7 +381,7 @@ Leakage depends on temperature far more than on the run:
      - half load
      - sustained
    * - SS (0.63 V, 100 C)
-     - 22.4
+     - 22.5
      - 16.5
      - 15.7
    * - TT (0.7 V, 25 C)
@@ -438,7 +414,7 @@ Scan
 ====
 
 ``scan_en`` and ``test_mode`` held at 1 select shift, and both are 0 in functional mode.
-The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the placed netlists, c1, and of the final netlists, t11):
+The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the placed netlists, c1, and of the final netlists, t12):
 
 .. list-table::
    :header-rows: 1
@@ -504,9 +480,9 @@ The two pins' arrivals differ by 0.7 ps at most (h2).
 Open
 ====
 
-- The read-back of the views fails on 45 of 3,254 port figures, at 39 ``op_data`` bits whose long wires inside the macro a Liberty pin cannot carry (h2).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +2.1 ps at SS (t11), and the half-load power margin 0.034 of sustained (p2).
-- The power ratios are measured at TT only, on tile 0, and the slow corner and the top's own logic are not in them (p2).
-- Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (m1).
+- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t12).
+- The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
+- The tile's timing views, which the top's sign-off and the integrating level's flat timing use, come from the router's extraction, which gives the clock trunk 15 to 25% less wire delay than the sign-off's (h2); the top's hand-off parasitics do not have this gap.
+- Mutants: five survivors at the top and three at the tile; four of them are caught by the clock gates' array-idle rule, which runs outside the sign-off's testbench (m2), and the rest change nothing at the ports by our reasoning, or only a restart time that the interface leaves open (m1).
 - Metal fill is not drawn, and its effect on timing is not known.
