@@ -22,7 +22,7 @@ First review
      - First-fit packing opens pass 1 only after pass 0 row 1 refuses a sub-row, so one-row masks always pack into one pass. Back to back at about 230 cycles, with the predict pass and the bus costing the same as sustained, half load lands at 60 to 68% of sustained.
      - high
      - Half load is offered at the sustained block rate; Q lanes hold during value beats, bus and entry registers clock only for valid beats, predict uses the nibble multipliers alone. The run's mask pattern was changed again by S5.
-     - ``halfload``, ``idle`` and ``sustained`` bench runs; the power ratio check on the routed tile's netlist with its extracted wires, replaying tile 0's ports from each run (run p2: half load 56.6%, idle 1.6% of sustained at TT); the placed estimate with its phase budget (run p1)
+     - ``halfload``, ``idle`` and ``sustained`` bench runs; the power ratio check on the routed tile's netlist with its extracted wires, replaying tile 0's ports from each run (run p2: half load 56.6%, idle 1.6% of sustained at TT); the whole macro's power in ``make signoff`` (runs p3, t12: half load 57.1%, idle 2.3%); the placed estimate with its phase budget (run p1)
    * - R2
      - 5,600 scan flops of 0.3645 um2 take 2,041 um2 of the 3,707 um2 that a 47 x 136 um tile allows at 58%, and the rest of the tile needs about as much again.
      - high
@@ -110,7 +110,7 @@ Second review
      - A one-row, one-pass half-load block does a quarter of the sustained PE work, not half, so the 60% target would pass with a false margin.
      - medium
      - Half load uses masks that fill both PE rows of every tile in one pass, half of the sustained row-passes, at the sustained block rate.
-     - ``halfload`` bench run; the power ratio check on the routed tile with its extracted wires (run p2)
+     - ``halfload`` bench run; the power ratio check on the routed tile with its extracted wires (run p2) and on the whole routed macro (runs p3, t12)
 
 Found in verification
 =====================

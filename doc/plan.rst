@@ -507,6 +507,7 @@ The estimate leaves out:
 
 The routed tile with its clock tree and extracted wires, at TT with activity replayed into its own netlist, gives 0.016 for idle and 0.566 for half load (runs p2 and t11).
 Idle rose mostly by the clock-tree buffers ahead of the clock gates, and the half-load margin is 0.034.
+The whole routed macro, the top's own logic and all 16 tiles simulated together by the testbench and analysed flat with both levels' extracted wires, gives 0.023 for idle and 0.571 for half load at TT (runs p3 and t12), a half-load margin of 0.029.
 
 Scan
 ====

@@ -169,4 +169,5 @@ Records of runs that are not layouts:
 - ``h1_views_readback.rst``: the hand-off views of t11 read back in a one-instance wrapper from the LEF and Liberty; pins, arcs and budgets agree, and 1,640 of 3,254 port figures lie more than 5 ps from the sign-off's, so ``make check-views`` fails;
 - ``h2_views_derates_references.rst``: the read-back with the chip's derates on the model's delay arcs and the sign-off's reference arrivals, and views from the top's parasitics extracted as the sign-off extracts them; 45 of 3,254 port figures stay more than 5 ps off, at ``op_data`` bits with long wires inside the macro;
 - ``p3_macro_power.rst``: power of the whole routed macro of t11, the top and its 16 tiles, from the bench run on the final netlists of both levels, idle / sustained 0.023 and half load / sustained 0.571 at TT;
+- ``r2_release.rst``: the release run of both levels on the build of t12, SIGNOFF PASS at both with every figure within its record;
 - ``b2_bench_time.rst``: the run time of the testbench, 18% fewer instructions over the 11 runs with the same port traces.

@@ -6,27 +6,29 @@ It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which place
 
 ![Routed top level: the top logic at the west end, tiles 0 to 7, the mid-array stage, tiles 8 to 15](doc/images/bastia_attn_routed.png)
 
-The picture is the routed top of run t11 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
+The picture is the routed top of run t12 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
 
-**Status: both levels signed off.** The tile `attn_tile` and the top `bastia_attn` each give SIGNOFF PASS in one build (run t11), and the project's own checks pass on the final databases; `signoff/pending` is empty.
-The RTL is frozen (`runs/rtl_freeze.rst`), with the outline below.
-The figures come from the layout of commit f71c071, whose RTL, constraints and flow the runs were made from, and name the run in `runs/` (or the testbench run) that made each.
+**Status: signed off.** `make signoff` ran whole from a clean checkout of commit 0e7125c with an empty build folder (run t12, 1 h 26 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals, and every project check passed on the final databases. `signoff/pending` is empty.
+**Release 1.0** is commit 0e7125c: on the build of t12, `signoff run --release` passed at both levels, with nothing open and every main figure within its record (`runs/r2_release.rst`).
+Every figure below comes from run t12 on the layout of commit 0e7125c, unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +11.9 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t11 |
-| hold at FF | tile +7.7 ps (sign-off); top +6.9 ps (sign-off); flat across both routed levels +7.3 ps | t11 |
+| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +17.5 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t12 |
+| hold at FF | tile +7.7 ps (sign-off); top +8.4 ps (sign-off); flat across both routed levels +8.4 ps | t12 |
+| scan shift at 100 MHz | setup +1,922 ps (tile), +342.8 ps (top); flat +324.3 ps; shift of all 21 chains simulated on the routed netlists | t12 |
 | one-pass block at most 240 cycles | 224 cycles | testbench `onepass` |
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
-| size about 465,000 placed cells, 24 to 32 rows accepted | 642,465 placed at 32 rows, routed (16 x 37,971 + 34,929 of the top's own), 545,044 as sign-off counts both levels; 32 rows kept for the throughput limits | s1, t11 |
-| outline about 6:1, channels at most 10 um | 1,016.064 x 167.860 um, 6.05 to 1; widest channel 9.936 um (tiles at 58% at the floorplan) | t3, `rtl_freeze.rst` |
-| idle power at most 15% of sustained | 2.3% (whole macro, TT, routed and extracted, propagated clocks, the testbench run on both final netlists) | p3 |
-| half-load power at most 60% of sustained | 57.1% at TT (whole macro, as above); 58.2% at SS on the placed tile's estimate | p3, p1 |
-| at least 90% of flops behind clock gates | 99.8% of 91,961 (routed) | t11 |
-| SLVT at most 35% of cells | 11.1% of 642,465 (routed, without fill and taps) | t11 |
-| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.37%; top 1.12% on VDD and 1.32% on VSS (sign-off, each against its share); 1.41% and 1.69% together (`make check-ir-sum`) | t11 |
-| DRC, LVS | tile clean; top DRC clean in the 347 sampled windows, LVS clean to the cells' pins (sign-off) | t11 |
-| lines and branches covered at least 90% | tile 100% and 100%; top 100% and 100% | t11 |
+| size about 465,000 placed cells, 24 to 32 rows accepted | 643,421 placed at 32 rows (16 x 37,971 + 35,885 of the top's own), 545,044 as the sign-off counts both levels; 32 rows kept for the throughput limits | s1, t12 |
+| outline about 6:1, fixed at RTL freeze; channels at most 10 um | 1,016.064 x 167.860 um (170,556.5 um2 against the goal of 170,557), 6.05 to 1; tile 9,222.5 um2 against 9,223; widest channel 9.936 um | t12, `rtl_freeze.rst` |
+| idle power at most 15% of sustained | 2.3% (whole macro at TT: 6.5 mW against 277.5 mW) | t12 (method p3) |
+| half-load power at most 60% of sustained | 57.1% (whole macro at TT: 158.4 mW) | t12 (method p3) |
+| at least 90% of flops behind clock gates | 99.8% of 91,961 | t12 |
+| SLVT at most 35% of cells | 11.2% of 643,421 | t12 |
+| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.29% / 0.37%; top 1.12% / 1.56% (VDD / VSS, sign-off); 1.41% / 1.93% together | t12 |
+| DRC, LVS | clean at both levels (DRC on the windows that the sign-off samples, LVS to the cells' pins) | t12 |
+| lines and branches covered at least 90%; mutants | 100% and 100% at both levels; mutants caught: tile 100% and 85% of control, top 96.7% and 80% | t12 |
+| hand-off views agree with the sign-off | all 3,254 port figures of the Liberty within 5 ps of the top's sign-off; pins, layers and arcs as the interface gives them | t12 (method h1, h2) |
 
 ## Using it
 
@@ -37,13 +39,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests and the four-state reset check, then three lines side by side: the testbench, coverage and mutants of each level under the sign-off command, and the layout of both levels through placement with its checks.
 These are the layout messages (unconstrained endpoints, unmatched constraints, illegal placement, unconnected supplies), the floorplan and scan targets, the equivalence of the placed tile's netlist with the RTL, the cell mix, the scan shift of both netlists and the early sign-off of each level.
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
-It took 15 to 21 minutes on 15 shared cores (17 minutes for the last clean run, on commit f71c071).
+It also builds the testbench with the clock gates' array-idle rule and runs it. It took 12 to 21 minutes on 15 shared cores in earlier clean runs.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the flat timing across both levels with extracted wires, the cell mix, the power ratio of the routed tile and the IR drop of both levels added per rail.
-The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did.
-It ran whole once (t11), where the tile's sign-off took 32 minutes on 8 cores; the top's failed one check there, and after the fix the top's steps were run again one at a time with the target's commands (the top's sign-off took 55 minutes on 12 cores).
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires, the IR drop of both levels added per rail, and the read-back of the hand-off views against the top's sign-off.
+The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
+In run t12 it took 1 h 26 min on 15 cores and at most 9.6 GB in one process; the top's sign-off took 50 minutes on 12 jobs, most of it DRC.
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Stage targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, and the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio`, `make power-macro`, `make check-ir-sum` and `make check-views`, which reads the hand-off views back as an integrator does.
+Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gates' array-idle rule on all testbench runs) and the negative tests `make check-views-damaged` and `make check-gating-faults`, and the report `make report-clock-sinks`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -72,20 +74,22 @@ The layout scripts under `flow/` use OpenROAD's commands, and the constraints un
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the design review with its fixes (`doc/design_review.rst`, each finding with the run that covers it in the layout), the bit-exact reference model and its cases.
+- The specification (`doc/plan.rst`, `doc/interface.rst` with every register's access and reset, both streams' cycle rules and every case where requests meet), the design review with its fixes (`doc/design_review.rst`), the bit-exact reference model and its cases.
 - The whole RTL at full size (16 tiles of 2 x 16 PEs, `ARRAY_ROWS` = 32) and the self-checking testbench with its 11 runs, passing at both levels with both throughput limits met. RTL freeze (`runs/rtl_freeze.rst`).
-- Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases, and the hand-off views (`make handoff`).
-- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `t9`).
-- The tile's full sign-off: SIGNOFF PASS (t11).
-- The top's full sign-off: SIGNOFF PASS (t11), with LVS, DRC and the levels check passing on the tile's GDS of the same build.
-- The project's checks on the final databases: four-state reset check on the routed netlists, scan shift, flat timing of both routed levels in both modes, cell mix and the power ratios (t11).
+- Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases.
+- One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12).
+- The power of the whole routed macro, the top and all 16 tiles each with its own activity, at TT, checked against both ratios in `make signoff` (p3, t12).
+- The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12); the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
+- Testbench run time cut by 18% in instructions with the same port traces (b2); the clock gates' array-idle rule, which catches the four survivors that no testbench check saw (m2); the tile's clock latency spread explained (c3).
+- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `m2`).
 
 Open:
 
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.029 of sustained at the macro (p3).
-- The power ratios are measured at TT only, without glitch power; the slow corner is not in them. `make signoff` still runs the tile's `power-ratio`, not `power-macro` (13 minutes on 6 threads).
-- Mutants: five survivors at the top and three at the tile change nothing at the ports by our reasoning, and survivor 93 changes only a restart time that the interface leaves open (`runs/m1_mutants.rst`).
-- The read-back of the hand-off views fails at 45 of 3,254 port figures, at `op_data` bits whose long wires inside the macro a Liberty pin cannot carry; the Liberty shows up to 10.2 ps less setup and 6.1 ps more hold slack there than the sign-off (`runs/h2_views_derates_references.rst`).
-- The testbench runs took 32 to 40 s under load before b2, which cut their instructions by 18% with the same port traces; they now take about 24 s at a load average of 20 to 22, against the 40 s of the testbench limit (`runs/b2_bench_time.rst`).
-- The array has 642,465 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
+- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t12).
+- The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
+- Mutants: five survivors at the top and three at the tile. Tile 92, 98, 99 and top 29 are caught by the array-idle rule of `make check-gating`, which the sign-off's testbench cannot hold because its design check refuses a bind (m2); the others change nothing at the ports by our reasoning, or only a restart time that the interface leaves open (`runs/m1_mutants.rst`). The rule that an unpacked PE's gate stays closed during a block is not written.
+- The testbench's 11 runs take about 24 s at a load average of 20 to 22 (b2), against its 40 s limit; at the heaviest load seen they would take about 32 s. With the array-idle rule built in (`make check-gating`) they take 14% longer.
+- Cases of the interface that the testbench does not reach: a block's first predict beat meeting a register write still waiting for `csr_ack`, a core reset after the core has taken a register request, and the late-synchronizer variants of the register port's timing (`runs/i1_register_port.rst`).
+- The tile's timing views and its hand-off SPEF come from the router's extraction and were not compared with the sign-off's; at the top that comparison found 15 to 25% less wire delay on the clock trunk, so the top's hand-off parasitics are extracted as the sign-off extracts them (h2).
+- The array has 643,421 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
