@@ -79,7 +79,7 @@ Closed:
 - Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases.
 - One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12).
 - The power of the whole routed macro, the top and all 16 tiles each with its own activity, at TT, checked against both ratios in `make signoff` (p3, t12).
-- The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12); the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
+- The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12); the abstract was written again from the build of t12 with commit bebfb0b's script, which leaves M9 to the supply pins, and everything else came out byte for byte the same; the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
 - Testbench run time cut by 18% in instructions with the same port traces (b2); the clock gates' array-idle rule, which catches the four survivors that no testbench check saw (m2); the tile's clock latency spread explained (c3).
 - CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `m2`).
 
