@@ -29,7 +29,7 @@ make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-3}" OPT_FAST=-O1 OPT_GLOBAL=-O1 >
 status=0
 for test in "$@"; do
   start=$(date +%s.%N)
-  "$out/obj/bench" +verilator+seed+1 +test=$test +period_ns=0.8889 > "$out/$test.log" 2>&1 || true
+  "$out/obj/bench" +verilator+seed+1 +test=$test +gating_pe_rule +period_ns=0.8889 > "$out/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if grep -qx "BENCH PASS" "$out/$test.log" && ! grep -q '%Error\|BENCH FAIL' "$out/$test.log"; then
     printf '%s: pass (%.2f s)\n' "$test" "$seconds"
