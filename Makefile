@@ -164,8 +164,10 @@ check-cell-mix:
 	python3 checks/cell_mix.py $(CHECKS)/cell_mix/attn_tile.txt $(CHECKS)/cell_mix/bastia_attn.txt
 
 # CLOCK GATE CHECKS
-# The bench with its clock gate checks bound in, every run on the RTL, and each fault patch on a copy of it. The
-# sign-off's bench takes no bind, so the checks run here.
+# The bench with its clock gate and register load checks bound in, every run on the RTL, and each fault patch on a
+# copy of it. The sign-off runs the same checked bench as its extra bench for coverage and mutants, on a design
+# flattened around its gate cells; here it runs on the RTL itself, with the PE input comparison that needs the PE
+# module.
 .PHONY: check-gating check-gating-faults
 check-gating:
 	tests/gating/runs.sh $(BUILD)/gating_runs

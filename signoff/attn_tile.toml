@@ -112,3 +112,31 @@ reason = "the result lanes shift one lane of 48 bits a tile, so the top lane of 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's clock gates take only scan_en, and test_mode is kept as a port so that every level has the same test interface"
+
+# CLOCK GATE AND REGISTER LOAD CHECKS
+# The same testbench with tb/attn_gating_checks.sv bound in: the idle, load and PE rules of the plan's clock
+# gating, judged at every clock gate cell and in every run. The bench itself may not bind, so the checks run
+# as a bench of their own, which counts for coverage and mutants. Here the tile is the design, so its ports stay
+# and every run must find the PE rule (+gating_pe_rule).
+[[extra_bench]]
+top = "bastia_attn_tb"
+files = [
+  "rtl/attn_sync.sv", "rtl/attn_reset_sync.sv", "rtl/attn_top_stage.sv", "rtl/attn_ingress.sv",
+  "rtl/attn_sequencer.sv", "rtl/attn_pair_packer.sv", "rtl/attn_packer.sv", "rtl/attn_mid_stage.sv",
+  "rtl/attn_egress.sv", "rtl/attn_csr_cfg.sv", "rtl/attn_csr_core.sv", "rtl/bastia_attn.sv",
+  "tb/attn_tb_pkg.sv", "tb/bastia_attn_tb.sv", "tb/attn_gating_checks.sv"
+]
+plusargs = [
+  "+test=sustained +gating_pe_rule",
+  "+test=onepass +gating_pe_rule",
+  "+test=halfload +gating_pe_rule",
+  "+test=idle +gating_pe_rule",
+  "+test=backpressure +gating_pe_rule",
+  "+test=random +gating_pe_rule",
+  "+test=extremes +gating_pe_rule",
+  "+test=core_reset +gating_pe_rule",
+  "+test=cfg_reset +gating_pe_rule",
+  "+test=registers +gating_pe_rule",
+  "+test=cases +gating_pe_rule"
+]
+timescale = "1ns/1ps"

@@ -91,3 +91,19 @@ names = [
   "csr_wdata[31]"
 ]
 reason = "the widest writable register is MARGIN with 13 bits, and bits that no register holds ignore writes"
+
+# CLOCK GATE AND REGISTER LOAD CHECKS
+# The same testbench with tb/attn_gating_checks.sv bound in: the idle, load and PE rules of the plan's clock
+# gating, judged at every clock gate cell and in every run. The bench itself may not bind, so the checks run
+# as a bench of their own, which counts for coverage and mutants.
+[[extra_bench]]
+top = "bastia_attn_tb"
+files = [
+  "tb/attn_tb_pkg.sv", "tb/bastia_attn_tb.sv", "tb/attn_gating_checks.sv"
+]
+plusargs = [
+  "+test=sustained", "+test=onepass", "+test=halfload", "+test=idle", "+test=backpressure",
+  "+test=random", "+test=extremes", "+test=core_reset", "+test=cfg_reset", "+test=registers",
+  "+test=cases"
+]
+timescale = "1ns/1ps"
