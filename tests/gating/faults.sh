@@ -9,17 +9,20 @@ idle="passed a clock edge while the array had nothing in flight"
 load="loaded its registers"
 pe="in which the PE serves no key"
 inputs="changed its multiplier inputs"
+found="tile clock gates and"
 
 # patch: run, message that the run must print
 declare -A runs=(
   [tile_92_busy_merge]=idle          [tile_98_product_value]=idle      [tile_99_tile_enable]=idle
   [top_29_result_value]=idle         [tile_pe_serve_operand_b]=random  [tile_94_parameters]=halfload
   [top_ingress_q_value]=halfload     [top_mid_data]=idle               [top_97_weight_sum_reset]=idle
+  [tile_gate_not_a_cell]=idle
 )
 declare -A rules=(
   [tile_92_busy_merge]=$idle         [tile_98_product_value]=$idle     [tile_99_tile_enable]=$idle
   [top_29_result_value]=$idle        [tile_pe_serve_operand_b]=$pe     [tile_94_parameters]=$load
   [top_ingress_q_value]=$load        [top_mid_data]=$load              [top_97_weight_sum_reset]=$load
+  [tile_gate_not_a_cell]=$found
 )
 # a second message that the same run must print; the first error stops a run, so that run is repeated with a
 # raised error limit
@@ -52,7 +55,7 @@ for name in "${names[@]}"; do
   fi
   if grep -q "fail" "$folder/result.txt" && grep -q "${rules[$name]}" "$log" &&
      { [[ -z ${also[$name]:-} ]] || grep -q "${also[$name]}" "$folder/${runs[$name]}.all.log"; }; then
-    echo "$name: caught in run ${runs[$name]}: $(grep -m1 -o "clock gate .*\|PE (.*" "$log")"
+    echo "$name: caught in run ${runs[$name]}: $(grep -m1 -o "clock gate .*\|PE (.*\|gating checks: found.*" "$log")"
     [[ -z ${also[$name]:-} ]] || echo "$name: also: $(grep -m1 -o "PE (.*changed.*" "$folder/${runs[$name]}.all.log")"
   else
     echo "$name: FAIL, run ${runs[$name]} did not fail on the rule ('${rules[$name]}')"
