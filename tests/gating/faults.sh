@@ -11,7 +11,8 @@ pe="in which the PE serves no key"
 inputs="changed its multiplier inputs"
 found="tile clock gates and"
 
-# patch: run, message that the run must print
+# patch: run, message that the run must print (the first rule that a fault breaks stops the run: 98 and 29 load
+# the merge's group registers before the array has been idle for 8 cycles)
 declare -A runs=(
   [tile_92_busy_merge]=idle          [tile_98_product_value]=idle      [tile_99_tile_enable]=idle
   [top_29_result_value]=idle         [tile_pe_serve_operand_b]=random  [tile_94_parameters]=halfload
@@ -19,8 +20,8 @@ declare -A runs=(
   [tile_gate_not_a_cell]=idle
 )
 declare -A rules=(
-  [tile_92_busy_merge]=$idle         [tile_98_product_value]=$idle     [tile_99_tile_enable]=$idle
-  [top_29_result_value]=$idle        [tile_pe_serve_operand_b]=$pe     [tile_94_parameters]=$load
+  [tile_92_busy_merge]=$idle         [tile_98_product_value]=$load     [tile_99_tile_enable]=$idle
+  [top_29_result_value]=$load        [tile_pe_serve_operand_b]=$pe     [tile_94_parameters]=$load
   [top_ingress_q_value]=$load        [top_mid_data]=$load              [top_97_weight_sum_reset]=$load
   [tile_gate_not_a_cell]=$found
 )
