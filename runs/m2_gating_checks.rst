@@ -5,7 +5,9 @@ m2: clock gate check of the idle array
 Every clock gate of the design is an instance of the kit's gate cell ``ICGx1_ASAP7_75t_R`` behind ``attn_clock_gate``, and each tile has 179 of them: the tile-wide gate ``u_gate_tile``, the register group gates and five per PE.
 The specification asks that a tile with no beat in flight closes its tile-wide gate, and that a PE gate opens only for the PE's own beats.
 The mutants 92, 98 and 99 of the tile and 29 of the top (m1) break only this: they hold the tile-wide gate open while the array is idle, and every port stays as it was.
-We added one rule that sees them, written from the specification and checked in every run of the testbench.
+One rule that sees them was added, written from the specification and checked in every run of the testbench.
+
+Run m3 later added the load and PE rules and moved all three into the sign-off as each level's extra testbench, which the design check accepts; what this record says about where the rule runs held until then.
 
 Rule
 ====

@@ -170,4 +170,5 @@ Records of runs that are not layouts:
 - ``h2_views_derates_references.rst``: the read-back with the chip's derates on the model's delay arcs and the sign-off's reference arrivals, and views from the top's parasitics extracted as the sign-off extracts them; 45 of 3,254 port figures stay more than 5 ps off, at ``op_data`` bits with long wires inside the macro;
 - ``p3_macro_power.rst``: power of the whole routed macro of t11, the top and its 16 tiles, from the bench run on the final netlists of both levels, idle / sustained 0.023 and half load / sustained 0.571 at TT;
 - ``r2_release.rst``: the release run of both levels on the build of t12, SIGNOFF PASS at both with every figure within its record;
-- ``b2_bench_time.rst``: the run time of the testbench, 18% fewer instructions over the 11 runs with the same port traces.
+- ``b2_bench_time.rst``: the run time of the testbench, 18% fewer instructions over the 11 runs with the same port traces;
+- ``m3_gate_rules.rst``: the clock gate idle, load and PE rules at every gate cell, run as each level's extra testbench in the sign-off; every tile mutant caught, top survivor 93 only.
