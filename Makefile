@@ -105,6 +105,7 @@ include tools/checks.mk
 include checks/scan.mk
 include checks/power.mk
 include checks/flat_timing.mk
+include checks/extraction.mk
 include flow/handoff.mk
 include checks/views.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
