@@ -262,6 +262,27 @@ Coverage stays at 100% of lines and branches at both levels, and the design's ow
 The remaining survivor, top 93, inverts the restart wait compare in the sequencer: after a core reset the abort beat leaves about 7 cycles early, while ``op_seg`` still shows 3 for about 12 cycles (m1).
 The interface asks for at least 8 cycles and leaves the rest open, so no check written from it fails this mutant, and it stays a survivor.
 
+Bench cost
+==========
+
+The sign-off's mutation runs of the files of commit 6607596 ran each bench once with no mutant on, both levels side by side with the fault builds, at a load average of about 15 on 15 cores.
+The simulator's own wall times of the 11 runs, added up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (design as the mutation run builds it)
+     - design's own testbench
+     - with the gate rules
+   * - ``attn_tile`` (the tile flattened, the top as RTL)
+     - 19.6 s
+     - 24.9 s
+   * - ``bastia_attn`` (the whole macro flattened)
+     - 27.8 s
+     - 31.4 s
+
+Both stay under the testbench's 40 s; the rules add 13 to 27%.
+
 Not run or left out
 ===================
 
