@@ -172,4 +172,5 @@ Records of runs that are not layouts:
 - ``r2_release.rst``: the release run of both levels on the build of t12, SIGNOFF PASS at both with every figure within its record;
 - ``b2_bench_time.rst``: the run time of the testbench, 18% fewer instructions over the 11 runs with the same port traces;
 - ``h3_tile_views_extraction.rst``: the tile's slow view written again from the sign-off's extraction and compared with the top's view (feedthroughs about 2 ps slower a tile), and flat timing of both levels on the sign-off's extraction, +16.8 ps setup and +8.2 ps hold;
-- ``m3_gate_rules.rst``: the clock gate idle, load and PE rules at every gate cell, run as each level's extra testbench in the sign-off; every tile mutant caught, top survivor 93 only.
+- ``m3_gate_rules.rst``: the clock gate idle, load and PE rules at every gate cell, run as each level's extra testbench in the sign-off; every tile mutant caught, top survivor 93 only;
+- ``i2_register_cases.rst``: a ``MARGIN`` or ``SHIFT`` write in flight at a first predict beat and ``rst_n`` inside a register access, each reached four times in every run of its test, for 1,431 more cycles.
