@@ -35,7 +35,15 @@ The sign-off's runs of both levels (seed 1) printed the same lines:
 Both outcomes of each access were seen at the ports: the early write held after the reset and the late one did not, and the early read returned the reset value and the late one the value from before the reset.
 A run of an access both before and after the reset cannot be told apart from one after it at the ports.
 Every access was seen in the window on its first try.
-All four of the ``core_reset`` accesses drew ``MARGIN`` with this seed, so a ``SHIFT`` access under a core reset was not run.
+
+In that version the register of each ``core_reset`` access was drawn at random, and all four drew ``MARGIN``.
+The early write and the late read now take ``MARGIN`` and the late write and the early read ``SHIFT`` (commit c1f12df), and the run on the RTL with the gate checks (``make check-gating``, commit 1ce2ab1) printed:
+
+.. code-block:: text
+
+   core_reset: rst_n met a register access 4 times; write of MARGIN 14 at 2.2 ns reads 14; write of SHIFT 8 at 8.0 ns reads 12; read of SHIFT 10 at 2.1 ns returned 12; read of MARGIN 31 at 9.6 ns returned 31
+
+so both registers met the reset, with both outcomes for the write and for the read.
 
 Run time
 ========
@@ -90,10 +98,20 @@ A copy of the testbench outside the worktree was built with three wrong expectat
    * - two ``csr_ack`` pulses expected for an access met by ``rst_n``
      - ``core_reset: 1 csr_ack pulses for one write met by rst_n``
 
-The check that the fall lies inside the access and the check that a block was presented before the write's ``csr_ack`` were not seen to fail.
+The check that the fall lies inside the access and the check that a block was presented before the write's ``csr_ack`` were seen to fail in the same way afterwards, each on a copy of the testbench of commit 1ce2ab1 with the late offset set to 40 ns, after ``csr_ack``:
 
-Open
-====
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - message
+   * - ``rst_n`` falls 40 ns after the take of the late accesses (``core_reset``)
+     - ``core_reset: rst_n fell at 4875.110 ns, outside the write access taken at 4834.226 ns with csr_ack at 4850.226 ns``, and the same for the read
+   * - the late blocks are presented 40 ns after the take of the write (``registers``)
+     - ``registers: a block waited for op_seg 0 until the SHIFT write was acknowledged``, twice
+
+The gate checks' port monitor
+=============================
 
 A first version reset the core while a block streamed, and the clock gate load rule then failed in ``core_reset``:
 
@@ -101,6 +119,7 @@ A first version reset the core while a block streamed, and the clock gate load r
 
    clock gate bastia_attn_tb.dut.u_ingress.u_kv_gate.u_icg loaded its registers 2378 times, more than the 2377 taken beats that the ports have taken
 
-The rule's port monitor counts no beat while the ``rst_n`` pin is low, but the core goes on taking beats until it enters reset two to three edges later, as the interface allows.
-The new case drains the stream before its reset, because it is about the register port.
-Whether the monitor should count those beats, and why the resets of the older ``core_reset`` steps do not trip it, was not looked into.
+The rule's port monitor counted no beat while the ``rst_n`` pin was low, but the core goes on taking beats until it enters reset two to three edges later, as the interface allows.
+That was a fault of the monitor, not of the design: it now counts every taken beat and restarts its segment count while ``op_seg`` shows 3 (commit 1ce2ab1, m3).
+The new case still drains the stream before its reset, because it is about the register port.
+Why the resets of the older ``core_reset`` steps did not trip the old monitor was not looked into.

@@ -262,6 +262,14 @@ Coverage stays at 100% of lines and branches at both levels, and the design's ow
 The remaining survivor, top 93, inverts the restart wait compare in the sequencer: after a core reset the abort beat leaves about 7 cycles early, while ``op_seg`` still shows 3 for about 12 cycles (m1).
 The interface asks for at least 8 cycles and leaves the rest open, so no check written from it fails this mutant, and it stays a survivor.
 
+A false failure, fixed
+======================
+
+The port monitor first counted no beat while the ``rst_n`` pin was low.
+The core goes on taking beats for two to three edges after the pin falls, until it enters reset, as the interface allows, so a core reset while a block streamed could leave the count one beat short: a testbench case written later (i2) failed with ``clock gate bastia_attn_tb.dut.u_ingress.u_kv_gate.u_icg loaded its registers 2378 times, more than the 2377 taken beats that the ports have taken``.
+The monitor now counts every taken beat and restarts its segment count while ``op_seg`` shows 3, which it does exactly while the core is in reset or restarting (commit 1ce2ab1).
+All 11 runs pass on the RTL with the checks after the fix; the sign-off figures below are from before it.
+
 Bench cost
 ==========
 
