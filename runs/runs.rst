@@ -152,6 +152,17 @@ Area is the standard-cell area without taps and fill.
      - 643,421 with the top's own
      - 5,814 (tile)
      - ``t12_whole_signoff.rst``
+   * - t13, t14
+     - both, routed
+     - ``make signoff`` whole from clean checkouts with the gate rules in the sign-off (t13) and the register cases of i2 (t14); the layouts of t12 DEF for DEF
+     - +2.1 (tile), +17.5 (top, sign-off), +11.1 (flat)
+     - 0
+     - +7.7 (tile), +8.4 (top, sign-off), +8.4 (flat), FF
+     - 0 after detailed route
+     - 0 (sign-off, 347 sampled windows at the top)
+     - 643,421 with the top's own
+     - 5,814 (tile)
+     - ``t14_whole_signoff.rst``
 
 Records of runs that are not layouts:
 
