@@ -45,7 +45,7 @@ The testbench runs of the sign-off include a second testbench with the clock gat
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
 In run t14 it took 1 h 28 min on 15 cores and at most 9.4 GB in one process; the top's sign-off took 53 minutes on 12 jobs, most of it DRC.
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL) `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), and the negative tests `make check-views-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks` and `make report-tile-views-extraction`.
+Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), and the negative tests `make check-views-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks` and `make report-tile-views-extraction`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -83,7 +83,7 @@ Closed:
 - Testbench run time cut by 18% in instructions with the same port traces (b2); the tile's clock latency spread explained (c3).
 - Two cases of the interface's requests that meet, reached in every sign-off run (i2): a `MARGIN` or `SHIFT` write in flight at a block's first predict beat, with either value accepted and the block held to one, and `rst_n` inside a register access, with exactly one `csr_ack` and the register outcomes that the interface allows, for both registers.
 - The plan's clock gating as three rules judged at every gate cell in every testbench run (m2, m3): no tile gate passes an edge once the array has been idle for 8 cycles; no gate over data registers loads more often than the ports have given it beats or blocks; and a PE that serves no key in a pass keeps its five gates closed and its multiplier inputs unchanged. They run in the sign-off as each level's extra testbench, so they count for its mutants: the tile now catches 30 of 30 and 20 of 20, the top 30 of 30 and 19 of 20. Each rule was seen to fail on a copy of the RTL with its fault built in (`make check-gating-faults`, ten patches).
-- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `m2`, `m3`).
+- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`).
 
 Open:
 
