@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time against the requirements and the plan alone.
+The plan was reviewed twice before design work, each time against the requirements and the plan alone, and once more before the spare cells of release 1.1.
 Each row gives the case that broke the plan, its severity, the fix as built, and the test or run that shows the fix.
 A row whose test does not exist yet says so.
 
@@ -111,6 +111,46 @@ Second review
      - medium
      - Half load uses masks that fill both PE rows of every tile in one pass, half of the sustained row-passes, at the sustained block rate.
      - ``halfload`` bench run; the power ratio check on the routed tile with its extracted wires (run p2) and on the whole routed macro (runs p3, t12)
+
+Spare cells and revision
+========================
+
+The plan for spare cells and a revision set in metal (release 1.1) was reviewed against the implemented plan, the limits and the sign-off's checks before any flow change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A tile spare flop left off the chains fails the chain-cover check and the scan check, which count every scan flop, and on a chain its scan input, scan enable and chain load would fail a spare check that forbids any connection. The kit's scan flops have no reset.
+     - high
+     - Spare flops are the design's scan flop kind, stitched into the chains of their clock with ``D`` tied, and the spare check accepts their clock, scan input, scan enable and chain load. The top's two asynchronous spare flops stand off the chains, and the scan check names them. The spare clock gate takes its test enable from ``scan_en``.
+     - the scan chain check and scan shift of both routed netlists, and the spare check on both final databases (run s1)
+   * - E2
+     - The floorplan derives the tile width from the cell area at 58%, and the tile sits 0.5 um2 under its 9,223 um2 goal. One width step is 69.9 um2, so spares counted there would break the fixed outline at the tile and at the top.
+     - high
+     - Spares are placed after the width derivation, which counts the design's cells without them.
+     - the outline goals of both levels in ``make signoff``, and the floorplan check in CI
+   * - E3
+     - A fix rehearsed in spares is in neither the RTL nor the synthesized netlist, so a whole sign-off run of it fails ``rtl`` and ``equiv``, and a rehearsal inside ``make signoff`` would fail it.
+     - high
+     - The rehearsal is a stage of its own outside ``make signoff``, judged by ``--only frozen,routing,slack`` with its own output folder, and SIGNOFF PARTIAL is its expected verdict.
+     - not yet run: the rehearsal at the tile and at the top
+   * - E4
+     - ``ID`` is read only in the top's register core, so revision ties in a tile would need a new tile port, and a fix inside a tile would leave ``ID`` unchanged.
+     - medium
+     - The revision is at the top only, and every change of metal, in a tile or at the top, also changes the top's revision ties.
+     - the ``registers`` bench run reads ``ID``; not yet run: the tile rehearsal with its revision change at the top
+   * - E5
+     - The top's tie repair rebuilds a tie beside each load and removes the original, and coverage judges a tie wrapper without a procedure on toggles, which a constant never passes.
+     - medium
+     - The revision ties are a cell that the tie repair does not take, and are kept from repair and fixed in place. Coverage excludes the wrapper with that reason.
+     - the spare check finds every revision tie by name with its value, and coverage passes at the top (run s1)
 
 Found in verification
 =====================

@@ -340,11 +340,18 @@ No access has an effect beyond writing its field, and an access carried out twic
      - meaning
    * - 0x0000
      - ``ID``
-     - 31:0
+     - 31:16
      - read-only
-     - 0x4154_0001
+     - 0x4154
      -
-     - block identifier and revision
+     - block identifier
+   * - 0x0000
+     - ``ID``
+     - 15:0 ``REVISION``
+     - read-only
+     - 0x0002
+     -
+     - revision of the layout
    * - 0x0004
      - ``CTRL``
      - 0 ``ENABLE``
@@ -401,6 +408,20 @@ No access has an effect beyond writing its field, and an access carried out twic
      - 0
      -
      - passes of those blocks, wrapping
+
+``REVISION`` names the layout, and a reader tells releases apart by it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+   * - 1.0
+     - 0x4154_0001
+   * - 1.1
+     - 0x4154_0002
+
+From release 1.1 each bit of ``REVISION`` is set by a tie cell, and every later change of metal alone gives the next revision.
 
 A write applies at the ``clk`` edge at which the core carries it out, before its ``csr_ack``.
 A read returns the value before that edge, so a field that changes at the same edge reads its old value.

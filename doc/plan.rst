@@ -561,6 +561,115 @@ Tiles route on M1 to M6 with their supply pins on M6; the top routes signals up 
 The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
 The top's drop is judged from feed points on M9 under each bump of a 50 um pitch per rail.
 
+Spare cells and revision
+========================
+
+From release 1.1 both levels carry spare cells in clusters, and the revision field of ``ID`` is set by tie cells, so that a late fix of the logic can be a change of metal alone.
+Spares are added by the flow after the first global placement, so they are in neither the RTL nor the synthesized netlist.
+
+Every cluster holds the same mix, chosen for a fix of the size this design's logic needs: a state bit or a short counter with its next-state logic, or an extra term in an enable or a select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - why
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 6
+     - the design's flop kind, so a new register scans like the rest
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 6 each
+     - the most general gates
+   * - AND2, OR2, XOR2
+     - ``AND2x2``, ``OR2x2``, ``XOR2x1``
+     - 3 each
+     - enables, selects, compares and parity
+   * - inverter
+     - ``INVx1``
+     - 6
+     - polarity, as the flops give only ``QN``
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 3 each
+     - a set or clear term in one cell
+   * - 2:1 mux
+     - ``AO22x1``
+     - 3
+     - ASAP7 has no mux cell, so a mux is an AO22 with a spare inverter on its select
+   * - buffers
+     - ``BUFx2``, ``BUFx4``
+     - 3 and 2
+     - fanout and repeaters on a long fix
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - a new enable on spare flops
+   * - ties
+     - ``TIELOx1_ASAP7_75t_L``
+     - 8
+     - each drives at most 12 spare inputs
+
+All logic spares are RVT cells of the drives that the design uses, because the kit's smallest drives are kept out of the design for pin access.
+A cluster has 56 cells of 6.68 um2.
+At the top, the register port's cluster also holds two ``DFFASRHQNx1`` flops, one on each clock, for a fix of a reset synchronizer, with their set and reset on a ``TIEHIx1`` cell.
+
+Places
+------
+
+A fix reaches its cluster and comes back, so its detour is twice the distance from the registers it joins to the cluster.
+We hold that distance to 50 um from every register of a level to the centre of its nearest cluster.
+The detour of 100 um then loads a ``NAND2x1`` at SS with about 18 fF of wire at the placement estimate (32 ohm and 0.17 fF per um), which takes about 150 ps, a sixth of the 888.9 ps period.
+A fix that needs more uses a spare buffer as a repeater.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - centres (um from the die's south-west corner)
+   * - tile
+     - 8
+     - x = 8 and 49, y = 20, 60, 100 and 140: over both PE rows, the row units, the merge and the control
+   * - top, top logic region
+     - 6
+     - x = 14 and 41, y = 28, 84 and 140: the register port (``port``, with the ``cfg_clk`` side), ingress, packer and sequencer, and the egress
+   * - top, mid-array stage
+     - 3
+     - the gap's centre, y = 28, 84 and 140
+   * - top, south channel
+     - 3
+     - x = 120, 210 and 300, the channel's centre: the stall and parameter stages of tiles 0 to 7
+
+In the tile the clusters stand 8 um inside the west and east edges, clear of the two columns of feedthrough repeaters at about 16 and 38 um, because the feedthroughs have the tile's smallest setup margin.
+Spare flops of the tile are clocked by the tile-wide gate, like almost every flop of the tile, so they count toward the gated-flop share and draw no clock power while the tile is idle.
+At the top they are on ``clk``, or on ``cfg_clk`` for three of the register port's six, and do not count toward the share.
+
+The flow places each cluster's cells at its centre, lets legalization spread them, and then fixes them in place.
+Spare gates and ties are also set ``dont_touch``, so that repair, the clock tree, routing and the ECO stages neither use, move nor remove them.
+Spare flops are left free of ``dont_touch``, because the clock tree builder must connect them, but they are fixed in place.
+
+Spare flops are scan flops and are stitched into the chains of their clock with ``D`` tied, because the scan checks count every scan flop and the kit's scan flops have no reset.
+The ``DFFASRHQNx1`` spares stand off the chains, and the scan check names them as spares.
+The spare clock gate has its test enable on ``scan_en``, so that flops it gates after a fix still shift, and its clock and enable tied.
+Other inputs are tied low, and outputs are left open.
+
+The outline stays as frozen: the tile's width is derived from the design's cells before spares are added, and spares only raise the utilization.
+The spares add 448 cells of 53 um2 to each tile (1.2% of its cells, 0.6 points of utilization) and 706 cells of about 85 um2 to the top (2.0% of its own cells).
+Their measured cost in leakage and in the shares is kept in ``runs/``.
+
+Revision
+--------
+
+``ID`` is read only in the top's register core, so the revision is at the top only, and every change of metal, in a tile or at the top, also changes the revision.
+The wrapper ``attn_revision`` gives each of the 16 bits of ``REVISION`` a ``TIEHIx1`` and a ``TIELOx1`` cell, the bit reading the one of its value.
+Synthesis keeps both, the flow places the unread tie beside the read one and fixes both, and the ties of the top's other constants are rebuilt by the tie repair, which takes another cell.
+A new revision is then a change of one short wire per bit.
+Coverage judges the wrapper on toggles, which a constant never passes, so the sign-off excludes it with that reason, and the bench reads ``ID`` in every run of the ``registers`` case.
+
 Sizing
 ======
 
