@@ -3,6 +3,7 @@
   "files": [
     "rtl/attn_pkg.sv",
     "rtl/attn_clock_gate.sv",
+    "rtl/attn_revision.sv",
     "rtl/attn_sync.sv",
     "rtl/attn_reset_sync.sv",
     "rtl/attn_pe.sv",

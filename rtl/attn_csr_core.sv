@@ -22,7 +22,7 @@ module attn_csr_core (
   output logic [4:0]  shift
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4154_0001;
+  localparam logic [15:0] BLOCK_IDENTIFIER = 16'h4154;
 
   localparam logic [2:0] INDEX_ID          = 3'd0;
   localparam logic [2:0] INDEX_CTRL        = 3'd1;
@@ -50,6 +50,11 @@ module attn_csr_core (
   logic [2:0]  last_passes;
   logic [31:0] blocks;
   logic [31:0] passes_sent;
+  logic [15:0] revision;
+
+  attn_revision u_revision (
+    .revision (revision)
+  );
 
   attn_sync u_request_sync (
     .clk      (clk),
@@ -143,7 +148,7 @@ module attn_csr_core (
   always_comb begin
     case (index)
       INDEX_ID: begin
-        read_value = IDENTIFIER;
+        read_value = {BLOCK_IDENTIFIER, revision};
       end
       INDEX_CTRL: begin
         read_value = {31'd0, enable};
