@@ -37,6 +37,13 @@ set gates [get_cells -hierarchical *u_icg]
 if {![llength $gates]} { error "no attn_clock_gate found in $option(top)" }
 set_dont_touch $gates
 
+# REVISION TIES
+# Both ties of each revision bit stay, the unread one too, so that metal alone can change the bit.
+set ties [get_cells -hierarchical {*u_revision*u_high *u_revision*u_low}]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # BUILD
 synthesize
 report_results > $out/reports/synth_results.rpt
