@@ -26,6 +26,8 @@
   "bench": {
     "top": "bastia_attn_tb",
     "files": [
+      "tb/models/tie_model.v",
+      "rtl/attn_revision.sv",
       "rtl/attn_sync.sv",
       "rtl/attn_reset_sync.sv",
       "rtl/attn_top_stage.sv",

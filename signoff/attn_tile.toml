@@ -121,6 +121,7 @@ reason = "the tile's clock gates take only scan_en, and test_mode is kept as a p
 [[extra_bench]]
 top = "bastia_attn_tb"
 files = [
+  "tb/models/tie_model.v", "rtl/attn_revision.sv",
   "rtl/attn_sync.sv", "rtl/attn_reset_sync.sv", "rtl/attn_top_stage.sv", "rtl/attn_ingress.sv",
   "rtl/attn_sequencer.sv", "rtl/attn_pair_packer.sv", "rtl/attn_packer.sv", "rtl/attn_mid_stage.sv",
   "rtl/attn_egress.sv", "rtl/attn_csr_cfg.sv", "rtl/attn_csr_core.sv", "rtl/bastia_attn.sv",

@@ -107,3 +107,8 @@ plusargs = [
   "+test=cases"
 ]
 timescale = "1ns/1ps"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "attn_revision"
+reason = "the revision is a constant on tie cells, which never toggles by design, and the registers run checks its value when it reads ID"

@@ -22,7 +22,7 @@ PY
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --prefix Vbench --top-module bastia_attn_tb -o bench \
   --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --Mdir "$out/obj" \
-  -I"$rtl" -Itb tb/models/icg_model.v "${sources[@]}" > "$out/build.log" 2>&1
+  -I"$rtl" -Itb tb/models/icg_model.v tb/models/tie_model.v "${sources[@]}" > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-3}" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1
 
 # RUNS

@@ -30,7 +30,7 @@ files = ["rtl/attn_pkg.sv"] + [name for name in design["files"] if name != "rtl/
 print("\n".join(files + design["bench"]["files"]))')
 
 $rtl_simulator --top-module power_dump -Mdir "$bench/obj" -o power_dump \
-  tb/models/icg_model.v "${sources[@]}" tests/power/power_dump.sv > "$bench/build.log" 2>&1 \
+  tb/models/icg_model.v tb/models/tie_model.v "${sources[@]}" tests/power/power_dump.sv > "$bench/build.log" 2>&1 \
   || { tail -20 "$bench/build.log"; echo "activity: FAIL, the bench did not build"; exit 1; }
 
 # Each run records tile 0's ports at every edge, and its FIGURE lines give the steady-state window

@@ -31,7 +31,7 @@ import json
 design = json.load(open("design.json"))
 files = ["rtl/attn_pkg.sv"] + [name for name in design["files"] if name != "rtl/attn_pkg.sv"]
 print("\n".join(files + design["bench"]["files"]))')
-printf '%s\n' tb/models/icg_model.v "${sources[@]}" tests/power/macro_dump.sv > "$bench/files.f"
+printf '%s\n' tb/models/icg_model.v tb/models/tie_model.v "${sources[@]}" tests/power/macro_dump.sv > "$bench/files.f"
 
 for run in "${runs[@]}"; do
   $rtl_simulator --top macro_dump -f "$bench/files.f" +test=$run +record="$bench/$run.record" \

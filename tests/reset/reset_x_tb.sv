@@ -149,7 +149,7 @@ module reset_x_tb;
     disable fork;
     repeat (50) @(posedge clk);
 
-    read_register(16'h0000, 32'h4154_0001);
+    read_register(16'h0000, 32'h4154_0002);
     read_register(16'h0004, 32'h0000_0000);
     read_register(16'h0008, 32'h0000_0100);
     read_register(16'h000C, 32'h0000_000C);
