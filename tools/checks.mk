@@ -72,7 +72,7 @@ RESET_TILE_NETLIST ?= $(TILE_BUILD)/$(RESET_CHECK_STAGE).v
 
 ifeq ($(RESET_CHECK_STAGE),rtl)
 RESET_CHECK_OUT := $(RESET_CHECK)
-RESET_CHECK_FILES = tb/models/icg_model.v $(TOP_RTL) tests/reset/reset_x_tb.sv
+RESET_CHECK_FILES = tb/models/icg_model.v tb/models/tie_model.v $(TOP_RTL) tests/reset/reset_x_tb.sv
 RESET_CHECK_OPTIONS :=
 RESET_CHECK_NEEDS :=
 else
@@ -85,8 +85,8 @@ endif
 
 # CELL MODELS
 # The kit models the RVT cells only, and the L and SL cells behave alike, so each flavour gets a copy under its
-# own names. Its clock gates replace tb/models/icg_model.v. The routed netlists also hold fill, tap and decap
-# cells, which need the kit's empty modules.
+# own names. Its clock gates and ties replace the models of tb/models. The routed netlists also hold fill, tap
+# and decap cells, which need the kit's empty modules.
 RESET_KIT_MODELS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(KIT_DIR)/verilog/stdcell/empty.v
 
 $(RESET_CHECK)/models/cells_%.v: $(RESET_KIT_MODELS)
