@@ -392,11 +392,18 @@ def main():
         failures.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
     if twice:
         failures.append(f"{len(twice)} scan flops are on more than one chain, such as {twice[0]}")
-    plain = sum(1 for cell, _ in top.instances.values() if re.match(r"DFF|DHL|DLL", cell))
+    # The spare asynchronous flops stand off the chains by design, and are named apart from the level's own
+    unscanned = sorted(name for name, (cell, _) in top.instances.items() if re.match(r"DFF|DHL|DLL", cell))
+    spares = [name for name in unscanned if name.startswith("spare_")]
+    plain = len(unscanned) - len(spares)
+    spare_scan = sum(1 for flop in scan_flops if flop.rsplit("/", 1)[-1].startswith("spare_"))
 
     # OUTPUTS
+    unscanned_line = f"{plain} flops and latches of {arguments.top} without scan"
+    if spares:
+        unscanned_line += f", and {len(spares)} spare flops off the chains: {', '.join(spares)}"
     lines = [f"Scan chains of {arguments.top}, traced by tests/scan/chains.py from {' '.join(arguments.netlists)}",
-             f"{len(scan_flops)} scan flops, {plain} flops and latches of {arguments.top} without scan", "",
+             f"{len(scan_flops)} scan flops ({spare_scan} of them spares), {unscanned_line}", "",
              f"{'chain':>5} {'flops':>6} {'own':>6} {'macros':>6} {'inverters':>9} {'inverts':>7}  clock"]
     lines += [f"{index:>5} {length:>6} {own:>6} {crossed:>6} {inverters:>9} {inverts:>7}  {clocks}"
               for index, length, own, crossed, inverters, inverts, clocks in rows]
