@@ -108,6 +108,7 @@ include checks/flat_timing.mk
 include checks/extraction.mk
 include flow/handoff.mk
 include checks/views.mk
+include checks/spares.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks
@@ -205,6 +206,7 @@ signoff:
 	$(STEP) reset-check-finish $(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
 	$(STEP) scan $(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
 	$(STEP) cell-mix $(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
+	$(STEP) spares $(MAKE) check-spares SPARES_STAGE=finish || failed="$$failed spares"; \
 	$(STEP) power-macro $(MAKE) power-macro || failed="$$failed power-macro"; \
 	$(STEP) flat-timing $(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
@@ -256,5 +258,6 @@ ci-layout:
 	$(MAKE) layout-messages-top
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-cell-mix
+	$(MAKE) check-spares SPARES_STAGE=place
 	$(MAKE) scan
 	signoff run signoff/bastia_attn.toml --early $(TOP_BUILD)/place.def --out $(BUILD)/ci/bastia_attn_early
