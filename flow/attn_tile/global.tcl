@@ -8,6 +8,18 @@ set density 0.65
 # Wire length alone, to give the scan flops their places for stitching
 global_placement -density $density
 
+# SPARE CELLS
+# Added once the outline is derived from the design's own cells, so they raise the utilization and leave the
+# outline as it is. Their flops take the tile-wide gated clock and shift on their clusters' chains.
+set block [ord::get_db_block]
+set tile_clock [[[$block findInst u_gate_tile.u_icg] findITerm GCLK] getNet]
+set enable [[$block findBTerm scan_en] getNet]
+set spares {}
+foreach site [spare_sites attn_tile] {
+  lassign $site name x y
+  lappend spares {*}[spare_cluster $name $x $y [list $tile_clock] $enable]
+}
+
 # SCAN CHAINS
 set pairs {}
 for {set chain 0} {$chain < 16} {incr chain} { lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
@@ -30,6 +42,7 @@ set repeaters [get_cells feedthrough_*]
 foreach cell $repeaters { [sta::sta_to_db_inst $cell] setPlacementStatus FIRM }
 set_dont_touch $repeaters
 set_dont_touch [get_cells output_*]
+spare_fix $spares
 save_stage $build scan
 
 # TIMING-DRIVEN PLACEMENT

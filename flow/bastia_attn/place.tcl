@@ -31,6 +31,55 @@ set blockages [close_channel]
 global_placement -density $density
 open_channel $blockages
 
+# SPARE CELLS
+# Added once the outline is fixed. Spare flops run on clk, but the register port's cluster puts every other one
+# on cfg_clk and holds an asynchronous flop for each clock, off the chains.
+set clk_net [[$block findBTerm clk] getNet]
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set enable [[$block findBTerm scan_en] getNet]
+set spares {}
+foreach site [spare_sites bastia_attn] {
+  lassign $site name x y
+  if {$name eq "port"} {
+    set extras {asrff DFFASRHQNx1_ASAP7_75t_R asrff DFFASRHQNx1_ASAP7_75t_R}
+    lappend spares {*}[spare_cluster $name $x $y [list $clk_net $cfg_net] $enable $extras]
+  } else {
+    lappend spares {*}[spare_cluster $name $x $y [list $clk_net] $enable]
+  }
+}
+
+# REVISION TIES
+# Each bit's unread tie goes beside the read one, so that a new revision is a short wire. Both keep their cells
+# through the tie repair below, which takes another cell, and through every later stage.
+set revision {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_csr_core\.u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit value]} continue
+  dict set revision $bit $value $inst
+}
+if {[dict size $revision] != 16} { error "revision: [dict size $revision] of 16 bits have their ties" }
+dict for {bit pair} $revision {
+  set read {}
+  set unread {}
+  foreach value {high low} {
+    set inst [dict get $pair $value]
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend read $inst
+      $net setDoNotTouch 1
+    } else {
+      lappend unread $inst
+    }
+  }
+  if {[llength $read] != 1} { error "revision: bit $bit reads [llength $read] ties" }
+  lassign [$read getLocation] x y
+  $unread setLocation [expr {$x + [[$read getMaster] getWidth]}] $y
+  foreach inst [concat $read $unread] {
+    $inst setDoNotTouch 1
+    lappend spares $inst
+  }
+}
+
 # SCAN CHAINS
 # The tiles' chains are wired in the netlist. Of the top's own, three take the clk flops of the top region, one
 # those of the mid-array stage, in two columns so that it enters and leaves at the foot of the gap, and one the
@@ -40,7 +89,11 @@ if {[lsort [dict keys $flops]] ne {cfg_clk clk}} { error "scan: flops on clocks 
 set top_flops {}
 set mid_flops {}
 foreach inst [dict get $flops clk] {
-  if {[string match u_mid.* [$inst getName]]} { lappend mid_flops $inst } else { lappend top_flops $inst }
+  if {[string match u_mid.* [$inst getName]] || [string match spare_mid_* [$inst getName]]} {
+    lappend mid_flops $inst
+  } else {
+    lappend top_flops $inst
+  }
 }
 stitch_chains {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} $top_flops
 set mid_box [lindex [[$block findRegion mid_stage] getBoundaries] 0]
@@ -88,6 +141,7 @@ foreach bterm [$block getBTerms] {
 buffer_outputs BUFx2_ASAP7_75t_R
 detailed_placement
 foreach inst $fixed { $inst setPlacementStatus FIRM }
+spare_fix $spares
 save_stage $build scan
 
 # TIMING-DRIVEN PLACEMENT
