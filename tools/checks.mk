@@ -8,6 +8,10 @@ CHECK_LAYOUT = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 FLAT_LEVEL = laypnr -exit -no_init -no_splash -threads $(FLAT_THREADS)
 FLAT_TIMER = laypnr -exit -no_init -no_splash -threads $(FLAT_THREADS)
 
+# Messages of laypnr that fail a flat timing session whatever its slack. STA-1122 comes when a library read for
+# a corner holds a timing group that the linked cell lacks, and the group is dropped at that corner.
+FLAT_TIMER_FAULTS := \[(WARNING|ERROR) STA-1122\]
+
 # Messages of laypnr that fail a placed level
 LAYOUT_MESSAGES := tools/layout_messages.tsv
 
