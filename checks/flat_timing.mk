@@ -1,7 +1,8 @@
 .PHONY: flat-timing
 
 # FLAT TIMING
-# Both levels timed as one netlist, every tile with its own parasitics, at SS (setup) and FF (hold) in each mode.
+# Both levels timed as one netlist, every tile with its own parasitics, at SS (setup) and FF (hold) in each mode,
+# one corner a session.
 # Without other inputs, each placed level gives its netlist and estimated wires, and clocks are ideal. Once the
 # levels are routed, give the netlists, each level's extracted SPEF at both corners and FLAT_CLOCKS=propagated.
 FLAT := $(BUILD)/flat_timing
@@ -36,20 +37,32 @@ $(eval $(call flat_level,bastia_attn,$(TILE_LEF)))
 $(FLAT)/stamps/bastia_attn: $(TILE_LEF)
 
 # TIMING
-# The modes run one after the other. A mode passes only on its PASS line, so a session that stops early fails.
+# Each mode runs in two sessions, SS for setup and then FF for hold, which add to the mode's log and report. A
+# session passes only on its PASS line, so one that stops early fails. A mode also fails on any timer message of
+# FLAT_TIMER_FAULTS in its log, such as a timing group of a library that was dropped at its corner.
 flat-timing: $(FLAT_INPUTS)
+	@test -n '$(FLAT_TIMER_FAULTS)' || { echo "flat-timing: FAIL, no FLAT_TIMER_FAULTS given"; exit 1; }
 	@mkdir -p $(FLAT)/logs
 	@failed=0; for mode in $(FLAT_MODES); do \
 	  log=$(FLAT)/logs/$$mode.log; \
-	  FLAT_STEP=timing FLAT_OUT=$(FLAT) FLAT_MODE=$$mode FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	    FLAT_SS_LIBS="$(KIT_SLOW_LIBS)" FLAT_FF_LIBS="$(VIEW_LIBS_ff)" \
-	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	    FLAT_TILE_SPEF_SS=$(FLAT_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(FLAT_TILE_SPEF_FF) \
-	    FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
-	    $(FLAT_TIMER) checks/flat_timing.tcl > $$log 2>&1 || true; \
+	  rm -f $$log $(FLAT)/$$mode.rpt; \
+	  for corner in ss ff; do \
+	    FLAT_STEP=timing FLAT_OUT=$(FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	      FLAT_SS_LIBS="$(KIT_SLOW_LIBS)" FLAT_FF_LIBS="$(VIEW_LIBS_ff)" \
+	      FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	      FLAT_TILE_SPEF_SS=$(FLAT_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(FLAT_TILE_SPEF_FF) \
+	      FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+	      $(FLAT_TIMER) checks/flat_timing.tcl >> $$log 2>&1 || true; \
+	  done; \
 	  grep '^flat-timing:' $$log || true; \
-	  if ! grep -q "^flat-timing: $$mode: PASS" $$log; then \
+	  for session in "$$mode at SS" "$$mode at FF"; do \
+	    if ! grep -q "^flat-timing: $$session: PASS" $$log; then \
+	      failed=1; \
+	      grep -q "^flat-timing: $$session: FAIL" $$log || echo "flat-timing: $$session: FAIL, the session ended without a verdict (see $$log)"; \
+	    fi; \
+	  done; \
+	  if grep -E '$(FLAT_TIMER_FAULTS)' $$log; then \
 	    failed=1; \
-	    grep -q "^flat-timing: $$mode: FAIL" $$log || echo "flat-timing: $$mode: FAIL, the session ended without a verdict (see $$log)"; \
+	    echo "flat-timing: $$mode: FAIL, the timer's log holds the messages above, which fail the check (see $$log)"; \
 	  fi; \
 	done; exit $$failed

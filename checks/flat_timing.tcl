@@ -21,7 +21,8 @@ proc need_file {what path} {
 
 set step [setting FLAT_STEP timing]
 set mode [setting FLAT_MODE func]
-set label [expr {$step eq "timing" ? $mode : $step}]
+set corner [setting FLAT_CORNER]
+set label [expr {$step eq "timing" ? "$mode at [string toupper $corner]" : $step}]
 set out [setting FLAT_OUT build/flat_timing]
 file mkdir $out
 
@@ -68,19 +69,19 @@ if {$step eq "parasitics"} {
 if {$step ne "timing"} { fail "unknown step $step" }
 
 # INPUTS
-# A level may have its parasitics per corner. Estimated ones are the same at both.
+# A session times one corner, as the sign-off does: setup at SS, hold at FF. With both corners in one session the
+# fast cells are linked to the slow ones, and timing groups that only the fast library has, the default A and B
+# to Y groups of its RVT XOR and XNOR cells, are dropped at FF. A level may have its parasitics per corner.
+if {$corner ni {ss ff}} { fail "the corner must be ss or ff, not '$corner'" }
+set upper [string toupper $corner]
+set check [dict get {ss setup ff hold} $corner]
+set delay [dict get {ss max ff min} $corner]
 set sdc [need_file "$mode constraints" [setting FLAT_SDC_DIR constraints/bastia_attn]/$mode.sdc]
-set corners {ss ff}
-set libraries [dict create ss [setting FLAT_SS_LIBS] ff [setting FLAT_FF_LIBS]]
+set libraries [setting FLAT_${upper}_LIBS]
 set tile_netlist [need_file "tile netlist" [setting FLAT_TILE_NETLIST]]
 set top_netlist [need_file "top netlist" [setting FLAT_TOP_NETLIST]]
-set tile_spef [dict create]
-set top_spef [dict create]
-foreach corner $corners {
-  set upper [string toupper $corner]
-  dict set tile_spef $corner [need_file "tile parasitics at $upper" [setting FLAT_TILE_SPEF_$upper]]
-  dict set top_spef $corner [need_file "top parasitics at $upper" [setting FLAT_TOP_SPEF_$upper]]
-}
+set tile_spef [need_file "tile parasitics at $upper" [setting FLAT_TILE_SPEF_$upper]]
+set top_spef [need_file "top parasitics at $upper" [setting FLAT_TOP_SPEF_$upper]]
 set clocks [setting FLAT_CLOCKS ideal]
 if {$clocks ni {ideal propagated}} { fail "clocks must be ideal or propagated, not $clocks" }
 
@@ -95,11 +96,9 @@ foreach tile_sdc [glob -nocomplain constraints/attn_tile/*.sdc] {
 }
 
 # LIBRARIES
-define_corners {*}$corners
-foreach corner $corners {
-  if {![llength [dict get $libraries $corner]]} { fail "no Liberty files for corner $corner" }
-  foreach lib [dict get $libraries $corner] { read_liberty -corner $corner [need_file Liberty $lib] }
-}
+define_corners $corner
+if {![llength $libraries]} { fail "no Liberty files for corner $corner" }
+foreach lib $libraries { read_liberty -corner $corner [need_file Liberty $lib] }
 
 # NETLISTS
 read_verilog $tile_netlist
@@ -117,12 +116,9 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # PARASITICS
-# Every corner reads its file with -corner, even where both corners share one. A single read_spef without
-# -corner has sta load the FF corner with the SS pin capacitances, which moved hold slack at FF by up to 10 ps.
-proc read_level {files {path ""}} {
-  global corners
+proc read_level {file {path ""}} {
   set options [expr {$path eq "" ? {} : [list -path $path]}]
-  foreach corner $corners { read_spef -corner $corner {*}$options [dict get $files $corner] }
+  read_spef -corner $::corner {*}$options $file
 }
 read_level $top_spef
 dict for {index tile} $tiles { read_level $tile_spef $tile }
@@ -174,29 +170,24 @@ if {$mode eq "shift"} {
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # WHOLE DESIGN
+# The sessions of a mode add to one report, which make clears before the first
 set report $out/$mode.rpt
-set channel [open $report w]
-puts $channel "Flat timing, mode $mode, clocks $clocks"
+set channel [open $report a]
+puts $channel "Flat timing, mode $mode, $check at $upper, clocks $clocks"
 puts $channel "tile netlist $tile_netlist, top netlist $top_netlist"
-foreach corner $corners {
-  puts $channel "$corner: tile parasitics [dict get $tile_spef $corner], top parasitics [dict get $top_spef $corner]"
-}
+puts $channel "tile parasitics $tile_spef, top parasitics $top_spef"
 close $channel
 
-set checks {setup ss max hold ff min}
 set failures {}
-foreach {check corner delay} $checks {
-  set worst [sta::worst_slack -scene $corner -$delay]
-  set total [sta::total_negative_slack -scene $corner -$delay]
-  if {![finite $worst]} {
-    lappend failures "whole design $check at [string toupper $corner]: no slack ($worst)"
-    continue
-  }
-  puts [format "flat-timing: %s, whole design, %s at %s: WNS %.1f ps, TNS %.1f ps" \
-    $mode $check [string toupper $corner] $worst $total]
+set worst [sta::worst_slack -scene $corner -$delay]
+set total [sta::total_negative_slack -scene $corner -$delay]
+if {![finite $worst]} {
+  lappend failures "whole design $check at $upper: no slack ($worst)"
+} else {
+  puts [format "flat-timing: %s, whole design, %s at %s: WNS %.1f ps, TNS %.1f ps" $mode $check $upper $worst $total]
   report_checks -path_delay $delay -scenes $corner -group_path_count 5 -format end -digits 1 >> $report
   report_checks -path_delay $delay -scenes $corner -fields {cap slew fanout} -digits 1 >> $report
-  if {$worst < 0} { lappend failures "whole design $check at [string toupper $corner]: WNS [format %.1f $worst] ps" }
+  if {$worst < 0} { lappend failures "whole design $check at $upper: WNS [format %.1f $worst] ps" }
 }
 
 # RISKY GROUPS
@@ -249,31 +240,29 @@ foreach {name options} $groups {
   foreach {flag objects} $options {
     if {![llength $objects]} { lappend failures "$name: $flag matches nothing"; continue }
   }
-  foreach {check corner delay} $checks {
-    set paths [find_timing_paths {*}$options -path_delay $delay -scenes $corner -group_path_count 1]
-    set item "$name, $check at [string toupper $corner]"
-    if {![llength $paths]} {
-      lappend failures "$item: no path"
-      continue
-    }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    if {![finite $slack]} {
-      lappend failures "$item: unconstrained, from $start to $end"
-      continue
-    }
-    puts [format "flat-timing: %s, %s: slack %.1f ps, %s to %s" $mode $item $slack $start $end]
-    set channel [open $report a]
-    puts $channel "\nGROUP $item"
-    close $channel
-    report_checks {*}$options -path_delay $delay -scenes $corner -fields {cap slew fanout} -digits 1 >> $report
-    if {$slack < 0} { lappend failures "$item: slack [format %.1f $slack] ps" }
+  set paths [find_timing_paths {*}$options -path_delay $delay -scenes $corner -group_path_count 1]
+  set item "$name, $check at $upper"
+  if {![llength $paths]} {
+    lappend failures "$item: no path"
+    continue
   }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  if {![finite $slack]} {
+    lappend failures "$item: unconstrained, from $start to $end"
+    continue
+  }
+  puts [format "flat-timing: %s, %s: slack %.1f ps, %s to %s" $mode $item $slack $start $end]
+  set channel [open $report a]
+  puts $channel "\nGROUP $item"
+  close $channel
+  report_checks {*}$options -path_delay $delay -scenes $corner -fields {cap slew fanout} -digits 1 >> $report
+  if {$slack < 0} { lappend failures "$item: slack [format %.1f $slack] ps" }
 }
 
 # VERDICT
-foreach failure $failures { puts "flat-timing: $mode: FAIL, $failure" }
+foreach failure $failures { puts "flat-timing: $label: FAIL, $failure" }
 if {[llength $failures]} { exit 1 }
-puts "flat-timing: $mode: PASS, [expr {[llength $groups] / 2}] groups and the whole design met setup at SS and hold at FF ($report)"
+puts "flat-timing: $label: PASS, [expr {[llength $groups] / 2}] groups and the whole design met $check at $upper ($report)"
