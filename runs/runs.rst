@@ -163,6 +163,17 @@ Area is the standard-cell area without taps and fill.
      - 643,421 with the top's own
      - 5,814 (tile)
      - ``t14_whole_signoff.rst``
+   * - t15
+     - both, flat
+     - routed (t14), flat timing with one corner a session, ``func`` and ``shift``
+     - +11.1 (``func``), +324.3 (``shift``)
+     - 0
+     - +8.4 (FF, both modes)
+     - not run
+     - not run
+     - 643,421 with the top's own
+     - not run
+     - ``t15_fast_library_arcs.rst``
 
 Records of runs that are not layouts:
 
