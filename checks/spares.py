@@ -386,12 +386,12 @@ def table(judge, centroids, served, worst, revision_rows, value, origin):
     for cluster, kind, index, cell in judge.expected.values():
         planned[(cluster, kind)] += 1
 
-    lines.append("Count by kind and cluster, found of planned")
+    lines.append("Count by cluster and kind, found of planned")
     width = max(len(cluster) for cluster in level.sites) + 2
-    lines.append("kind".ljust(8) + "".join(cluster.rjust(width) for cluster in level.sites))
-    for kind in kinds:
-        cells = [f"{found[(cluster, kind)]}/{planned[(cluster, kind)]}" for cluster in level.sites]
-        lines.append(kind.ljust(8) + "".join(cell.rjust(width) for cell in cells))
+    lines.append("cluster".ljust(width) + "".join(kind.rjust(7) for kind in kinds))
+    for cluster in level.sites:
+        cells = [f"{found[(cluster, kind)]}/{planned[(cluster, kind)]}" for kind in kinds]
+        lines.append(cluster.ljust(width) + "".join(cell.rjust(7) for cell in cells))
     lines.append("")
 
     lines.append("Clusters (um; distances are Manhattan)")
