@@ -11,7 +11,7 @@ EXTRAS = {("bastia_attn", "port"): [("asrff", "DFFASRHQNx1_ASAP7_75t_R", 2)]}
 REVISION_NEAR = 5.0
 HELD = {"FIRM", "FIXED", "LOCKED"}
 FIELDS = {
-    "plan": None, "site": 4, "master": 3, "spare": 7, "supply": 4, "output": 5, "load": 8, "input": 10,
+    "plan": None, "site": 5, "master": 3, "spare": 7, "supply": 4, "output": 5, "load": 8, "input": 10,
     "register": 5, "revision": 11, "revision_load": 8, "end": 4,
 }
 SPARE_NAME = re.compile(r"spare_(?P<cluster>.+)_(?P<kind>[a-z0-9]+)_(?P<index>\d+)")
@@ -36,6 +36,7 @@ class Level:
         self.mix = []
         self.plan = {}
         self.sites = {}
+        self.shares = {}
         self.inputs_of = {}
         self.spares = {}
         self.pins = defaultdict(dict)
@@ -79,6 +80,7 @@ def read_dump(path):
                 raise DumpError(f"line {line_number}: cannot read the plan record")
         elif record == "site":
             level.sites[fields[1]] = (number(fields[2], line_number), number(fields[3], line_number))
+            level.shares[fields[1]] = number(fields[4], line_number)
         elif record == "master":
             level.inputs_of[fields[1]] = [] if fields[2] == "-" else fields[2].split(",")
         elif record == "spare":
@@ -174,7 +176,9 @@ class Judge:
     def plan_cells(self):
         """Every cell the plan puts in each cluster, by name"""
         for cluster in self.level.sites:
-            kinds = list(self.level.mix) + EXTRAS.get((self.name, cluster), [])
+            share = self.level.shares[cluster]
+            kinds = [(kind, cell, max(1, math.ceil(count * share))) for kind, cell, count in self.level.mix]
+            kinds += EXTRAS.get((self.name, cluster), [])
             low = sum(count * self.low_inputs(cell) for _, cell, count in kinds)
             high = sum(count * self.high_inputs(cell) for _, cell, count in kinds)
             kinds.append(("tie", self.level.plan["tie_low"], math.ceil(low / self.tie_loads)))

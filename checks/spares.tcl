@@ -112,8 +112,8 @@ record plan tie_loads $::spare_tie_loads
 record plan reach $::spare_reach
 record plan spread $::spare_spread
 foreach site [spare_sites $level] {
-  lassign $site name x y
-  record site $name [format %.3f $x] [format %.3f $y]
+  lassign $site name x y share
+  record site $name [format %.3f $x] [format %.3f $y] $share
 }
 
 # Input pins of every cell of the kit, for the number of tied inputs that a mix needs

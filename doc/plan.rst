@@ -641,9 +641,10 @@ A fix that needs more uses a spare buffer as a repeater.
      - 3
      - the gap's centre, y = 28, 84 and 140
    * - top, south channel
-     - 3
-     - x = 120, 210 and 300, the channel's centre: the stall and parameter stages of tiles 0 to 7
+     - 6, of half the mix
+     - evenly from the west edge of tile 0 to the mid-array gap, 79 um apart, on the channel's centre: the stall and parameter stages of tiles 0 to 7
 
+The channel's few registers land anywhere under tiles 0 to 7 once placement has timed them, so its clusters cover the whole channel with half the mix each.
 In the tile the clusters stand 8 um inside the west and east edges, clear of the two columns of feedthrough repeaters at about 16 and 38 um, because the feedthroughs have the tile's smallest setup margin.
 Spare flops of the tile are clocked by the tile-wide gate, like almost every flop of the tile, so they count toward the gated-flop share and draw no clock power while the tile is idle.
 At the top they are on ``clk``, or on ``cfg_clk`` for three of the register port's six, and do not count toward the share.

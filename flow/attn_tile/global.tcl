@@ -16,8 +16,8 @@ set tile_clock [[[$block findInst u_gate_tile.u_icg] findITerm GCLK] getNet]
 set enable [[$block findBTerm scan_en] getNet]
 set spares {}
 foreach site [spare_sites attn_tile] {
-  lassign $site name x y
-  lappend spares {*}[spare_cluster $name $x $y [list $tile_clock] $enable]
+  lassign $site name x y share
+  lappend spares {*}[spare_cluster $name $x $y $share [list $tile_clock] $enable]
 }
 
 # SCAN CHAINS

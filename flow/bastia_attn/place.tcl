@@ -39,12 +39,12 @@ set cfg_net [[$block findBTerm cfg_clk] getNet]
 set enable [[$block findBTerm scan_en] getNet]
 set spares {}
 foreach site [spare_sites bastia_attn] {
-  lassign $site name x y
+  lassign $site name x y share
   if {$name eq "port"} {
     set extras {asrff DFFASRHQNx1_ASAP7_75t_R asrff DFFASRHQNx1_ASAP7_75t_R}
-    lappend spares {*}[spare_cluster $name $x $y [list $clk_net $cfg_net] $enable $extras]
+    lappend spares {*}[spare_cluster $name $x $y $share [list $clk_net $cfg_net] $enable $extras]
   } else {
-    lappend spares {*}[spare_cluster $name $x $y [list $clk_net] $enable]
+    lappend spares {*}[spare_cluster $name $x $y $share [list $clk_net] $enable]
   }
 }
 

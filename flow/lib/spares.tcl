@@ -24,13 +24,15 @@ set ::spare_reach 50.0
 set ::spare_spread 10.0
 
 # SITES
-# cluster, centre x and y (um from the die's south-west corner); at the top the mid-array and channel clusters
-# stand at the gap's and the channel's centres, which the flow finds from the floorplan
+# cluster, centre x and y (um from the die's south-west corner) and its share of the mix. At the top the
+# mid-array and channel clusters stand at the gap's and the channel's centres, which the flow finds from the
+# floorplan. The channel's registers land anywhere under tiles 0 to 7 once placement has timed them, so six
+# clusters of half the mix cover the whole channel from the top logic region to the mid-array gap.
 proc spare_sites {level} {
   if {$level eq "attn_tile"} {
     set sites {}
     foreach x {8 49} column {w e} {
-      foreach y {20 60 100 140} row {0 1 2 3} { lappend sites [list $column$row $x $y] }
+      foreach y {20 60 100 140} row {0 1 2 3} { lappend sites [list $column$row $x $y 1.0] }
     }
     return $sites
   }
@@ -38,11 +40,21 @@ proc spare_sites {level} {
   set mid [lindex [[$block findRegion mid_stage] getBoundaries] 0]
   set mid_x [expr {([microns [$mid xMin]] + [microns [$mid xMax]]) / 2}]
   set tiles [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+  set tiles_west [microns [tcl::mathfunc::min {*}[lmap box $tiles { $box xMin }]]]
   set channel_y [expr {([microns [[$block getCoreArea] yMin]] + [microns [tcl::mathfunc::min {*}[lmap box $tiles { $box yMin }]]]) / 2}]
-  return [list \
-    {egress_west 14 28} {egress_east 41 28} {sequencer 14 84} {packer 41 84} {port 14 140} {ingress 41 140} \
-    [list mid_south $mid_x 28] [list mid_centre $mid_x 84] [list mid_north $mid_x 140] \
-    [list channel_west 120 $channel_y] [list channel_centre 210 $channel_y] [list channel_east 300 $channel_y]]
+  set sites [list \
+    {egress_west 14 28 1.0} {egress_east 41 28 1.0} {sequencer 14 84 1.0} {packer 41 84 1.0} {port 14 140 1.0} \
+    {ingress 41 140 1.0} [list mid_south $mid_x 28 1.0] [list mid_centre $mid_x 84 1.0] [list mid_north $mid_x 140 1.0]]
+  set pitch [expr {($mid_x - $tiles_west) / 6}]
+  foreach index {0 1 2 3 4 5} {
+    lappend sites [list channel_$index [format %.3f [expr {$tiles_west + ($index + 0.5) * $pitch}]] $channel_y 0.5]
+  }
+  return $sites
+}
+
+# Number of cells of one kind in a cluster with the given share of the mix
+proc spare_count {count share} {
+  expr {max(1, int(ceil($count * $share)))}
 }
 
 # CLUSTERS
@@ -50,12 +62,12 @@ proc spare_sites {level} {
 # clock gate's test enable on the given net, every other input on a tie. The scan inputs are left to the
 # stitching. Extras are pairs of a kind and a cell, each on a clock of its own from the list, such as the
 # asynchronous flops at the top. Returns the new instances.
-proc spare_cluster {name x y clocks enable {extras {}}} {
+proc spare_cluster {name x y share clocks enable {extras {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set made {}
   foreach {kind master count} $::spare_mix {
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index 0} {$index < [spare_count $count $share]} {incr index} {
       lappend made [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_$index]
     }
   }
