@@ -24,6 +24,31 @@ detailed_placement
 foreach inst $placed { $inst setPlacementStatus PLACED }
 check_placement
 
+# SCAN ENABLE TREE
+# The sign-off's extraction read one branch of this tree 23 ps over the 320 ps slew limit where the router's
+# own read it inside. Every buffer and inverter of the tree takes its SLVT twin, which has the same layout, so
+# no wire changes.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set swapped 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(R|L|SL)$} $master -> kind flavour]} continue
+    if {$flavour ne "SL"} {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_(R|L)$} $master _SL]]
+      incr swapped
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+    }
+  }
+}
+puts "eco: $swapped cells of the scan enable tree take SLVT"
+
 # REROUTE
 # The shared net loses its wires, which still reach the other pins, and it is routed again with the new nets.
 set_routing_layers -signal M2-M6 -clock M4-M6
