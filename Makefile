@@ -109,6 +109,7 @@ include checks/extraction.mk
 include flow/handoff.mk
 include checks/views.mk
 include checks/spares.mk
+include flow/rehearsal.mk
 .PHONY: ci layout-messages-tile layout-messages-top check-floorplan-tile check-floorplan-top
 
 CHECKS := $(BUILD)/ci_checks
