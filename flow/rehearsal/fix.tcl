@@ -1,14 +1,25 @@
 # Connections that a fix in spares changes, and the nets that lose their wires for it
 set ::touched {}
 
+# Spares and their ties are dont_touch, which odb holds against any change of pin, so the mark is lifted for the
+# change and set again after it.
 proc rewire {iterm net} {
+  set inst [$iterm getInst]
   set old [$iterm getNet]
+  set marked {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
   if {$old ne "NULL"} {
     $iterm disconnect
     lappend ::touched $old
   }
   $iterm connect $net
   lappend ::touched $net
+  foreach object $marked { $object setDoNotTouch 1 }
 }
 
 # A new register in a cluster's spares: a spare flop that takes the NAND of the two registers of the design
@@ -64,7 +75,7 @@ proc rehearse_revision {bit} {
   set target [dict get $nets $other]
   if {$target eq "NULL"} {
     set target [odb::dbNet_create $block rehearsal_revision_$bit]
-    [dict get $outputs $other] connect $target
+    rewire [dict get $outputs $other] $target
   }
   foreach iterm [[dict get $nets $read] getITerms] {
     if {[$iterm isInputSignal]} { rewire $iterm $target }
