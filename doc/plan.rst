@@ -659,7 +659,7 @@ The spare clock gate has its test enable on ``scan_en``, so that flops it gates 
 Other inputs are tied low, and outputs are left open.
 
 The outline stays as frozen: the tile's width is derived from the design's cells before spares are added, and spares only raise the utilization.
-The spares add 448 cells of 53 um2 to each tile (1.2% of its cells, 0.6 points of utilization) and 706 cells of about 85 um2 to the top (2.0% of its own cells).
+The spares add 448 cells of 53.4 um2 to each tile (1.2% of its cells, 0.6 points of utilization) and 705 cells of 84.4 um2 to the top (2.0% of its own cells), and the revision 32 ties of 1.4 um2.
 Their measured cost in leakage and in the shares is kept in ``runs/``.
 
 Revision

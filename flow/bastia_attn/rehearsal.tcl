@@ -1,10 +1,11 @@
 source flow/bastia_attn/setup.tcl
+source flow/bastia_attn/scenes.tcl
 source flow/rehearsal/fix.tcl
 set out $::env(REHEARSAL)
 file mkdir $out
 read_db $build/finish.odb
 set ::clock_tree_built 1
-read_scenes $sdc
+read_top_scenes $sdc
 
 # FIX IN SPARES
 # On a copy of the final top: a new register in the packer's cluster, and revision 3 in place of 2 by bit 0.
