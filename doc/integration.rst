@@ -5,7 +5,7 @@ Integration notes
 ``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t12), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off by one whole ``make signoff`` in run t12, which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
+Both levels are signed off by whole ``make signoff`` runs, first t12 and last t16 (release 1.1 base layers with spare cells), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
 Every figure below names the run that made it.
 
 Placement
@@ -414,7 +414,7 @@ Scan
 ====
 
 ``scan_en`` and ``test_mode`` held at 1 select shift, and both are 0 in functional mode.
-The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the placed netlists, c1, and of the final netlists, t12):
+The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the final netlists, t16, with the spare flops on the chains):
 
 .. list-table::
    :header-rows: 1
@@ -425,24 +425,32 @@ The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the plac
      - path
    * - 0 to 15
      - ``clk``
-     - 5,104, and 5,120 for chains 7 and 15
+     - 5,152, and 5,168 for chains 7 and 15
      - through tiles 0 to 15, back along the south channel
    * - 16 to 18
      - ``clk``
-     - 3,047, 3,048, 3,048
+     - 3,064, 3,065, 3,065
      - the top's own ``clk`` flops
    * - 19
      - ``clk``
-     - 1,050
+     - 1,068
      - the mid-array stage
    * - 20
      - ``cfg_clk``
-     - 68
+     - 71
      - the register port
 
 Every scan flop has only an inverted output.
-Chain 16 shifts its data inverted and the others unchanged, as the scan shift of the netlists found (c1).
+Chains 17, 18 and 20 shift their data inverted and the others unchanged, as the scan shift of the final netlists found (t16).
 ``scan_out`` carries no data in functional mode and is timed in shift only.
+
+Revision and spare cells
+========================
+
+From release 1.1 the macro carries spare cells for a fix in metal alone: 8 clusters of 448 cells in each tile and 15 clusters of 705 cells at the top (plan, Spare cells and revision).
+Their scan flops are on the chains above and shift with them.
+``ID`` reads 0x4154_0002 in release 1.1 and 0x4154_0001 in release 1.0, and every later change of metal alone gives the next ``REVISION``.
+Such a change leaves the pins, the outline and the base layers as they are, and brings a new GDS, netlist, SPEF and timing views (rehearsal e1).
 
 Views
 =====

@@ -174,6 +174,17 @@ Area is the standard-cell area without taps and fill.
      - 643,421 with the top's own
      - not run
      - ``t15_fast_library_arcs.rst``
+   * - t16
+     - both, routed
+     - ``make signoff`` whole from a clean checkout with the spare clusters and the revision ties (release 1.1 base layers)
+     - +4.3 (tile), +15.0 (top, sign-off), +0.3 (flat)
+     - 0
+     - +7.1 (tile), +9.0 (top, sign-off), +7.7 (flat), FF
+     - 0 after detailed route
+     - 0 (sign-off, sampled windows)
+     - 651,043 with the top's own
+     - 5,844 (tile)
+     - ``t16_spare_cells.rst``
 
 Records of runs that are not layouts:
 
@@ -196,3 +207,4 @@ Records of runs that are not layouts:
 - ``h3_tile_views_extraction.rst``: the tile's slow view written again from the sign-off's extraction and compared with the top's view (feedthroughs about 2 ps slower a tile), and flat timing of both levels on the sign-off's extraction, +16.8 ps setup and +8.2 ps hold;
 - ``m3_gate_rules.rst``: the clock gate idle, load and PE rules at every gate cell, run as each level's extra testbench in the sign-off; every tile mutant caught, top survivor 93 only;
 - ``i2_register_cases.rst``: a ``MARGIN`` or ``SHIFT`` write in flight at a first predict beat and ``rst_n`` inside a register access, each reached four times in every run of its test, for 1,431 more cycles.
+- ``e1_rehearsal.rst``: a fix in spares rehearsed as a change of metal alone on copies of the final tile and top of t16, the top also changing one revision bit; SIGNOFF PARTIAL with frozen, routing and slack passing at both levels.

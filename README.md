@@ -6,29 +6,31 @@ It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which place
 
 ![Routed top level: the top logic at the west end, tiles 0 to 7, the mid-array stage, tiles 8 to 15](doc/images/bastia_attn_routed.png)
 
-The picture is the routed top of run t12, whose layout t14 repeats (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
+The picture is the routed top of run t16 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
 
-**Status: signed off.** `make signoff` ran whole from a clean checkout of commit 1ce2ab1 with an empty build folder (run t14, 1 h 28 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals, and every project check passed on the final databases. `signoff/pending` is empty.
-**Release 1.0** is commit 0e7125c: on the build of t12, `signoff run --release` passed at both levels, with nothing open and every main figure within its record (`runs/r2_release.rst`).
-Every figure below comes from run t14 on commit 1ce2ab1, unless the table names another run. Its layouts are those of t12 (commit 0e7125c), DEF for DEF, since only the testbench and its checks changed in between; release 1.0 was not run again on them.
+**Status: signed off.** `make signoff` ran whole from a clean checkout of commit cf9fdab with an empty build folder (run t16, 1 h 55 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals, and every project check passed on the final databases. `signoff/pending` is empty.
+This build holds the base layers of release 1.1: spare cell clusters at both levels and the revision field of `ID` on tie cells (`ID` = 0x4154_0002), with a fix in spares rehearsed at both levels as a change of metal alone (run e1).
+**Release 1.0** is commit 0e7125c: on the build of t12, `signoff run --release` passed at both levels (`runs/r2_release.rst`). **Release 1.1 has not been made**: no release run was made on t16.
+Every figure below comes from run t16 on commit cf9fdab, unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.125 GHz at SS with 5% OCV, setup | tile +2.1 ps (sign-off, extracted); top +17.5 ps (sign-off, tiles by their views); flat across both routed levels +11.1 ps | t14 |
-| hold at FF | tile +7.7 ps (sign-off); top +8.4 ps (sign-off); flat across both routed levels +8.4 ps | t14 |
-| scan shift at 100 MHz | setup +1,922 ps (tile), +342.8 ps (top); flat +324.3 ps; shift of all 21 chains simulated on the routed netlists | t14 |
+| core clock 1.125 GHz at SS with 5% OCV, setup | tile +4.3 ps (sign-off, extracted); top +15.0 ps (sign-off, tiles by their views); flat across both routed levels +0.3 ps | t16 |
+| hold at FF | tile +7.1 ps (sign-off); top +9.0 ps (sign-off); flat across both routed levels +7.7 ps | t16 |
+| scan shift at 100 MHz | setup +1,923 ps (tile), +271.1 ps (top); flat +253.4 ps; shift of all 21 chains simulated on the routed netlists | t16 |
 | one-pass block at most 240 cycles | 224 cycles | testbench `onepass` |
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
-| size about 465,000 placed cells, 24 to 32 rows accepted | 643,421 placed at 32 rows (16 x 37,971 + 35,885 of the top's own), 545,044 as the sign-off counts both levels; 32 rows kept for the throughput limits | s1, t14 |
-| outline about 6:1, fixed at RTL freeze; channels at most 10 um | 1,016.064 x 167.860 um (170,556.5 um2 against the goal of 170,557), 6.05 to 1; tile 9,222.5 um2 against 9,223; widest channel 9.936 um | t14, `rtl_freeze.rst` |
-| idle power at most 15% of sustained | 2.3% (whole macro at TT: 6.5 mW against 277.5 mW) | t14 (method p3) |
-| half-load power at most 60% of sustained | 57.1% (whole macro at TT: 158.4 mW) | t14 (method p3) |
-| at least 90% of flops behind clock gates | 99.8% of 91,961 | t14 |
-| SLVT at most 35% of cells | 11.2% of 643,421 | t14 |
-| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.29% / 0.37%; top 1.12% / 1.56% (VDD / VSS, sign-off); 1.41% / 1.93% together | t14 |
-| DRC, LVS | clean at both levels (DRC on the windows that the sign-off samples, LVS to the cells' pins) | t14 |
-| lines and branches covered at least 90%; mutants | 100% and 100% at both levels; mutants caught with the clock gate rules: tile 100% and 100% of control, top 100% and 95%; by the design's own testbench alone, which binds at a release: tile 100% and 85%, top 96.7% and 80% | t14 (m3) |
-| hand-off views agree with the sign-off | all 3,254 port figures of the Liberty within 5 ps of the top's sign-off; pins, layers and arcs as the interface gives them | t14 (method h1, h2) |
+| size about 465,000 placed cells, 24 to 32 rows accepted | 651,043 placed at 32 rows (16 x 38,310 + 38,083 of the top's own), spares included; 32 rows kept for the throughput limits | s1, t16 |
+| outline about 6:1, fixed at RTL freeze; channels at most 10 um | 1,016.064 x 167.860 um (170,556.5 um2 against the goal of 170,557), 6.05 to 1; tile 9,222.5 um2 against 9,223; widest channel 9.936 um | t16, `rtl_freeze.rst` |
+| idle power at most 15% of sustained | 2.3% (whole macro at TT: 6.4 mW against 277.8 mW) | t16 (method p3) |
+| half-load power at most 60% of sustained | 57.1% (whole macro at TT: 158.6 mW) | t16 (method p3) |
+| at least 90% of flops behind clock gates | 99.7% of 92,803 | t16 |
+| SLVT at most 35% of cells | 11.0% of 651,043 | t16 |
+| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.30% / 0.31%; top 1.12% / 1.35% (VDD / VSS, sign-off); 1.42% / 1.67% together | t16 |
+| DRC, LVS | clean at both levels (DRC on the windows that the sign-off samples, LVS to the cells' pins) | t16 |
+| lines and branches covered at least 90%; mutants | 100% and 100% at both levels; mutants caught with the clock gate rules: tile 100% and 100% of control, top 100% and 95%; by the design's own testbench alone, which binds at a release: tile 100% and 85%, top 96.7% and 80% | t16 (m3) |
+| hand-off views agree with the sign-off | all 3,254 port figures of the Liberty within 5 ps of the top's sign-off; pins, layers and arcs as the interface gives them | t16 (method h1, h2) |
+| spares within 50 um of every register (plan) | worst register 40.6 um (tile) and 41.0 um (top) from its cluster; 448 spares in each tile, 705 at the top | t16 |
 
 ## Using it
 
@@ -41,11 +43,11 @@ These are the layout messages (unconstrained endpoints, unmatched constraints, i
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
 The testbench runs of the sign-off include a second testbench with the clock gate and register load rules bound in (`tb/attn_gating_checks.sv`), and CI also runs those rules on the RTL itself (`make check-gating`). It took 12 to 21 minutes on 15 shared cores in earlier clean runs.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires, the IR drop of both levels added per rail, and the read-back of the hand-off views against the top's sign-off.
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires, the IR drop of both levels added per rail, the spare cells against the plan (`make check-spares`), and the read-back of the hand-off views against the top's sign-off.
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
-In run t14 it took 1 h 28 min on 15 cores and at most 9.4 GB in one process; the top's sign-off took 53 minutes on 12 jobs, most of it DRC.
+In run t16 it took 1 h 55 min on 15 cores, with a CI run beside it, and at most 9.8 GB in one process; the top's sign-off took 69 minutes on 12 jobs, most of it DRC.
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), and the negative tests `make check-views-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks` and `make report-tile-views-extraction`.
+Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), the rehearsals of a fix in spares `make rehearsal-tile` and `make rehearsal-top` (after `make signoff`, outside it), and the negative tests `make check-views-damaged`, `make check-spares-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks` and `make report-tile-views-extraction`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -77,21 +79,27 @@ Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst` with every register's access and reset, both streams' cycle rules and every case where requests meet), the design review with its fixes (`doc/design_review.rst`), the bit-exact reference model and its cases.
 - The whole RTL at full size (16 tiles of 2 x 16 PEs, `ARRAY_ROWS` = 32) and the self-checking testbench with its 11 runs, passing at both levels with both throughput limits met. RTL freeze (`runs/rtl_freeze.rst`).
 - Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases.
-- One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12 on commit 0e7125c, and again t13 and t14 on the commits of the testbench changes).
+- One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12 on commit 0e7125c, again t13 and t14 on the commits of the testbench changes, and t16 with the spare cells).
 - The power of the whole routed macro, the top and all 16 tiles each with its own activity, at TT, checked against both ratios in `make signoff` (p3, t12, t14).
 - The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12); the abstract was written again from the build of t12 with commit bebfb0b's script, which leaves M9 to the supply pins, and everything else came out byte for byte the same; the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
 - Testbench run time cut by 18% in instructions with the same port traces (b2); the tile's clock latency spread explained (c3).
 - Two cases of the interface's requests that meet, reached in every sign-off run (i2): a `MARGIN` or `SHIFT` write in flight at a block's first predict beat, with either value accepted and the block held to one, and `rst_n` inside a register access, with exactly one `csr_ack` and the register outcomes that the interface allows, for both registers.
 - The plan's clock gating as three rules judged at every gate cell in every testbench run (m2, m3): no tile gate passes an edge once the array has been idle for 8 cycles; no gate over data registers loads more often than the ports have given it beats or blocks; and a PE that serves no key in a pass keeps its five gates closed and its multiplier inputs unchanged. They run in the sign-off as each level's extra testbench, so they count for its mutants: the tile now catches 30 of 30 and 20 of 20, the top 30 of 30 and 19 of 20. Each rule was seen to fail on a copy of the RTL with its fault built in (`make check-gating-faults`, ten patches).
-- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`).
+- Spare cells for a fix in metal alone (plan, Spare cells and revision; design review E1 to E5): 8 clusters of 56 cells in each tile and 15 clusters at the top, placed after the outline's derivation, tied, fixed in place, kept from repair, and with their scan flops on the chains; the revision field of `ID` on a pair of tie cells per bit, read by the testbench as 0x4154_0002. `make check-spares` checks both final databases against the plan and was seen to fail on a damaged copy and on the first build's channel clusters (t16).
+- A fix in spares rehearsed on copies of the final tile and top as a change of metal alone, the top also changing one revision bit: SIGNOFF PARTIAL with `frozen`, `routing` and `slack` passing at both levels, 6 and 8 nets routed again, no cell added or moved (e1).
+- The fast library's default XOR and XNOR timing groups, which a session with both corners drops at FF: flat timing now times one corner a session as the sign-off does, and fails on that warning (t15).
+- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`, `t15`, `t16`).
 
 Open:
 
+- Release 1.1: the base layers with spares and the revision ties are signed off (t16) and the rehearsal passed (e1), but `signoff run --release` has not been run on them, so release 1.0 (commit 0e7125c) is still the latest release. The tile's rehearsal and the top's revision change were judged in two databases, not in one top that holds the rehearsed tile, and no fix in the spare clock gate or the asynchronous spare flops was rehearsed.
+- With the spares in, the top holds 1,726 more hold buffers than in t14, all in the top logic region, and flat setup across both levels fell from +11.1 to +0.3 ps on the top's path into `u_ingress.op_ready`; neither cause has been traced (t16).
+- The layout stages time the fast corner beside the slow one in one session, so their hold repair does not see the fast library's default XOR and XNOR groups; the sign-off and the flat timing time each corner alone. The macro power script reads the corners together too and prints the same warning, which changes none of its figures (t15).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t14).
+- The tile's feedthrough setup margin is +4.3 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t16).
 - The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
 - Mutants: one survivor at the top, 93, which sends the abort beat after a core reset about 7 cycles early, inside the restart time that the interface leaves open (m1, m3). A release counts only the design's own testbench, where the gate rules cannot be bound, so there the survivors of m1 stay: tile 92, 98, 99 and top 29, 93, 94, 97, 98. The PE rule does not run in the top's mutation runs, where the tiles are flattened away with their ports, and the load rule bounds the number of loads but not their cycles; the tile-wide gates and 202 gates of the top are under no load rule (m3).
 - The testbench's 11 runs take about 24 s at a load average of 20 to 22 (b2), against its 40 s limit; at the heaviest load seen they would take about 32 s. In the sign-off's mutation runs at a load average of about 15, the 11 runs took 19.6 s (tile) and 27.8 s (whole macro flattened), and 24.9 s and 31.4 s with the gate rules (m3).
 - The late-synchronizer variants of the register port's timing, which a simulation without delays cannot produce (`runs/i1_register_port.rst`). The two other cases of the interface that the testbench did not reach are now reached in every run (i2).
 - The tile's timing views, by which the top's sign-off times the tiles, and its hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, each feedthrough is about 2 ps faster in the views and the lane outputs a few ps slower, about 14 ps on the longest bus span (h3); flat timing of both levels on the sign-off's extraction passes with +16.8 ps setup and +8.2 ps hold (h3, build of t12), against +11.1 and +8.4 on the router's. The difference is reported (`make report-tile-views-extraction`), not judged. The top's hand-off parasitics are extracted as the sign-off extracts them (h2).
-- The array has 643,421 placed cells against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
+- The array has 651,043 placed cells, spares included, against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
