@@ -447,10 +447,34 @@ Chains 17, 18 and 20 shift their data inverted and the others unchanged, as the 
 Revision and spare cells
 ========================
 
-From release 1.1 the macro carries spare cells for a fix in metal alone: 8 clusters of 448 cells in each tile and 15 clusters of 705 cells at the top (plan, Spare cells and revision).
-Their scan flops are on the chains above and shift with them.
-``ID`` reads 0x4154_0002 in release 1.1 and 0x4154_0001 in release 1.0, and every later change of metal alone gives the next ``REVISION``.
-Such a change leaves the pins, the outline and the base layers as they are, and brings a new GDS, netlist, SPEF and timing views (rehearsal e1).
+From release 1.1 the macro carries spare cells for a fix in metal alone: 8 clusters of 56 cells in each tile (448 a tile) and 15 clusters at the top (705 cells), placed over every part of the logic so that no register is more than 50 um from a cluster (plan, Spare cells and revision; measured 40.6 um in the tile and 41.0 um at the top, t16).
+They are fixed in place and kept from repair, their inputs are on tie cells and their outputs are open.
+Their scan flops are on the chains above and shift with them, so the chain lengths include them.
+
+A fix in metal alone keeps the base layers: every cell, tie, tap and filler in its place, with its own layout up to and including its M1 shapes.
+It may change only the signal wires and the vias above the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - may change
+     - stays
+   * - ``attn_tile``
+     - signal wires on M2 to M6 and vias V1 to V5
+     - the cells, the M1 and M2 rails, the M5 and M6 straps, the pins
+   * - ``bastia_attn`` (the top's own logic and channels)
+     - signal wires on M2 to M7 and vias V1 to V6
+     - the cells and the tiles' places, the rails, the M5 to M7 straps, the M8 and M9 mesh, the pins
+
+Such a change leaves the abstract ``bastia_attn.lef`` as it is: its pins are the signal pins on the edges and the M9 straps, which the change does not touch, and its obstructions cover the whole outline from M1 to M8 whatever the wires under them are.
+The same holds for a tile inside the macro, whose rehearsed abstract equalled the signed-off one byte for byte (e2), so the top's layout does not change for a fix inside a tile.
+The integrating level therefore keeps its placement and routing of the macro, and takes a new GDS, netlists, SPEF and timing views.
+
+The revision is read at the register port: a read of ``ID`` at address 0x0000 returns ``{0x4154, REVISION}`` (Bastia-ATTN interface, Registers).
+``ID`` reads 0x4154_0002 in release 1.1 and 0x4154_0001 in release 1.0, and every later change of metal alone, in a tile or at the top, gives the next ``REVISION``.
+Each bit of ``REVISION`` reads one of two tie cells that stand side by side at the top's register core (``u_csr_core.u_revision.g_bit[i].u_high`` and ``u_low``), so that a new revision is a change of one short wire per changed bit, made with the fix.
+The rehearsal moved bit 0 to its high tie, which would read 0x4154_0003 (e1, e2).
 
 Views
 =====
@@ -489,7 +513,7 @@ Open
 ====
 
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +2.1 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t12).
+- The tile's feedthrough setup margin is +4.3 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t16).
 - The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
 - The tile's timing views, which the top's sign-off uses, and the tile's hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, the views make each feedthrough about 2 ps faster and the lane outputs a few ps slower (h3); flat timing of both levels on the sign-off's extraction passes with +16.8 ps setup and +8.2 ps hold. At the top the same comparison found 15 to 25% less wire delay on the clock trunk (h2), which is why the top's hand-off parasitics are extracted as the sign-off extracts them.
 - Mutants: with the clock gate and register load rules in the sign-off's extra testbench, every tile mutant is caught and one top mutant survives, which changes only a restart time that the interface leaves open (m1, m3). At a release only the design's own testbench counts, and there the survivors of m1 stay: five at the top and three at the tile.
