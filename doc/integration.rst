@@ -2,7 +2,7 @@
 Integration notes
 ==================
 
-``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t12), to be placed between the activation buffer to the north and the vector unit to the south.
+``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t16), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
 Both levels are signed off by whole ``make signoff`` runs, first t12 and last t16 (release 1.1 base layers with spare cells), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
@@ -80,7 +80,7 @@ Clocks and resets
 The two clocks are asynchronous to each other.
 They meet only in the register port's handshake, which the macro synchronizes itself, so the integrating level needs no timing between them.
 Each clock has its own tree inside the macro.
-At SS the tree brings ``clk`` to the port registers in 582 ps and ``cfg_clk`` in 118 ps on average, with 16 ps of skew among the port registers (sign-off, t12).
+At SS the tree brings ``clk`` to the port registers in 586 ps and ``cfg_clk`` in 117 ps on average, and no port register lies more than 9 ps from that mean in either mode (sign-off, t16).
 The Liberty views give each clock pin's insertion delay as clock tree path arcs, for the integrating level's tree to balance against.
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain, ``rst_n`` in ``clk`` and ``cfg_rst_n`` in ``cfg_clk``:
@@ -178,7 +178,7 @@ In scan shift every port has 40% of the 10 ns period outside, on the clock of it
 The vector unit must hold five beats after it drops ``res_ready`` (Bastia-ATTN interface, Result stream).
 
 The Liberty arcs count from the macro's clock pin, so the budgets need the clock's arrival at the port registers added.
-The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run h2 read it there with the delivered parasitics:
+The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run t16 read it there with the delivered parasitics (method in h2):
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +190,17 @@ The hand-off constraints hold that arrival as a reference pin in the delivered n
      - FF, early
      - FF, late
    * - ``clk``
-     - ``u_packer.g_pair[8].u_pair.assignment[19]$_DFF_P_/CLK``
-     - 550.2 ps
-     - 633.2 ps
-     - 367.1 ps
-     - 419.1 ps
+     - ``u_egress.deskew_second[116]$_DFF_P_/CLK``
+     - 544.4 ps
+     - 627.9 ps
+     - 373.7 ps
+     - 427.4 ps
    * - ``cfg_clk``
-     - ``u_csr_cfg.csr_rdata[11]$_DFF_P_/CLK``
-     - 106.5 ps
-     - 129.2 ps
-     - 68.5 ps
-     - 81.1 ps
+     - ``u_csr_cfg.request_data[11]$_DFF_P_/CLK``
+     - 105.8 ps
+     - 128.4 ps
+     - 66.7 ps
+     - 79.2 ps
 
 Inputs and outputs take the same arrival, the late one at SS for setup and the early one at FF for hold:
 
@@ -210,13 +210,13 @@ Inputs and outputs take the same arrival, the late one at SS for setup and the e
 This is how the sign-off times the reference pin (run h2).
 Its clock path is taken on the same side of the derate as the path under check, whether it launches or captures, and no common clock path is credited.
 For an output, the sign-off thus assumes an outside register whose clock arrives as late as the port registers' at setup and as early at hold.
-The difference between the two arrivals (83 ps at SS and 52 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
+The difference between the two arrivals (83 ps at SS and 54 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``, t16) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
 
 Read-back against the sign-off
 ==============================
 
 ``make check-views`` checks the views against the interface and these notes, and times one instance of the macro from its LEF and Liberty with the derates and budgets above.
-In run t12 it read the views that ``make handoff`` wrote from the final layout, with the top's parasitics extracted as the sign-off extracts them, and held every port's slack against that run's sign-off of the top.
+In run t16 it read the views that ``make handoff`` wrote from the final layout, with the top's parasitics extracted as the sign-off extracts them, and held every port's slack against that run's sign-off of the top.
 The pins, edges, layers, arcs, derates, budgets and obstructions all agree, every port meets setup at SS and hold at FF, and all 3,254 port figures lie within the check's 5 ps of the sign-off's:
 
 .. list-table::
@@ -230,63 +230,63 @@ The pins, edges, layers, arcs, derates, budgets and obstructions all agree, ever
      - Liberty less delivered netlist
    * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
      - setup, SS
-     - +50.2 ps
-     - +48.3 ps
-     - +0.4 to +2.1 ps
-     - -1.3 to +0.1 ps
+     - +15.1 ps
+     - +15.7 ps
+     - -1.9 to -0.4 ps
+     - -1.2 to +0.1 ps
    * - stream inputs
      - hold, FF
-     - +22.5 ps
-     - +22.7 ps
-     - -0.2 to +0.8 ps
+     - +25.7 ps
+     - +24.9 ps
+     - +0.2 to +1.7 ps
      - -0.1 to +0.9 ps
    * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
      - setup, SS
-     - +213.3 ps
-     - +215.6 ps
-     - -3.0 to -1.5 ps
-     - -0.9 to +0.5 ps
+     - +188.1 ps
+     - +187.8 ps
+     - -0.3 to +1.1 ps
+     - -0.9 to +0.4 ps
    * - stream outputs
      - hold, FF
-     - +53.2 ps
-     - +53.2 ps
-     - -0.4 to +0.1 ps
-     - -0.5 to -0.1 ps
+     - +49.8 ps
+     - +51.1 ps
+     - -1.3 to -0.8 ps
+     - -0.6 to -0.1 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - setup, SS
-     - +1,543.0 ps
-     - +1,542.9 ps
-     - +0.2 ps
+     - +1,546.6 ps
+     - +1,546.5 ps
+     - +0.1 ps
      - +0.1 ps
    * - register port inputs
      - hold, FF
-     - +9.1 ps
-     - +10.1 ps
-     - -0.9 ps
+     - +11.5 ps
+     - +12.2 ps
+     - -0.7 ps
      - -0.1 ps
    * - register port outputs (``csr_ack``, ``csr_rdata``)
      - setup, SS
-     - +1,498.9 ps
-     - +1,499.4 ps
+     - +1,489.0 ps
+     - +1,489.5 ps
      - -0.5 to -0.2 ps
      - -0.5 to -0.2 ps
    * - register port outputs
      - hold, FF
-     - +55.3 ps
-     - +54.4 ps
-     - +0.8 to +0.9 ps
-     - +0.1 ps
+     - +56.1 ps
+     - +55.4 ps
+     - +0.6 to +0.7 ps
+     - 0.0 to +0.1 ps
    * - chain inputs (``scan_in``)
      - setup, SS
-     - +119.7 ps
-     - +117.6 ps
-     - +0.2 to +2.2 ps
+     - +114.2 ps
+     - +114.7 ps
+     - -0.6 to +0.1 ps
      - +0.1 ps
    * - chain inputs
      - hold, FF
      - +16.8 ps
-     - +16.9 ps
-     - -0.9 to -0.1 ps
+     - +16.1 ps
+     - -0.7 to +0.7 ps
      - -0.1 ps
 
 The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
@@ -304,7 +304,7 @@ Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 5
 Each strap must be fed from a bump above it, as the sign-off assumed.
 
 The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
-The sign-off of t12 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
+The sign-off of t16 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
 
 .. list-table::
    :header-rows: 1
@@ -314,21 +314,21 @@ The sign-off of t12 judged the top from feed points on M9 under each bump of a 5
      - top (limit 2%)
      - together (limit 3%)
    * - ``VDD``
-     - 0.29%
+     - 0.30%
      - 1.12%
-     - 1.41%
+     - 1.42%
    * - ``VSS``
-     - 0.37%
-     - 1.56%
-     - 1.93%
+     - 0.31%
+     - 1.35%
+     - 1.67%
 
 The drop in the chip's own grid down to the bumps is not in these figures.
 
 Power
 =====
 
-The macro draws 278 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 158 mW at half load and 6.5 mW idle.
-These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks, as ``make power-macro`` measured them in run t12 (method in p3).
+The macro draws 278 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 159 mW at half load and 6.4 mW idle.
+These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks, as ``make power-macro`` measured them in run t16 (method in p3).
 Activity comes from the testbench itself running on the final netlists of both levels, in the steady-state window of each run, and every netlist run gave the same outputs as the RTL at every clock edge.
 
 .. list-table:: Power of the macro at TT (mW)
@@ -342,27 +342,27 @@ Activity comes from the testbench itself running on the final netlists of both l
      - leakage
    * - sustained, blocks back to back (359 cycles a block)
      - 802 to 1,441
-     - 308.5
-     - 63.0
-     - 243.2
+     - 308.8
+     - 62.1
+     - 244.4
      - 2.3
    * - sustained, one block every 400 cycles
      - 802 to 1,441, and idle
-     - 277.5
-     - 56.9
-     - 218.3
+     - 277.8
+     - 56.0
+     - 219.4
      - 2.4
    * - half load, one block every 400 cycles
      - 357 to 1,068
-     - 158.4
-     - 37.1
-     - 118.9
+     - 158.6
+     - 36.5
+     - 119.7
      - 2.4
    * - idle, clocks running after configuration
      - 242 to 597
-     - 6.5
-     - 3.0
-     - 0.3
+     - 6.4
+     - 2.8
+     - 0.4
      - 3.2
 
 The windows are in the time of the ``sustained``, ``halfload`` and ``idle`` testbench runs.
@@ -381,9 +381,9 @@ Leakage depends on temperature far more than on the run:
      - half load
      - sustained
    * - SS (0.63 V, 100 C)
-     - 22.5
-     - 16.5
-     - 15.7
+     - 22.6
+     - 16.6
+     - 15.8
    * - TT (0.7 V, 25 C)
      - 3.2
      - 2.4
@@ -495,7 +495,7 @@ Views
      - any gap in the mesh on M8, since its obstruction is bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the wires of ``bastia_attn.spef`` and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
-     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,074 um2, h1)
+     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,830 um2, t16)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
      - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
@@ -506,8 +506,10 @@ Views
      - the top's constraints by mode, as the timer holds them on the routed top
      - a meaning outside the delivered netlist, because every budget counts from a reference pin inside it
 
-The hand-off constraints name their reference pins from the SS corner alone, while the sign-off picked the register nearest the mean arrival at every corner.
-The two pins' arrivals differ by 0.7 ps at most (h2).
+The hand-off constraints name their reference pins from the SS corner alone, while the sign-off picks the register nearest the mean arrival at each corner.
+On the layout of t11 the two pins' arrivals differed by 0.7 ps at most (h2).
+In t16 the late SS arrival at the hand-off's ``clk`` pin is 0.7 ps after the sign-off's at its own pin, and the early FF arrival at the hand-off's ``cfg_clk`` pin is 0.6 ps before the sign-off's.
+The other two arrivals were not compared on t16.
 
 Open
 ====
@@ -515,6 +517,6 @@ Open
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
 - The tile's feedthrough setup margin is +4.3 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t16).
 - The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
-- The tile's timing views, which the top's sign-off uses, and the tile's hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, the views make each feedthrough about 2 ps faster and the lane outputs a few ps slower (h3); flat timing of both levels on the sign-off's extraction passes with +16.8 ps setup and +8.2 ps hold. At the top the same comparison found 15 to 25% less wire delay on the clock trunk (h2), which is why the top's hand-off parasitics are extracted as the sign-off extracts them.
+- The tile's timing views, which the top's sign-off uses, and the tile's hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, the views make each feedthrough about 2 ps faster and the lane outputs a few ps slower (h3); flat timing of both levels on the sign-off's extraction passes with +16.8 ps setup and +8.2 ps hold. At the top the same comparison found 15 to 25% less wire delay on the clock trunk (h2), which is why the top's hand-off parasitics are extracted as the sign-off extracts them. These comparisons were made on the layouts of t12 (h3) and t11 (h2) and not redone on t16, whose flat timing on the router's extraction has +0.3 ps setup and +7.7 ps hold.
 - Mutants: with the clock gate and register load rules in the sign-off's extra testbench, every tile mutant is caught and one top mutant survives, which changes only a restart time that the interface leaves open (m1, m3). At a release only the design's own testbench counts, and there the survivors of m1 stay: five at the top and three at the tile.
 - Metal fill is not drawn, and its effect on timing is not known.

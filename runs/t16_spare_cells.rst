@@ -96,6 +96,9 @@ Figures against t14
 
 Not run or not judged here: the tile's spare clusters were not placed by a rule that keeps them off timing-critical areas beyond the repeater columns; the 1,726 extra hold buffers of the top are not explained; the tile's flow times the fast corner beside the slow one, so its hold repair did not see the fast library's default XOR and XNOR groups (t15), which the sign-off times.
 
+The sign-off's reference pins are not all those of the hand-off constraints.
+Its setup report at SS gives ``u_mid.bus_out_kv[104]$_DFF_P_/CLK`` (``clk``) a late arrival of 627.2 ps, and its hold report at FF gives ``u_csr_cfg.csr_rdata[26]$_DFF_P_/CLK`` (``cfg_clk``) an early arrival of 67.3 ps, against 627.9 and 66.7 ps at the hand-off's pins in the read-back.
+
 Steps of t16
 ============
 
