@@ -29,3 +29,55 @@ rehearsal-$(4): $(REHEARSAL)/$(1)/$(1).gds $(REHEARSAL)/$(1)/$(1).toml
 endef
 $(eval $(call rehearsal,attn_tile,,,tile))
 $(eval $(call rehearsal,bastia_attn,$(TILE_BUILD)/attn_tile.gds,$(abspath $(TILE_LEF)),top))
+
+# THE TOP WITH THE REHEARSED TILE
+# One database of the macro after both fixes: the top's rehearsed layout, which also changes the revision, with the
+# rehearsed tile's layout and its views in place of the signed-off tile's. The views are written as the tile's own,
+# one corner a session. The rehearsed tile's abstract must equal the signed-off one: a change of metal alone leaves
+# the tile's pins and obstructions as they are, so the top's layout need not change for it.
+.PHONY: rehearsal-macro
+REHEARSAL_VIEWS := $(REHEARSAL)/attn_tile_views
+REHEARSAL_MACRO := $(REHEARSAL)/macro
+
+define rehearsal_view_session
+	@mkdir -p $(REHEARSAL_VIEWS)/logs
+	REHEARSAL=$(REHEARSAL) VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" $(LAYOUT) flow/rehearsal/tile_views.tcl 2>&1 \
+	  | tee $(REHEARSAL_VIEWS)/logs/$(1).log
+endef
+REHEARSAL_VIEW_INPUTS = $(REHEARSAL)/attn_tile/rehearsal.def flow/rehearsal/tile_views.tcl $(TILE_SDC)
+
+$(REHEARSAL_VIEWS)/attn_tile.lef $(REHEARSAL_VIEWS)/attn_tile_ss.lib &: $(REHEARSAL_VIEW_INPUTS)
+	$(call rehearsal_view_session,ss)
+
+$(REHEARSAL_VIEWS)/attn_tile_%.lib: $(REHEARSAL_VIEW_INPUTS)
+	$(call rehearsal_view_session,$*)
+
+$(REHEARSAL_MACRO)/abstract.txt: $(REHEARSAL_VIEWS)/attn_tile.lef $(TILE_LEF)
+	@mkdir -p $(REHEARSAL_MACRO)
+	cmp $(TILE_LEF) $(REHEARSAL_VIEWS)/attn_tile.lef > $@ 2>&1 \
+	  || { cat $@; echo "rehearsal-macro: FAIL, the rehearsed tile's abstract differs from $(TILE_LEF)"; exit 1; }
+	echo "the rehearsed tile's abstract equals $(TILE_LEF)" >> $@
+
+$(REHEARSAL_MACRO)/bastia_attn.gds: $(REHEARSAL)/bastia_attn/rehearsal.def $(REHEARSAL)/attn_tile/attn_tile.gds \
+  $(REHEARSAL_MACRO)/abstract.txt
+	@mkdir -p $(REHEARSAL_MACRO)/logs
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(REHEARSAL)/bastia_attn/rehearsal.def --tech $(KIT_LYT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(REHEARSAL_VIEWS)/attn_tile.lef) --gds $(KIT_GDS) \
+	  $(abspath $(REHEARSAL)/attn_tile/attn_tile.gds) --out $@ 2>&1 | tee $(REHEARSAL_MACRO)/logs/gds.log
+
+$(REHEARSAL_MACRO)/bastia_attn.toml: signoff/bastia_attn.toml flow/rehearsal/config.py
+	@mkdir -p $(REHEARSAL_MACRO)
+	python3 flow/rehearsal/config.py --config signoff/bastia_attn.toml --name bastia_attn-rehearsal-macro \
+	  --def $(REHEARSAL)/bastia_attn/rehearsal.def --gds $(REHEARSAL_MACRO)/bastia_attn.gds \
+	  --start $(TOP_BUILD)/finish.def \
+	  --macro-file $(TILE_LEF)=$(REHEARSAL_VIEWS)/attn_tile.lef \
+	  --macro-file $(TILE_BUILD)/attn_tile.gds=$(REHEARSAL)/attn_tile/attn_tile.gds \
+	  $(foreach corner,ss tt ff,--macro-file $(TILE_VIEWS)/attn_tile_$(corner).lib=$(REHEARSAL_VIEWS)/attn_tile_$(corner).lib) \
+	  --out $@
+
+rehearsal-macro: $(REHEARSAL_MACRO)/bastia_attn.gds $(REHEARSAL_MACRO)/bastia_attn.toml \
+  $(foreach corner,ss tt ff,$(REHEARSAL_VIEWS)/attn_tile_$(corner).lib)
+	signoff run $(REHEARSAL_MACRO)/bastia_attn.toml --only $(REHEARSAL_CHECKS) --out $(REHEARSAL_MACRO)/signoff \
+	  2>&1 | tee $(REHEARSAL_MACRO)/signoff.log
+	grep -q '^SIGNOFF PARTIAL' $(REHEARSAL_MACRO)/signoff.log \
+	  || { echo "rehearsal-macro: FAIL, the sign-off's verdict is not SIGNOFF PARTIAL"; exit 1; }

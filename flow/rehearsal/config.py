@@ -12,7 +12,11 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--start", required=True, help="the final DEF that the rehearsal starts from")
 parser.add_argument("--out", required=True)
+parser.add_argument("--macro-file", action="append", default=[], metavar="OLD=NEW",
+                    help="a file of a [[macro]] entry to replace, such as a rehearsed block's view")
 arguments = parser.parse_args()
+macro_files = dict(pair.split("=", 1) for pair in arguments.macro_file)
+macro_found = set()
 
 lines = open(arguments.config).read().splitlines()
 written = []
@@ -29,9 +33,16 @@ for line in lines:
         replaced.add(name)
     if re.match(r"\s*(name|\[frozen\])", line) and section in (None, "frozen"):
         sys.exit(f"config: {arguments.config} already sets {line.strip()}")
+    if section == "macro":
+        for old, new in macro_files.items():
+            if f'"{old}"' in line:
+                line = line.replace(f'"{old}"', f'"{new}"')
+                macro_found.add(old)
     written.append(line)
     if line.startswith("include"):
         written.append(f'name = "{arguments.name}"')
+if macro_found != set(macro_files):
+    sys.exit(f"config: no [[macro]] of {arguments.config} names {sorted(set(macro_files) - macro_found)}")
 if replaced != {"def", "gds"}:
     sys.exit(f"config: {arguments.config} has no def and gds under [files]")
 
