@@ -140,12 +140,12 @@ The plan for spare cells and a revision set in metal (release 1.1) was reviewed 
      - A fix rehearsed in spares is in neither the RTL nor the synthesized netlist, so a whole sign-off run of it fails ``rtl`` and ``equiv``, and a rehearsal inside ``make signoff`` would fail it.
      - high
      - The rehearsal is a stage of its own outside ``make signoff``, judged by ``--only frozen,routing,slack`` with its own output folder, and SIGNOFF PARTIAL is its expected verdict.
-     - not yet run: the rehearsal at the tile and at the top
+     - the rehearsals at the tile and at the top, SIGNOFF PARTIAL with ``frozen``, ``routing`` and ``slack`` passing (run e1), and the top holding the rehearsed tile (run e2)
    * - E4
      - ``ID`` is read only in the top's register core, so revision ties in a tile would need a new tile port, and a fix inside a tile would leave ``ID`` unchanged.
      - medium
      - The revision is at the top only, and every change of metal, in a tile or at the top, also changes the top's revision ties.
-     - the ``registers`` bench run reads ``ID``; not yet run: the tile rehearsal with its revision change at the top
+     - the ``registers`` bench run reads ``ID``; the top's rehearsal moves bit 0 of ``REVISION`` to its other tie (e1), and the top that holds the rehearsed tile carries that change with it (e2)
    * - E5
      - The top's tie repair rebuilds a tie beside each load and removes the original, and coverage judges a tie wrapper without a procedure on toggles, which a constant never passes.
      - medium
