@@ -145,7 +145,7 @@ The plan for spare cells and a revision set in metal (release 1.1) was reviewed 
      - ``ID`` is read only in the top's register core, so revision ties in a tile would need a new tile port, and a fix inside a tile would leave ``ID`` unchanged.
      - medium
      - The revision is at the top only, and every change of metal, in a tile or at the top, also changes the top's revision ties.
-     - the ``registers`` bench run reads ``ID``; the top's rehearsal moves bit 0 of ``REVISION`` to its other tie (e1), and the top that holds the rehearsed tile carries that change with it (e2)
+     - the ``registers`` bench run reads ``ID``; the top's rehearsal moves bit 0 of ``REVISION`` to its other tie (run e1), and the top that holds the rehearsed tile carries that change with it (run e2)
    * - E5
      - The top's tie repair rebuilds a tie beside each load and removes the original, and coverage judges a tie wrapper without a procedure on toggles, which a constant never passes.
      - medium

@@ -468,13 +468,13 @@ It may change only the signal wires and the vias above the cells:
      - the cells and the tiles' places, the rails, the M5 to M7 straps, the M8 and M9 mesh, the pins
 
 Such a change leaves the abstract ``bastia_attn.lef`` as it is: its pins are the signal pins on the edges and the M9 straps, which the change does not touch, and its obstructions cover the whole outline from M1 to M8 whatever the wires under them are.
-The same holds for a tile inside the macro, whose rehearsed abstract equalled the signed-off one byte for byte (e2), so the top's layout does not change for a fix inside a tile.
+The same holds for a tile inside the macro, whose rehearsed abstract equalled the signed-off one byte for byte (run e2), so the top's layout does not change for a fix inside a tile.
 The integrating level therefore keeps its placement and routing of the macro, and takes a new GDS, netlists, SPEF and timing views.
 
 The revision is read at the register port: a read of ``ID`` at address 0x0000 returns ``{0x4154, REVISION}`` (Bastia-ATTN interface, Registers).
 ``ID`` reads 0x4154_0002 in release 1.1 and 0x4154_0001 in release 1.0, and every later change of metal alone, in a tile or at the top, gives the next ``REVISION``.
 Each bit of ``REVISION`` reads one of two tie cells that stand side by side at the top's register core (``u_csr_core.u_revision.g_bit[i].u_high`` and ``u_low``), so that a new revision is a change of one short wire per changed bit, made with the fix.
-The rehearsal moved bit 0 to its high tie, which would read 0x4154_0003 (e1, e2).
+The rehearsal moved bit 0 to its high tie, which would read 0x4154_0003 (runs e1 and e2).
 
 Views
 =====

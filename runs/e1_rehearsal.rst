@@ -10,7 +10,7 @@ What each one changes:
 
 - tile: cluster ``e2`` (x = 49 um, y = 100 um) gets a new register. ``spare_e2_nand2_0`` reads the two registers of the design nearest to it (``accumulator_low[0][8]`` and ``[9]`` of PE (1, 9)), ``spare_e2_inv_0`` inverts the result, and ``spare_e2_sdfh_0`` takes it on ``D`` instead of its tie. The flop keeps its clock and its place on chain.
 - top: the same in the packer's cluster (its inputs are ``u_packer.g_pair[12].u_pair.g_bin[2].occupied_q[10]`` and ``u_egress.res_data[565]``), and bit 0 of ``REVISION`` moves from its low tie to the high tie beside it, so ``ID`` would read 0x4154_0003.
-  The tile's rehearsal has its revision change in this one, since the revision is at the top only (E4). The two were not combined into one database of a top that holds the rehearsed tile.
+  The tile's rehearsal has its revision change in this one, since the revision is at the top only (E4). Run e2 later judged the two together, in one database of a top that holds the rehearsed tile.
 
 Each script rewires the pins in the database, lifts the ``dont_touch`` of the spares and their tie nets for the change, takes the wires off every touched net, and routes those nets again with an incremental global route and the detailed router.
 Cells, fill and all other wires stay.
