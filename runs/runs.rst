@@ -208,3 +208,5 @@ Records of runs that are not layouts:
 - ``m3_gate_rules.rst``: the clock gate idle, load and PE rules at every gate cell, run as each level's extra testbench in the sign-off; every tile mutant caught, top survivor 93 only;
 - ``i2_register_cases.rst``: a ``MARGIN`` or ``SHIFT`` write in flight at a first predict beat and ``rst_n`` inside a register access, each reached four times in every run of its test, for 1,431 more cycles.
 - ``e1_rehearsal.rst``: a fix in spares rehearsed as a change of metal alone on copies of the final tile and top of t16, the top also changing one revision bit; SIGNOFF PARTIAL with frozen, routing and slack passing at both levels.
+- ``e2_rehearsal_macro.rst``: the top holding the rehearsed tile in one database, with the top's fix and revision change; the rehearsed tile's abstract equals the signed-off one, and SIGNOFF PARTIAL with frozen, routing and slack passing;
+- ``c4_hold_buffers.rst``: the top's 1,726 added hold buffers of t16, 1,514 of them on the operand inputs, placed once for each entry register instead of once for each pin; the flat setup path into ``op_ready`` carries two hold buffers from the tree stage that the routed layout does not need.
