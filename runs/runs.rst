@@ -210,3 +210,4 @@ Records of runs that are not layouts:
 - ``e1_rehearsal.rst``: a fix in spares rehearsed as a change of metal alone on copies of the final tile and top of t16, the top also changing one revision bit; SIGNOFF PARTIAL with frozen, routing and slack passing at both levels.
 - ``e2_rehearsal_macro.rst``: the top holding the rehearsed tile in one database, with the top's fix and revision change; the rehearsed tile's abstract equals the signed-off one, and SIGNOFF PARTIAL with frozen, routing and slack passing;
 - ``c4_hold_buffers.rst``: the top's 1,726 added hold buffers of t16, 1,514 of them on the operand inputs, placed once for each entry register instead of once for each pin; the flat setup path into ``op_ready`` carries two hold buffers from the tree stage that the routed layout does not need.
+- ``r3_release.rst``: release 1.1, the release run of both levels on the build of t16 with ``lock`` applied, SIGNOFF PASS at both with every figure within its record.

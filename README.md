@@ -8,10 +8,19 @@ It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which place
 
 The picture is the routed top of run t16 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
 
-**Status: signed off.** `make signoff` ran whole from a clean checkout of commit cf9fdab with an empty build folder (run t16, 1 h 55 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals, and every project check passed on the final databases. `signoff/pending` is empty.
-This build holds the base layers of release 1.1: spare cell clusters at both levels and the revision field of `ID` on tie cells (`ID` = 0x4154_0002), with a fix in spares rehearsed at both levels as a change of metal alone (run e1).
-**Release 1.0** is commit 0e7125c: on the build of t12, `signoff run --release` passed at both levels (`runs/r2_release.rst`). **Release 1.1 has not been made**: no release run was made on t16.
-Every figure below comes from run t16 on commit cf9fdab, unless the table names another run.
+**Status: released, release 1.1.** Release 1.1 is commit ebcc961: on the build of run t16, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, with the `lock` check applied and passing and every main figure within its record (`runs/r3_release.rst`).
+That build is `make signoff` run whole from a clean checkout of commit cf9fdab with an empty build folder (run t16, 1 h 55 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals, and every project check passed on the final databases. ebcc961 differs from cf9fdab only in the rehearsal's script and records. `signoff/pending` is empty.
+The previous release, **1.0**, is commit 0e7125c (build of t12, `runs/r2_release.rst`); it stays buildable from that commit.
+
+Changed in 1.1 against 1.0, with the function, the ports, the outline and the limits unchanged:
+
+- spare cells in the base layers, 8 clusters of 56 in each tile and 15 clusters (705 cells) at the top, placed after the outline's derivation, tied, fixed and kept, with their scan flops on the chains (plan, Spare cells and revision);
+- the revision field of `ID` on a pair of tie cells per bit, so that a fix in metal alone can set the next revision; `ID` reads 0x4154_0002 (it read 0x4154_0001 in 1.0);
+- a fix in spares rehearsed as a change of metal alone in the tile, at the top with a revision bit, and in one top holding the rehearsed tile (runs e1, e2);
+- the tile's ECO stage gives the scan enable tree SLVT cells (its slew at the sign-off's extraction), and flat timing times one corner a session (t15, t16);
+- the integration notes give the layers that a fix in metal alone may change and the figures of t16.
+
+Every figure below comes from run t16 on commit cf9fdab, which release 1.1's run r3 reproduced, unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -47,7 +56,7 @@ The testbench runs of the sign-off include a second testbench with the clock gat
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
 In run t16 it took 1 h 55 min on 15 cores, with a CI run beside it, and at most 9.8 GB in one process; the top's sign-off took 69 minutes on 12 jobs, most of it DRC.
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), the rehearsals of a fix in spares `make rehearsal-tile` and `make rehearsal-top` (after `make signoff`, outside it), and the negative tests `make check-views-damaged`, `make check-spares-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks` and `make report-tile-views-extraction`.
+Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), the rehearsals of a fix in spares `make rehearsal-tile`, `make rehearsal-top` and `make rehearsal-macro` (the top holding the rehearsed tile, after the other two; all after `make signoff`, outside it), and the negative tests `make check-views-damaged`, `make check-spares-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks`, `make report-tile-views-extraction` and `make report-hold-cone`.
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -81,19 +90,21 @@ Closed:
 - Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases.
 - One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12 on commit 0e7125c, again t13 and t14 on the commits of the testbench changes, and t16 with the spare cells).
 - The power of the whole routed macro, the top and all 16 tiles each with its own activity, at TT, checked against both ratios in `make signoff` (p3, t12, t14).
-- The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12); the abstract was written again from the build of t12 with commit bebfb0b's script, which leaves M9 to the supply pins, and everything else came out byte for byte the same; the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
+- The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12, t16, r3); the abstract was written again from the build of t12 with commit bebfb0b's script, which leaves M9 to the supply pins, and everything else came out byte for byte the same; the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
 - Testbench run time cut by 18% in instructions with the same port traces (b2); the tile's clock latency spread explained (c3).
 - Two cases of the interface's requests that meet, reached in every sign-off run (i2): a `MARGIN` or `SHIFT` write in flight at a block's first predict beat, with either value accepted and the block held to one, and `rst_n` inside a register access, with exactly one `csr_ack` and the register outcomes that the interface allows, for both registers.
 - The plan's clock gating as three rules judged at every gate cell in every testbench run (m2, m3): no tile gate passes an edge once the array has been idle for 8 cycles; no gate over data registers loads more often than the ports have given it beats or blocks; and a PE that serves no key in a pass keeps its five gates closed and its multiplier inputs unchanged. They run in the sign-off as each level's extra testbench, so they count for its mutants: the tile now catches 30 of 30 and 20 of 20, the top 30 of 30 and 19 of 20. Each rule was seen to fail on a copy of the RTL with its fault built in (`make check-gating-faults`, ten patches).
 - Spare cells for a fix in metal alone (plan, Spare cells and revision; design review E1 to E5): 8 clusters of 56 cells in each tile and 15 clusters at the top, placed after the outline's derivation, tied, fixed in place, kept from repair, and with their scan flops on the chains; the revision field of `ID` on a pair of tie cells per bit, read by the testbench as 0x4154_0002. `make check-spares` checks both final databases against the plan and was seen to fail on a damaged copy and on the first build's channel clusters (t16).
-- A fix in spares rehearsed on copies of the final tile and top as a change of metal alone, the top also changing one revision bit: SIGNOFF PARTIAL with `frozen`, `routing` and `slack` passing at both levels, 6 and 8 nets routed again, no cell added or moved (e1).
+- A fix in spares rehearsed on copies of the final tile and top as a change of metal alone, the top also changing one revision bit: SIGNOFF PARTIAL with `frozen`, `routing` and `slack` passing at both levels, 6 and 8 nets routed again, no cell added or moved (e1); and judged together in one top that holds the rehearsed tile, whose abstract equalled the signed-off one byte for byte, with the same verdict and slack (e2).
+- Release 1.1 (r3): `signoff run --release` passed at both levels on the build of t16 with `lock` applied, the hand-off views of that build read back again, and the integration notes give the spares, the layers that a fix in metal alone may change, the abstract that it leaves as it is, how the revision is read, and the figures of t16.
+- The top's 1,726 added hold buffers of t16 traced (c4): 1,514 are on the operand inputs, where the repair padded each entry register after its input buffer instead of each pin once; the flat setup path into `u_ingress.op_ready` carries two hold buffers from the tree stage that the routed layout does not need.
 - The fast library's default XOR and XNOR timing groups, which a session with both corners drops at FF: flat timing now times one corner a session as the sign-off does, and fails on that warning (t15).
-- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`, `t15`, `t16`).
+- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`, `t15`, `t16`, `e2`, `c4`).
 
 Open:
 
-- Release 1.1: the base layers with spares and the revision ties are signed off (t16) and the rehearsal passed (e1), but `signoff run --release` has not been run on them, so release 1.0 (commit 0e7125c) is still the latest release. The tile's rehearsal and the top's revision change were judged in two databases, not in one top that holds the rehearsed tile, and no fix in the spare clock gate or the asynchronous spare flops was rehearsed.
-- With the spares in, the top holds 1,726 more hold buffers than in t14, all in the top logic region, and flat setup across both levels fell from +11.1 to +0.3 ps on the top's path into `u_ingress.op_ready`; neither cause has been traced (t16).
+- No fix in the spare clock gate or the asynchronous spare flops was rehearsed, and no rehearsed database had a GDS-level DRC or a whole sign-off run, which fails `rtl` and `equiv` by design (e1, e2).
+- Hold padding from the tree stage that the routed layout does not need stays in: the operand entry registers keep a median hold slack of +44 ps at FF against the flow's margin of 8 ps, and two such buffers cost the `op_ready` path 66 ps of setup at SS, which leaves flat setup at +0.3 ps. Why the repair padded per register more often in t16 than in t14, and why flat timing reads that path 15 ps worse than the top's sign-off, were not traced. Taking surplus buffers out in the ECO stage changes the layout, so it was left for after release 1.1 (c4).
 - The layout stages time the fast corner beside the slow one in one session, so their hold repair does not see the fast library's default XOR and XNOR groups; the sign-off and the flat timing time each corner alone. The macro power script reads the corners together too and prints the same warning, which changes none of its figures (t15).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
 - The tile's feedthrough setup margin is +4.3 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t16).
