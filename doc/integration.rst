@@ -5,7 +5,7 @@ Integration notes
 ``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t16), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off by whole ``make signoff`` runs, first t12 and last t16 (release 1.1 base layers with spare cells), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
+Both levels are signed off by whole ``make signoff`` runs, first t12 and last t16 (the layouts of release 1.1, whose release run r3 passed on that build), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
 Every figure below names the run that made it.
 
 Placement
