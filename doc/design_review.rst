@@ -130,7 +130,7 @@ The plan for spare cells and a revision set in metal (release 1.1) was reviewed 
      - A tile spare flop left off the chains fails the chain-cover check and the scan check, which count every scan flop, and on a chain its scan input, scan enable and chain load would fail a spare check that forbids any connection. The kit's scan flops have no reset.
      - high
      - Spare flops are the design's scan flop kind, stitched into the chains of their clock with ``D`` tied, and the spare check accepts their clock, scan input, scan enable and chain load. The top's two asynchronous spare flops stand off the chains, and the scan check names them. The spare clock gate takes its test enable from ``scan_en``.
-     - the scan chain check and scan shift of both routed netlists, and the spare check on both final databases (run s1)
+     - the scan chain check and scan shift of both routed netlists, and the spare check on both final databases (run s1); a fix behind the spare clock gate, with its test enable left on ``scan_en`` (run e3)
    * - E2
      - The floorplan derives the tile width from the cell area at 58%, and the tile sits 0.5 um2 under its 9,223 um2 goal. One width step is 69.9 um2, so spares counted there would break the fixed outline at the tile and at the top.
      - high

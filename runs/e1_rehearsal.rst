@@ -4,6 +4,7 @@ e1: rehearsal of a fix in spares, both levels
 
 Before release 1.1 we rehearsed a late fix as a change of metal alone, once in the tile and once at the top, on copies of the final databases of the spare-cell build.
 That build's layouts equal those of t16 DEF for DEF (``attn_tile/finish.def`` and ``bastia_attn/finish.def`` have the same SHA-256), so the rehearsal started from the layouts that t16 signs off.
+The fixes were extended later with the spare clock gate and an asynchronous spare (e3); the figures here are of the fixes as described below.
 Each rehearsal is a stage of its own (``make rehearsal-tile``, ``make rehearsal-top``), outside ``make signoff`` and the release, because its new function is in neither the RTL nor the synthesized netlist (design review E3).
 
 What each one changes:

@@ -6,6 +6,8 @@ In e1 the tile's fix and the top's fix with its revision change were judged in t
 Here they are judged together, as a metal-only release would ship them: the top's rehearsed layout (the packer's new register and ``REVISION`` bit 0 on its high tie), with the rehearsed tile's layout and views in place of the signed-off tile's in all 16 places.
 ``make rehearsal-macro`` ran on the spare-cell build whose layouts equal t16's DEF for DEF, after ``make rehearsal-tile`` and ``make rehearsal-top``; it is outside ``make signoff`` and the release, like e1.
 
+It ran again with the extended fixes of e3, with the same verdict.
+
 What the stage does:
 
 - writes the rehearsed tile's timing views and abstract from its routed, extracted database, one corner a session, as the tile's own views are written (``flow/rehearsal/tile_views.tcl``);

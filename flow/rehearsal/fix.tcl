@@ -22,6 +22,26 @@ proc rewire {iterm net} {
   foreach object $marked { $object setDoNotTouch 1 }
 }
 
+# The design's scan flops nearest a cell, by the Manhattan distance of their origins, synchronizer stages left out;
+# with a clock name, only those on that clock's leaf nets
+proc nearest_registers {cell count {clock ""}} {
+  set block [ord::get_db_block]
+  lassign [$cell getLocation] cell_x cell_y
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match *_sync.* [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm QN] getNet] eq "NULL"} continue
+    if {$clock ne ""} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL" || ![string match *_$clock [$clock_net getName]]} continue
+    }
+    lassign [$inst getLocation] x y
+    lappend candidates [list [expr {abs($x - $cell_x) + abs($y - $cell_y)}] $inst]
+  }
+  if {[llength $candidates] < $count} { error "rehearsal: fewer than $count registers to read near [$cell getName]" }
+  lmap pair [lrange [lsort -integer -index 0 $candidates] 0 [expr {$count - 1}]] { lindex $pair 1 }
+}
+
 # A new register in a cluster's spares: a spare flop that takes the NAND of the two registers of the design
 # nearest the cluster, through a spare NAND2 and a spare inverter. The flop keeps its clock and its place on the
 # chain, and only its D leaves the tie.
@@ -32,15 +52,7 @@ proc rehearse_register {cluster} {
   set flop [$block findInst spare_${cluster}_sdfh_0]
   if {$nand eq "NULL" || $inverter eq "NULL" || $flop eq "NULL"} { error "rehearsal: cluster $cluster lacks its spares" }
 
-  lassign [$nand getLocation] nand_x nand_y
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm QN] getNet] eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    lappend candidates [list [expr {abs($x - $nand_x) + abs($y - $nand_y)}] $inst]
-  }
-  set sources [lmap pair [lrange [lsort -integer -index 0 $candidates] 0 1] { lindex $pair 1 }]
+  set sources [nearest_registers $nand 2]
 
   foreach pin {A B} source $sources {
     rewire [$nand findITerm $pin] [[$source findITerm QN] getNet]
@@ -53,6 +65,38 @@ proc rehearse_register {cluster} {
   rewire [$inverter findITerm Y] $result
   rewire [$flop findITerm D] $result
   puts "rehearsal: [$flop getName] registers the AND of both"
+}
+
+# The new register of a cluster behind the cluster's spare clock gate: the gate's clock leaves its tie for the
+# flop's clock net, its enable reads the third register of the design nearest the cluster, and the flop takes the
+# gated clock. The test enable stays on scan_en, so the flop still shifts.
+proc rehearse_gate {cluster} {
+  set block [ord::get_db_block]
+  set gate [$block findInst spare_${cluster}_icg_0]
+  set flop [$block findInst spare_${cluster}_sdfh_0]
+  if {$gate eq "NULL" || $flop eq "NULL"} { error "rehearsal: cluster $cluster lacks its clock gate or flop" }
+  set clock [[$flop findITerm CLK] getNet]
+  set source [lindex [nearest_registers $gate 3] 2]
+  rewire [$gate findITerm CLK] $clock
+  rewire [$gate findITerm ENA] [[$source findITerm QN] getNet]
+  set gated [odb::dbNet_create $block rehearsal_${cluster}_gclk]
+  $gated setSigType CLOCK
+  rewire [$gate findITerm GCLK] $gated
+  rewire [$flop findITerm CLK] $gated
+  puts "rehearsal: [$gate getName] gates [$flop getName] on [$clock getName], enabled by [$source getName]"
+}
+
+# A new register on a spare flop with asynchronous set and reset: D reads the register of the design nearest it on
+# the flop's own clock, and the reset leaves its tie for the net that resets the given register of the design.
+proc rehearse_async {name clock reset_register} {
+  set block [ord::get_db_block]
+  set flop [$block findInst $name]
+  set reset [$block findInst $reset_register]
+  if {$flop eq "NULL" || $reset eq "NULL"} { error "rehearsal: no $name or $reset_register" }
+  set source [lindex [nearest_registers $flop 1 $clock] 0]
+  rewire [$flop findITerm D] [[$source findITerm QN] getNet]
+  rewire [$flop findITerm RESETN] [[$reset findITerm RESETN] getNet]
+  puts "rehearsal: $name registers [$source getName] on $clock, reset with $reset_register"
 }
 
 # A new revision: every load of the given bit's read tie moves to the tie beside it, of the other value

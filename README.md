@@ -16,7 +16,7 @@ Changed in 1.1 against 1.0, with the function, the ports, the outline and the li
 
 - spare cells in the base layers, 8 clusters of 56 in each tile and 15 clusters (705 cells) at the top, placed after the outline's derivation, tied, fixed and kept, with their scan flops on the chains (plan, Spare cells and revision);
 - the revision field of `ID` on a pair of tie cells per bit, so that a fix in metal alone can set the next revision; `ID` reads 0x4154_0002 (it read 0x4154_0001 in 1.0);
-- a fix in spares rehearsed as a change of metal alone in the tile, at the top with a revision bit, and in one top holding the rehearsed tile (runs e1, e2);
+- a fix in spares rehearsed as a change of metal alone in the tile, at the top with a revision bit, and in one top holding the rehearsed tile, using the spare clock gate and an asynchronous spare too (runs e1 to e3);
 - the tile's ECO stage gives the scan enable tree SLVT cells (its slew at the sign-off's extraction), and flat timing times one corner a session (t15, t16);
 - the integration notes give the layers that a fix in metal alone may change and the figures of t16.
 
@@ -95,7 +95,7 @@ Closed:
 - Two cases of the interface's requests that meet, reached in every sign-off run (i2): a `MARGIN` or `SHIFT` write in flight at a block's first predict beat, with either value accepted and the block held to one, and `rst_n` inside a register access, with exactly one `csr_ack` and the register outcomes that the interface allows, for both registers.
 - The plan's clock gating as three rules judged at every gate cell in every testbench run (m2, m3): no tile gate passes an edge once the array has been idle for 8 cycles; no gate over data registers loads more often than the ports have given it beats or blocks; and a PE that serves no key in a pass keeps its five gates closed and its multiplier inputs unchanged. They run in the sign-off as each level's extra testbench, so they count for its mutants: the tile now catches 30 of 30 and 20 of 20, the top 30 of 30 and 19 of 20. Each rule was seen to fail on a copy of the RTL with its fault built in (`make check-gating-faults`, ten patches).
 - Spare cells for a fix in metal alone (plan, Spare cells and revision; design review E1 to E5): 8 clusters of 56 cells in each tile and 15 clusters at the top, placed after the outline's derivation, tied, fixed in place, kept from repair, and with their scan flops on the chains; the revision field of `ID` on a pair of tie cells per bit, read by the testbench as 0x4154_0002. `make check-spares` checks both final databases against the plan and was seen to fail on a damaged copy and on the first build's channel clusters (t16).
-- A fix in spares rehearsed on copies of the final tile and top as a change of metal alone, the top also changing one revision bit: SIGNOFF PARTIAL with `frozen`, `routing` and `slack` passing at both levels, 6 and 8 nets routed again, no cell added or moved (e1); and judged together in one top that holds the rehearsed tile, whose abstract equalled the signed-off one byte for byte, with the same verdict and slack (e2).
+- A fix in spares rehearsed on copies of the final tile and top as a change of metal alone, the top also changing one revision bit: SIGNOFF PARTIAL with `frozen`, `routing` and `slack` passing at both levels, 6 and 8 nets routed again, no cell added or moved (e1); and judged together in one top that holds the rehearsed tile, whose abstract equalled the signed-off one byte for byte, with the same verdict and slack (e2); and again with the tile's new register behind the spare clock gate and a new register on the top's asynchronous spare with its reset, with the same verdicts (e3).
 - Release 1.1 (r3): `signoff run --release` passed at both levels on the build of t16 with `lock` applied, the hand-off views of that build read back again, and the integration notes give the spares, the layers that a fix in metal alone may change, the abstract that it leaves as it is, how the revision is read, and the figures of t16.
 - The top's 1,726 added hold buffers of t16 traced (c4): 1,514 are on the operand inputs, where the repair padded each entry register after its input buffer instead of each pin once; the flat setup path into `u_ingress.op_ready` carries two hold buffers from the tree stage that the routed layout does not need.
 - The fast library's default XOR and XNOR timing groups, which a session with both corners drops at FF: flat timing now times one corner a session as the sign-off does, and fails on that warning (t15).
@@ -103,7 +103,7 @@ Closed:
 
 Open:
 
-- No fix in the spare clock gate or the asynchronous spare flops was rehearsed, and no rehearsed database had a GDS-level DRC or a whole sign-off run, which fails `rtl` and `equiv` by design (e1, e2).
+- No rehearsed database had a GDS-level DRC, a scan shift or a whole sign-off run, which fails `rtl` and `equiv` by design; a flop behind the spare clock gate lengthened the tile's clock tree path in its slow view by 8.5 ps, which the top's tree was not balanced to (e1 to e3).
 - Hold padding from the tree stage that the routed layout does not need stays in: the operand entry registers keep a median hold slack of +44 ps at FF against the flow's margin of 8 ps, and two such buffers cost the `op_ready` path 66 ps of setup at SS, which leaves flat setup at +0.3 ps. Why the repair padded per register more often in t16 than in t14, and why flat timing reads that path 15 ps worse than the top's sign-off, were not traced. Taking surplus buffers out in the ECO stage changes the layout, so it was left for after release 1.1 (c4).
 - The layout stages time the fast corner beside the slow one in one session, so their hold repair does not see the fast library's default XOR and XNOR groups; the sign-off and the flat timing time each corner alone. The macro power script reads the corners together too and prints the same warning, which changes none of its figures (t15).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
