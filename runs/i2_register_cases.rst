@@ -84,7 +84,7 @@ The 1,431 added cycles are about 0.8 s at the bench's rate of about 0.55 ms a cy
 Fail once
 =========
 
-A copy of the testbench outside the worktree was built with three wrong expectations and run through the gate check build on the RTL (``tests/gating/bench.sh``), and both runs ended in ``BENCH FAIL``:
+A copy of the testbench outside the repository was built with three wrong expectations and run through the gate check build on the RTL (``tests/gating/bench.sh``), and both runs ended in ``BENCH FAIL``:
 
 .. list-table::
    :header-rows: 1

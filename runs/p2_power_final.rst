@@ -159,7 +159,7 @@ The check was seen to fail on three bad inputs:
 Not run
 =======
 
-Not run: the slow corner, the other 15 tiles and the top's own logic, and the routed tile of this branch's own build, which has no routed tile yet.
+Not run: the slow corner, the other 15 tiles and the top's own logic, and the routed tile of this run's own build, which had none yet.
 The replay has no cell delays, so it shows no glitches, and their power is not counted.
 Tile 0 passes the most result lanes of any tile, so its lane power is about twice that of the average tile.
 When the bench was built, the simulator noted that the bench's block on the falling clock edge (``tb/bastia_attn_tb.sv``, line 734) assigns with ``=`` values that another block reads on the same edge, so Verilator may read either value.

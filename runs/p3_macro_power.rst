@@ -244,4 +244,4 @@ Not run
 - Leakage of fast silicon at high temperature, for which the kit has no library.
 - Dynamic power at SS and FF; those corners give leakage alone, without parasitics.
 - The ratios at SS; p1 found the half-load margin narrowest there, because leakage grows sevenfold and is the same in every run.
-- The routed levels of this branch's own build, which has none.
+- The routed levels of this run's own build, which had none.

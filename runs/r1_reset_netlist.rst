@@ -106,5 +106,5 @@ Not checked
 ===========
 
 - The netlists ran without timing (no SDF), so the recovery and removal of the synchronizer outputs and the reset tree's skew are left to the timer.
-- The netlists were those of t6 to t8. The tile's own per-port tie cells and a top built from this worktree's flow were not run.
+- The netlists were those of t6 to t8. The tile's own per-port tie cells and a top built from the flow of this commit were not run.
 - The testbench leaves the scan mode and the data path outside result beats unchecked, as on the RTL.
