@@ -116,3 +116,7 @@ reset-check: $(RESET_CHECK_NEEDS)
 # laypnr times the delivered netlist and the one-instance wrapper of the hand-off views
 VIEWS_THREADS := 2
 VIEWS_TIMER = laypnr -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+
+# HOLD BUDGET
+# laypnr times one routed level at one corner
+HOLD_BUDGET_TIMER = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
