@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .PHONY: synth-tile place-tile picture-tile synth-top FORCE
 
 BUILD := build
+
 KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SLOW_LIBS) $(KIT_RC) $(KIT_TRACKS)
 
 # RTL files of a level, from its design file
@@ -32,6 +33,15 @@ $(BUILD)/$(1)/stamps/$(2): $(3) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs
 	$$(LAYOUT) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# SIGN-OFF EXTRACTION OF A ROUTED LEVEL
+# The ECO and hold stages time the routed level on it (flow/extract_rc.tcl).
+RC_EXTRACT = openroad -threads $(THREADS) -exit -no_init -no_splash flow/extract_rc.tcl
+# level, stage, LEFs of its macros
+define stage_rc
+$(BUILD)/$(1)/$(2)_rc.spef: $(BUILD)/$(1)/$(2).odb flow/extract_rc.tcl $(3) $$(KIT_RCX) $$(KIT_RC)
+	RC_DEF=$(BUILD)/$(1)/$(2).def RC_MACRO_LEFS="$(3)" RC_SPEF=$$@ $$(RC_EXTRACT) 2>&1 | tee $(BUILD)/$(1)/logs/$(2)_rc.log
 endef
 
 # TILE
@@ -106,6 +116,7 @@ include checks/scan.mk
 include checks/power.mk
 include checks/flat_timing.mk
 include checks/extraction.mk
+include checks/hold_budget.mk
 include flow/handoff.mk
 include checks/views.mk
 include checks/spares.mk

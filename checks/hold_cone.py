@@ -5,8 +5,8 @@
 
 The hold buffers are the cells that the flow's hold repair names hold<N>. For each input port that matches a
 pattern, the buffers between the pin and the first cell that is not a buffer are counted in two parts: those on
-the pin's own chain, ahead of the port's first fan-out, which delay every load of the port at once, and those
-after it, which delay one load each. A file that cannot be read, or has no components or nets, fails.
+the pin's own chain, through buffers of one load each (the input buffer among them) up to the port's first
+fan-out, which delay every load of the port at once, and those after it, which delay one load each. A file that cannot be read, or has no components or nets, fails.
 """
 import argparse
 import collections
@@ -97,11 +97,15 @@ for port in sorted(nets):
         continue
     group = groups[pattern]
     group[0] += 1
+    # The pin's own chain runs through every buffer with a single load, the input buffer among them, up to the
+    # first net with more than one load.
     net = port
-    while len(loads(net)) == 1 and loads(net)[0][0].startswith("hold") and is_buffer(loads(net)[0][0]):
-        counted.add(loads(net)[0][0])
-        group[1] += 1
-        net = output_net[loads(net)[0][0]]
+    while len(loads(net)) == 1 and is_buffer(loads(net)[0][0]) and loads(net)[0][0] not in counted:
+        buffer = loads(net)[0][0]
+        counted.add(buffer)
+        if buffer.startswith("hold"):
+            group[1] += 1
+        net = output_net[buffer]
     stack = [net]
     while stack:
         for instance, _ in loads(stack.pop()):

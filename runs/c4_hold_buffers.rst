@@ -40,9 +40,13 @@ Where they are
      - 2,716
      - 2,928
 
+Correction (record c5): the check that made the two ``op_data`` rows stopped a pin's own chain at its input buffer, so it counted every buffer behind the input buffer as after the first fan-out, also where one chain served both registers.
+Counted again with the chain run through every buffer of a single load, t16's top has 3,251 on the pins' own chains and 2,734 after their first fan-out; t14's database was not rebuilt, so its split was not counted again.
+The cones' totals stand.
+
 So 1,514 of the 1,726 added buffers are on the operand inputs.
 Each ``op_data`` bit loads two registers, ``entry0`` and ``entry1`` of the ingress skid, and needs hold padding at FF, since its input budget counts from the reference register's early arrival (357.1 ps in t16) and the entry registers' clock arrives late by about 54 ps more (410.9 ps at ``entry0[100]``): at that bit the need is 53.9 ps with the uncertainty and the hold time, and 62 ps with the flow's margin.
-In t14 the repair put most of that padding on the pin's own net, where one chain serves both registers; in t16 it put more of it after the input buffer, a chain for each register, so the same need took more buffers.
+In t16 the repair put 2,734 of its buffers after the input buffer, a chain for each register, so the same need took more buffers than one chain a pin (c5).
 Why the repair chose the loads more often in t16 was not traced further: the need per bit and the distance from pin to register are the same (median 22.6 and 23.5 um).
 
 Most of the padding is more than the routed layout needs.
