@@ -354,6 +354,157 @@ The registered reset is part of the functional enable of every clock gate that d
 Every flop but the synchronizers has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one.
 Data registers that are qualified by a valid bit have no reset.
 
+Hold budget
+===========
+
+This section sets the hold padding of both levels from the arrivals that the sign-off times, before the layout repairs it.
+Its figures come from ``make report-hold-budget`` (``checks/hold_budget.tcl``) on the final layouts of release 1.1 (build c5, made again from the same flow; it holds t16's 9,007 hold buffers in the same cones), timed as the sign-off times them: the sign-off's extraction, one corner in a session, the functional mode, propagated clocks.
+
+Where the need comes from
+-------------------------
+
+An input's hold check compares the data's earliest arrival with the capture register's latest clock.
+At the top, the port budgets count from the reference register's arrival (``at_mean_arrival``), taken early, while the capture register's clock is taken late, and the 5% early and late derates of the two tree paths get no common-path credit, because the launch is outside.
+In the tile the budgets are numbers, the mean arrival at the tile's registers, so only the capture register's late derate counts.
+
+Medians at FF of the paths of each group, in ps; need is the path's hold slack with its padding taken out, and buffers is the count of hold buffers that the group needs at the level's margin (3 ps at the top, 8 ps in the tile), one chain per pin for an input, for a buffer of 12.8 ps (``BUFx2``) or of 16.2 ps (``BUFx4``), the two cells' median delays at FF in release 1.1's top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, group
+     - paths
+     - capture less launch
+     - of it derate / skew
+     - hold time
+     - logic
+     - need, median / worst
+     - buffers
+   * - top, ``op_data`` to the entry registers
+     - 1,536
+     - 56.1
+     - 40.0 / 16.1
+     - 5.5
+     - 14.4
+     - -54.9 / -66.2
+     - 3,797 / 3,024
+   * - top, register port inputs (``cfg_clk``)
+     - 31
+     - 11.4
+     - 7.3 / 4.1
+     - 3.3
+     - 9.1
+     - -13.5 / -15.1
+     - 56 / 48
+   * - top, ``res_ready``, ``op_valid``, ``scan_in``
+     - 42
+     - 55.1, 61.2, -99.4
+     -
+     -
+     -
+     - -52.8, +3.8, +3.0 / -63.7
+     - 34 / 30
+   * - top, scan hops (register to scan input)
+     - 10,328
+     - 53.9, of it 52.0 credited on the common path
+     - 40.0 / 14.1
+     - 6.4
+     - 39.3
+     - +22.0 / -22.8
+     - 433 / 396
+   * - top, register to data input
+     - 8,696
+     - 54.6, of it 36.0 credited
+     - 39.8 / 14.7
+     - 1.5
+     - 66.9
+     - +47.2 / -6.6
+     - 12 / 12
+   * - tile, ``bus_in`` to the entry registers
+     - 532
+     - 10.9
+     - 7.4 / 3.5
+     - 7.9
+     - 13.5
+     - -12.8 / -18.0
+     - 1,065 / 974
+   * - tile, south edge and ``scan_in``
+     - 161
+     - 14.0, 13.4
+     - 7.5 / 6.5
+     - 5.3, 7.8
+     - 80.6, 14.0
+     - +54.4, -15.2 / -25.3
+     - 56 / 48
+   * - tile, scan hops
+     - 5,138
+     - 24.5, of it 23.4 credited
+     - 14.4 / 10.1
+     - 3.8
+     - 46.4
+     - +32.2 / -9.0
+     - 61 / 60
+
+The feedthroughs of the tile and the outputs of both levels need no padding: a feedthrough's input and output budgets are the same mean, and an output's launch register has its clock-to-output delay against the reference.
+Each uncertainty is the SDC's 8 ps.
+
+So the padding is the operand inputs' at the top and the operand capture's in the tile, set by the derate: 40 of the top's 56 ps.
+A scan hop between registers on different clock-gate branches needs a buffer only where its launch register's branch is early; most hops need none.
+
+Skew toward the reference
+-------------------------
+
+The top's entry registers stand 16.1 ps (FF) and 25.4 ps (SS) after the reference register on the underated tree; the skew part of a tile's capture is 3.5 ps.
+The sign-off's clock check holds every register on a port path within the ASAP7 bound of the mean arrival at every corner (5% of the period or 30 ps; ``signoff help timing``, clocks), and the top's tree is 1.46 times as long at SS as at FF, so the bound at SS gives about 20 ps at FF.
+Skew toward the reference thus gives at most 16.1 ps to the mean and about 20 ps past it, 36 ps of the 55 ps per bit at FF, and never the derate's 40 ps.
+What it gives, the registers behind take: the entry registers launch into the skid's read side as early as they capture, and those 1,536 paths have +16.1 ps of hold at FF at their worst, so past the mean they need padding of their own.
+It also moves the entry registers' setup: the ``op_data`` paths have +90.7 ps at SS with release 1.1's padding, so 37 ps earlier capture at SS (25 ps at FF) would fit within their 355 ps budget, and the skid's read side has +496 ps.
+A shorter tree to the port registers alone is the same skew, and a shorter tree to the whole top level is held by the tiles, whose insertion delay the top's tree balances.
+The tree therefore stays as it is; the 16.1 ps to the mean (one ``BUFx2`` per bit, about 770 cells) is the largest gain left open, and taking it needs a sink target in the tree builder that is held at every corner.
+
+Buffers needed
+--------------
+
+From the budget, at the margins below and with one chain per pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.1
+     - needed with ``BUFx2`` / ``BUFx4``
+   * - top
+     - 9,007
+     - 4,332 / 3,510
+   * - tile
+     - 1,339
+     - 1,182 / 1,082
+
+The top's figure of 4,332 is the reference for its hold buffers: the repair mixes both cells, and a count above it is explained cone by cone in the record (``make report-hold-cone``).
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) would need fewer, but they are among the smallest drives that the design keeps out for pin access.
+
+Where hold is repaired
+----------------------
+
+- The clock tree stage repairs setup only. On the placement's estimates it padded the operand inputs and the scan hops for a worst hold of -70 ps at FF, and the routed entry registers then kept a median of +44 ps (run c4).
+- The global route stage repairs hold first, on the global routes, in the session that also times SS so that hold repair sees setup, with 3 ps at the top and 8 ps in the tile on top of the SDC's 8 ps of uncertainty. Only ends that miss the margin are padded, and the net where an operand or handshake input first fans out is kept whole during the repair, so that its padding goes on the pin's own chain, once for both entry registers.
+- The ECO stage reads the sign-off's extraction of the routed level (``flow/extract_rc.tcl``), in the functional mode at SS and FF and in the shift mode at FF. It takes out each hold buffer whose removal leaves every scene at the margin and 2 ps more for the joined net's wire, one at a time, and then pads the ends under the margin.
+- A hold stage after the ECO reads the sign-off's extraction of the ECO's result and pads what the ECO's reroute left under the margin.
+
+The top's margin is 3 ps because its repair works on the sign-off's own extraction.
+The tile keeps 8 ps, because flat timing at the top reads hold inside a tile 4 to 6 ps worse than the tile alone, and the tile's views come from the router's extraction, whose input hold tables differ from the sign-off's by -6.8 to +3.4 ps (run h3).
+The sign-off judges the fast library's default XOR and XNOR groups, which layout sessions with both corners drop, and so does the one-corner flat timing.
+No constraint, derate, uncertainty or budget changes.
+
+What it gives and costs
+-----------------------
+
+The top should fall from 9,007 hold buffers to about the reference of 4,332, some 4,700 cells or 12% of its own cells, and each tile by about 150 cells.
+The cells go mostly from the operand inputs, which toggle with the operand data, so the top's combinational power at sustained load falls, and its idle power little; a lower sustained power moves the half-load ratio up, toward its 60% bound, and the idle ratio too.
+The flat setup path into ``op_ready`` gives back the 66 ps of its two tree-stage buffers.
+The stream inputs keep a few ps of hold at FF in place of about 40, which the hand-off timing models carry to the integrator.
+The ECO and hold stages reroute more nets than before.
+
 Clock gating and power
 ======================
 
@@ -665,7 +816,10 @@ Their measured cost in leakage and in the shares is kept in ``runs/``.
 Revision
 --------
 
-``ID`` is read only in the top's register core, so the revision is at the top only, and every change of metal, in a tile or at the top, also changes the revision.
+``ID`` is read only in the top's register core, so the revision is at the top only.
+``REVISION`` names the function that the register port sees and its metal-only fixes: a fix in metal, in a tile or at the top, also changes the revision, and a new implementation of the same function keeps it.
+Release 1.2 is such an implementation of release 1.1's function (new hold padding, the same RTL), so it reads the same ``ID``, 0x4154_0002.
+A release is told apart in its views and in the GDS itself: each level's GDS carries a text label on the cells' text layer at the die's south-west corner, ``bastia_attn 1.2 <commit>``, which draws no shape, and the timing models and the abstract name the release in their header comments (integration notes, Revision and spare cells).
 The wrapper ``attn_revision`` gives each of the 16 bits of ``REVISION`` a ``TIEHIx1`` and a ``TIELOx1`` cell, the bit reading the one of its value.
 Synthesis keeps both, the flow places the unread tie beside the read one and fixes both, and the ties of the top's other constants are rebuilt by the tie repair, which takes another cell.
 A new revision is then a change of one short wire per bit.
