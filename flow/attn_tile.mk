@@ -1,4 +1,4 @@
-.PHONY: cts-tile route-tile eco-tile finish-tile gds-tile
+.PHONY: cts-tile route-tile eco-tile hold-tile finish-tile gds-tile
 
 # TILE AFTER PLACEMENT
 # From the clock tree on, the stages time the fast corner beside the slow one. The fast libraries enter each
@@ -17,14 +17,20 @@ export KIT_RCX
 cts-tile: $(TILE_BUILD)/cts.odb
 route-tile: $(TILE_BUILD)/route.odb
 eco-tile: $(TILE_BUILD)/eco.odb
+hold-tile: $(TILE_BUILD)/hold.odb
 finish-tile: $(TILE_BUILD)/finish.odb
 gds-tile: $(TILE_BUILD)/attn_tile.gds
 
 $(eval $(call layout_stage,attn_tile,cts,$(TILE_BUILD)/place.odb $(KIT_FAST_LIBS)))
 $(eval $(call layout_stage,attn_tile,groute,$(TILE_BUILD)/cts.odb $(KIT_FAST_LIBS)))
 $(eval $(call layout_stage,attn_tile,route,$(TILE_BUILD)/groute.odb $(KIT_FAST_LIBS)))
-$(eval $(call layout_stage,attn_tile,eco,$(TILE_BUILD)/route.odb $(KIT_FAST_LIBS)))
-$(eval $(call layout_stage,attn_tile,finish,$(TILE_BUILD)/eco.odb $(KIT_FAST_LIBS) $(KIT_RCX)))
+$(eval $(call stage_rc,attn_tile,route))
+$(eval $(call layout_stage,attn_tile,eco,$(TILE_BUILD)/route.odb $(TILE_BUILD)/route_rc.spef $(KIT_FAST_LIBS) \
+  constraints/attn_tile/shift.sdc))
+$(eval $(call stage_rc,attn_tile,eco))
+$(eval $(call layout_stage,attn_tile,hold,$(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco_rc.spef $(KIT_FAST_LIBS) \
+  constraints/attn_tile/shift.sdc))
+$(eval $(call layout_stage,attn_tile,finish,$(TILE_BUILD)/hold.odb $(KIT_FAST_LIBS) $(KIT_RCX)))
 
 # GDS
 # The routed DEF with the cells' own layouts, merged by KLayout with the platform's layer map

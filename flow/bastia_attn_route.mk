@@ -1,4 +1,4 @@
-.PHONY: cts-top groute-top route-top eco-top finish-top gds-top
+.PHONY: cts-top groute-top route-top eco-top hold-top finish-top gds-top
 
 # TOP AFTER PLACEMENT
 # From the clock tree on, the stages time the fast corner beside the slow one, the tiles by their fast view.
@@ -8,14 +8,20 @@ cts-top: $(TOP_BUILD)/cts.odb
 groute-top: $(TOP_BUILD)/groute.odb
 route-top: $(TOP_BUILD)/route.odb
 eco-top: $(TOP_BUILD)/eco.odb
+hold-top: $(TOP_BUILD)/hold.odb
 finish-top: $(TOP_BUILD)/finish.odb
 gds-top: $(TOP_BUILD)/bastia_attn.gds
 
 $(eval $(call layout_stage,bastia_attn,cts,$(TOP_BUILD)/place.odb $(TOP_ROUTE_INPUTS)))
 $(eval $(call layout_stage,bastia_attn,groute,$(TOP_BUILD)/cts.odb $(TOP_ROUTE_INPUTS)))
 $(eval $(call layout_stage,bastia_attn,route,$(TOP_BUILD)/groute.odb $(TOP_ROUTE_INPUTS)))
-$(eval $(call layout_stage,bastia_attn,eco,$(TOP_BUILD)/route.odb $(TOP_ROUTE_INPUTS) $(KIT_RCX)))
-$(eval $(call layout_stage,bastia_attn,finish,$(TOP_BUILD)/eco.odb $(TOP_ROUTE_INPUTS) $(KIT_RCX)))
+$(eval $(call stage_rc,bastia_attn,route,$(TILE_LEF)))
+$(eval $(call layout_stage,bastia_attn,eco,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route_rc.spef $(TOP_ROUTE_INPUTS) \
+  $(KIT_RCX) constraints/bastia_attn/shift.sdc))
+$(eval $(call stage_rc,bastia_attn,eco,$(TILE_LEF)))
+$(eval $(call layout_stage,bastia_attn,hold,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_rc.spef $(TOP_ROUTE_INPUTS) \
+  constraints/bastia_attn/shift.sdc))
+$(eval $(call layout_stage,bastia_attn,finish,$(TOP_BUILD)/hold.odb $(TOP_ROUTE_INPUTS) $(KIT_RCX)))
 
 # GDS
 # The routed top with the cells' layouts and the routed tile's own GDS in place of its abstract. The reader takes

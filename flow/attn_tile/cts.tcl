@@ -21,15 +21,12 @@ estimate_parasitics -placement
 report_scenes $build/reports/cts_tree.rpt "clock tree, before repair, estimated wires"
 
 # REPAIR
-# Hold is repaired 8 ps past zero, because flat timing at the top has read hold inside a block 4 to 6 ps worse than
-# the block alone.
+# Setup only: hold is first repaired on global routes (plan, Hold budget)
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement
 save_stage $build cts

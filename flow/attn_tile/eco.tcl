@@ -49,14 +49,24 @@ while {[llength $nets]} {
 }
 puts "eco: $swapped cells of the scan enable tree take SLVT"
 
+# HOLD ON THE SIGN-OFF'S EXTRACTION
+# The routed tile timed on the sign-off's extraction (flow/extract_rc.tcl, run by make on the routed DEF), in the
+# functional mode at both corners and in the shift mode at FF. Hold padding that the routed layout does not need
+# goes where every scene keeps the tile's 8 ps and 2 ps more for the joined net's wire, which the timer estimates
+# until it is routed again (flow/lib/hold.tcl); hold is then repaired where it is under 8 ps. Unchanged cells are
+# locked, so only new cells move in legalization.
+foreach scene {ss ff} { read_spef -corner $scene $build/route_rc.spef }
+read_shift_scene constraints/attn_tile/shift.sdc $build/route_rc.spef
+read_scene_constraints $sdc
+report_hold_scenes $build/reports/eco_before.rpt "routed, sign-off extraction, before the hold ECO"
+set before [lock_placed]
+set joined [remove_surplus_hold 10]
+repair_timing -hold -hold_margin 8 -hold_missed_only
+legalize_changed $before
+
 # REROUTE
-# The shared net loses its wires, which still reach the other pins, and it is routed again with the new nets.
-set_routing_layers -signal M2-M6 -clock M4-M6
-global_route -start_incremental
-foreach net $shared {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build/reports/eco_drc.rpt -verbose 1
+# The shared nets lose their wires, which still reach the other pins, and are routed again with the nets of the
+# hold cells that were added and the nets that lost a hold buffer.
+set names [concat [lmap net $shared { $net getName }] $joined]
+puts "eco: [reroute_changed $before $names M6 $build/reports/eco_drc.rpt] nets rerouted"
 save_stage $build eco

@@ -1,5 +1,5 @@
 source flow/attn_tile/setup.tcl
-read_db $build/eco.odb
+read_db $build/hold.odb
 set ::clock_tree_built 1
 read_scenes $sdc
 

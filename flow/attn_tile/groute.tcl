@@ -16,7 +16,10 @@ report_scenes $build/reports/groute_routed.rpt "global route, before repair"
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# Hold is repaired 8 ps past zero, because flat timing at the top has read hold inside a block 4 to 6 ps worse than
+# the block alone. This is the first hold repair, on the global routes; the ECO stage trims and repairs it again on
+# the sign-off's extraction at the same margin.
+repair_timing -hold -hold_margin 8 -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion.rpt

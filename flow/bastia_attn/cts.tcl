@@ -39,14 +39,15 @@ estimate_parasitics -placement
 report_scenes $build/reports/cts_tree.rpt "clock tree, before repair, estimated wires"
 
 # REPAIR
+# Setup only. Hold is first repaired on global routes: on the placement's estimates the tree stage padded the
+# operand inputs and the scan hops for a worst hold of -70 ps at FF, and the routed layout kept a median of +44 ps
+# at the entry registers with that padding (runs/c4_hold_buffers.rst; plan, Hold budget).
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
 join_fence mid_stage
 detailed_placement
 check_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
 join_fence mid_stage
 detailed_placement
 check_placement

@@ -7,14 +7,13 @@ set_dont_use $::env(KIT_DONT_USE)
 unset_dont_use [get_lib_cells */SDFHx*]
 
 # EXTRACTED TIMING
-# Repair before routing works on global-route estimates, which read the longest feedthrough span a few ps better
-# than extraction. This stage repairs what extraction still finds failing, on the routed database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(KIT_RCX)
-write_spef $build/eco_before.spef
-foreach scene {ss ff} { read_spef -corner $scene $build/eco_before.spef }
+# Repair before routing works on global-route estimates. This stage times the routed top on the sign-off's
+# extraction (flow/extract_rc.tcl, run by make on the routed DEF), in the functional mode at both corners and in
+# the shift mode at FF, where the scan hops are timed with the shift clocks.
+foreach scene {ss ff} { read_spef -corner $scene $build/route_rc.spef }
+read_shift_scene constraints/bastia_attn/shift.sdc $build/route_rc.spef attn_tile_ff
 read_scene_constraints $sdc
-report_scenes $build/reports/eco_before.rpt "routed, extracted, before the ECO"
+report_hold_scenes $build/reports/eco_before.rpt "routed, sign-off extraction, before the ECO"
 
 # REPAIR
 # Unchanged cells are locked, so only new and resized cells move in legalization.
@@ -24,10 +23,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 repair_timing -setup -setup_margin 3 -skip_pin_swap
-# Hold is repaired only where extraction finds it under 3 ps. The margin of the earlier stages would pad every
-# narrow endpoint here and reroute thousands of nets, while a scan path between registers far apart on the tree
-# can still fall below zero at SS once the wires are extracted.
-repair_timing -hold -hold_margin 3
+# Hold padding that the routed layout does not need goes, where every scene keeps 3 ps and 2 ps more for the
+# joined net's wire, which the timer estimates until it is routed again (flow/lib/hold.tcl). Hold is then repaired
+# where extraction finds it under 3 ps, on top of the SDC's 8 ps of uncertainty. A larger margin here would pad
+# every narrow endpoint and reroute thousands of nets.
+set joined [remove_surplus_hold 5]
+set whole [keep_input_splits {op_data* op_valid res_ready}]
+repair_timing -hold -hold_margin 3 -hold_missed_only
+release_input_splits $whole
 
 # TEST CONTROL SLEW
 # The test controls are constant in both scenes, so no repair sees their slew. With their case analysis lifted,
@@ -77,6 +80,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
   }
+}
+foreach name $joined {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 puts "eco: [dict size $touched] nets rerouted"
 if {[dict size $touched]} {

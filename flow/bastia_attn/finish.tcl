@@ -1,6 +1,6 @@
 source flow/bastia_attn/setup.tcl
 source flow/bastia_attn/scenes.tcl
-read_db $build/eco.odb
+read_db $build/hold.odb
 set ::clock_tree_built 1
 read_top_scenes $sdc
 

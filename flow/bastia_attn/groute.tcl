@@ -25,7 +25,12 @@ global_route -start_incremental
 # timing repair. A slew margin here buffered some 900 other nets and cost the longest feedthrough span 28 ps.
 repair_design -case_ports
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# Hold is repaired here first, on the global routes, in the session that also times SS, with 3 ps on top of the
+# SDC's 8 ps of uncertainty: the ECO stage trims and repairs it again on the sign-off's extraction at the same margin.
+# Each pin of the operand and handshake inputs gets one chain ahead of its first fan-out (flow/lib/hold.tcl).
+set whole [keep_input_splits {op_data* op_valid res_ready}]
+repair_timing -hold -hold_margin 3 -hold_missed_only
+release_input_splits $whole
 join_fence mid_stage
 detailed_placement
 check_placement
