@@ -8,6 +8,11 @@ SHELL := /bin/bash
 
 BUILD := build
 
+# RELEASE
+# The release that the layouts and views are built as. It names them in each level's GDS (a text label) and in the
+# hand-off views' headers; the ID register's revision names the function instead (plan, Revision).
+RELEASE := 1.2
+
 KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SLOW_LIBS) $(KIT_RC) $(KIT_TRACKS)
 
 # RTL files of a level, from its design file

@@ -18,7 +18,7 @@ VIEWS_ENV = VIEWS_IN=$(VIEWS_IN) VIEWS_OUT=$(VIEWS_OUT) VIEWS_KIT_LIBS_SS="$(KIT
 check-views:
 	@rm -rf $(VIEWS_OUT); mkdir -p $(VIEWS_OUT)
 	python3 checks/views.py views --views $(VIEWS_IN) --interface doc/interface.rst --notes doc/integration.rst \
-	  --out $(VIEWS_OUT) 2>&1 | tee $(VIEWS_OUT)/views.log
+	  --release $(RELEASE) --out $(VIEWS_OUT) 2>&1 | tee $(VIEWS_OUT)/views.log
 	$(VIEWS_ENV) $(VIEWS_TIMER) checks/views_netlist.tcl > $(VIEWS_OUT)/netlist.log 2>&1 \
 	  || { grep '^check-views' $(VIEWS_OUT)/netlist.log; echo "check-views: netlist: FAIL, see $(VIEWS_OUT)/netlist.log"; exit 1; }
 	@grep '^check-views' $(VIEWS_OUT)/netlist.log
@@ -31,8 +31,9 @@ check-views:
 	  2>&1 | tee $(VIEWS_OUT)/compare.log
 
 # DAMAGED VIEWS
-# Copies of the views with one setup arc taken out of the SS Liberty, one pin moved off its edge in the LEF and
-# the late derate of the functional constraints set to 1. The check must fail on them, naming all three faults.
+# Copies of the views with one setup arc taken out of the SS Liberty, one pin moved off its edge in the LEF, the
+# late derate of the functional constraints set to 1 and the FF Liberty naming another release. The check must fail
+# on them, naming all four faults.
 VIEWS_DAMAGED := $(BUILD)/views_damaged
 
 check-views-damaged:
@@ -43,4 +44,5 @@ check-views-damaged:
 	grep -q 'op_data\[5\] lacks its setup_rising arc from clk' $(VIEWS_DAMAGED)/check.log
 	grep -q 'res_valid has a shape at .* off the south edge' $(VIEWS_DAMAGED)/check.log
 	grep -q 'late derate of cell delays 1.0, and the notes give 1.05' $(VIEWS_DAMAGED)/check.log
-	@echo "check-views-damaged: PASS, the check failed on all three damaged views"
+	grep -q 'bastia_attn_ff.lib: the library comment does not name Bastia-ATTN release $(RELEASE)' $(VIEWS_DAMAGED)/check.log
+	@echo "check-views-damaged: PASS, the check failed on all four damaged views"

@@ -465,6 +465,20 @@ def write_wrapper(path, interface):
         handle.write("\n".join(lines) + "\n")
 
 
+def check_release(findings, views, release):
+    """Each timing model's library comment and the abstract's header name the release."""
+    name = f"Bastia-ATTN release {release}"
+    for corner in CORNERS:
+        path = os.path.join(views, f"{DESIGN}_{corner}.lib")
+        text = read_text(findings, path)
+        if text is not None and not re.search(r'^\s*comment\s*:\s*"' + re.escape(name) + '"', text, re.M):
+            findings.fail(f"{path}: the library comment does not name {name}")
+    path = os.path.join(views, f"{DESIGN}.lef")
+    text = read_text(findings, path)
+    if text is not None and f"# {name}\n" not in text:
+        findings.fail(f"{path}: no header line names {name}")
+
+
 def static(arguments):
     findings = Findings("views")
     bits, clocks, layers = expectations(findings, arguments.interface, arguments.notes)
@@ -473,6 +487,7 @@ def static(arguments):
     check_lef(findings, os.path.join(views, f"{DESIGN}.lef"), bits, layers)
     for corner in CORNERS:
         check_liberty(findings, os.path.join(views, f"{DESIGN}_{corner}.lib"), corner, bits)
+    check_release(findings, views, arguments.release)
     references = check_sdc(findings, os.path.join(views, f"{DESIGN}_func.sdc"), bits, variation)
     for clock in clocks:
         if clock not in references:
@@ -613,6 +628,7 @@ def main():
     views.add_argument("--interface", required=True)
     views.add_argument("--notes", required=True)
     views.add_argument("--out", required=True)
+    views.add_argument("--release", required=True)
     comparison = steps.add_parser("compare")
     comparison.add_argument("--ports", required=True)
     comparison.add_argument("--slacks", required=True)

@@ -1,4 +1,4 @@
-"""Copies of the hand-off views with three faults: one setup arc taken out of the SS Liberty, one pin moved off its edge in the LEF and the late derate dropped from the functional constraints."""
+"""Copies of the hand-off views with four faults: one setup arc taken out of the SS Liberty, one pin moved off its edge in the LEF, the late derate dropped from the functional constraints and the FF Liberty's release name changed."""
 import os
 import re
 import shutil
@@ -47,6 +47,13 @@ def drop_late_derate(text):
     return pattern.sub(r"\g<1>1.0000", text)
 
 
+def rename_release(text):
+    pattern = re.compile(r'^(\s*comment\s*:\s*)"Bastia-ATTN release [^"]*"', re.M)
+    if not pattern.search(text):
+        fail("no release named in the FF Liberty")
+    return pattern.sub(r'\g<1>"Bastia-ATTN release 0"', text, count=1)
+
+
 def main(views, out):
     if os.path.exists(out):
         shutil.rmtree(out)
@@ -56,14 +63,15 @@ def main(views, out):
         if os.path.isfile(source):
             os.symlink(os.path.abspath(source), os.path.join(out, name))
     for name, damage in (("bastia_attn_ss.lib", drop_setup_arc), ("bastia_attn.lef", move_pin),
-                         ("bastia_attn_func.sdc", drop_late_derate)):
+                         ("bastia_attn_func.sdc", drop_late_derate), ("bastia_attn_ff.lib", rename_release)):
         os.remove(os.path.join(out, name))
         with open(os.path.join(views, name)) as handle:
             text = handle.read()
         with open(os.path.join(out, name), "w") as handle:
             handle.write(damage(text))
     print(f"views_damage: {out} holds the views with the setup arc of {ARC_PIN} taken out of the SS Liberty "
-          f"{MOVED_PIN} moved {MOVE_UM} um north in the LEF and the late derate set to 1 in the constraints")
+          f"{MOVED_PIN} moved {MOVE_UM} um north in the LEF, the late derate set to 1 in the constraints and the "
+          f"FF Liberty naming release 0")
 
 
 if __name__ == "__main__":

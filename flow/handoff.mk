@@ -29,12 +29,14 @@ HANDOFF_VIEW_INPUTS = $(TOP_BUILD)/finish.odb $(HANDOFF)/bastia_attn.spef flow/b
 
 .PRECIOUS: $(HANDOFF)/stamps/%
 $(HANDOFF)/stamps/%: $(TOP_BUILD)/finish.odb $(HANDOFF)/bastia_attn.spef $(TILE_VIEWS)/attn_tile_%.lib FORCE
-	$(call stamp,$(HANDOFF_VIEW_INPUTS) $(TILE_VIEWS)/attn_tile_$*.lib $(VIEW_LIBS_$*),$(LAYOUT) $(TOOL_VERSIONS))
+	$(call stamp,$(HANDOFF_VIEW_INPUTS) flow/name_release.py $(TILE_VIEWS)/attn_tile_$*.lib $(VIEW_LIBS_$*),$(LAYOUT) $(TOOL_VERSIONS) $(RELEASE))
 
+# Each view names the release (flow/name_release.py), which enters the stamp
 define handoff_session
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF=$(HANDOFF) VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" $(LAYOUT) flow/bastia_attn/views.tcl 2>&1 \
 	  | tee $(HANDOFF)/logs/$(1).log
+	python3 flow/name_release.py $(RELEASE) $(HANDOFF)/bastia_attn_$(1).lib $(if $(filter ss,$(1)),$(HANDOFF)/bastia_attn.lef)
 endef
 
 # The slow session also writes the abstract

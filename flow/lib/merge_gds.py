@@ -10,6 +10,7 @@ parser.add_argument("--tech", required=True, help="KLayout technology file, for 
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
 parser.add_argument("--out", required=True)
+parser.add_argument("--label", help="text placed in the top cell on the text layer, such as the release's name")
 arguments = parser.parse_args()
 
 # LEF paths are given in full: the technology file's own count from the DEF's folder, and a wrong one loses the
@@ -38,6 +39,15 @@ pins = sum(1 for layer in layout.layer_indexes() if layout.get_info(layer).datat
            for _ in top.shapes(layer).each())
 labels = sum(1 for layer in layout.layer_indexes() for shape in top.shapes(layer).each() if shape.is_text())
 print(f"gds: {top.name}, {top.child_cells()} cells used, {pins} pin shapes, {labels} labels")
+
+# RELEASE LABEL
+# A text on the kit's text layer (101/0) at the die's south-west corner names the release in the GDS itself. A text
+# draws no shape, so no deck sees it.
+if arguments.label:
+    text_layer = layout.layer(101, 0)
+    corner = top.bbox().p1
+    top.shapes(text_layer).insert(db.Text(arguments.label, db.Trans(corner.x, corner.y)))
+    print(f"gds: label '{arguments.label}' on 101/0")
 
 writer = db.SaveLayoutOptions()
 writer.format = "GDS2"
