@@ -231,11 +231,16 @@ signoff:
 	$(STEP) spares $(MAKE) check-spares SPARES_STAGE=finish || failed="$$failed spares"; \
 	$(STEP) power-macro $(MAKE) power-macro || failed="$$failed power-macro"; \
 	$(STEP) flat-timing $(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
+	$(STEP) hold-cone $(MAKE) report-hold-cone || failed="$$failed hold-cone"; \
+	$(STEP) hold-budget $(MAKE) report-hold-budget || failed="$$failed hold-budget"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
 	test ! -e $(SIGNOFF_OUT)/attn_tile.failed || failed="$$failed attn_tile"; \
 	if [ $$top = 1 ]; then \
 	  $(STEP) bastia_attn-signoff signoff run signoff/bastia_attn.toml --record -j $(SIGNOFF_JOBS_TOP) \
 	    --out $(SIGNOFF_OUT)/bastia_attn || failed="$$failed bastia_attn"; \
+	fi; \
+	if [ $$top = 1 ] && [ ! -e $(SIGNOFF_OUT)/attn_tile.failed ]; then \
+	  $(STEP) flat-timing-signoff-rc $(MAKE) flat-timing-signoff-rc || failed="$$failed flat-timing-signoff-rc"; \
 	fi; \
 	$(STEP) ir-sum $(MAKE) check-ir-sum || failed="$$failed ir-sum"; \
 	$(STEP) views $(MAKE) check-views || failed="$$failed views"; \
