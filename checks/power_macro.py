@@ -48,13 +48,30 @@ def read_groups(path):
     return groups
 
 
-def read_cells(path, clock_cells):
-    """Power in W a level: dynamic of the clock network, other dynamic, leakage, and the design's sums."""
+HOLD_CELL = re.compile(r"(^|/)hold\d+$")
+KINDS = ("clock", "registers", "hold", "logic")
+
+
+def kind_of(name, clock_cells, registers):
+    """The clock network's cells, the registers, the hold repair's buffers (hold<N>) and the other logic."""
+    if name in clock_cells:
+        return "clock"
+    if name in registers:
+        return "registers"
+    if HOLD_CELL.search(name):
+        return "hold"
+    return "logic"
+
+
+def read_cells(path, clock_cells, registers=frozenset()):
+    """Power in W a level: dynamic of the clock network, other dynamic, leakage, and the design's sums; and the
+    dynamic power of each kind of cell a level."""
     try:
         cells = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         fail(f"{path} does not parse: {error}")
     levels = {level: {"clock": 0.0, "other": 0.0, "leakage": 0.0} for level in LEVELS}
+    kinds = {level: {kind: 0.0 for kind in KINDS} for level in LEVELS}
     sums = {"total": 0.0, "clock": 0.0, "clock_leakage": 0.0}
     for cell in cells:
         try:
@@ -64,6 +81,7 @@ def read_cells(path, clock_cells):
             total = cell["total"]
         except (KeyError, TypeError):
             fail(f"unparsed entry of {path}: {cell}")
+        kinds[level_of(name)][kind_of(name, clock_cells, registers)] += dynamic
         level = levels[level_of(name)]
         if name in clock_cells:
             level["clock"] += dynamic
@@ -76,7 +94,7 @@ def read_cells(path, clock_cells):
     for level, figures in levels.items():
         if figures["leakage"] <= 0:
             fail(f"{level} has no leakage in {path}, so its cells are missing")
-    return levels, sums
+    return levels, sums, kinds
 
 
 def dump_span(path):
@@ -116,6 +134,8 @@ def main():
 
     clock_cells = set(line.strip().replace("\\", "") for line in read_text(build / "clock_cells.txt").splitlines())
     clock_cells.discard("")
+    registers = set(line.strip().replace("\\", "") for line in read_text(build / "register_cells.txt").splitlines())
+    registers.discard("")
 
     # WINDOWS
     windows = {}
@@ -140,9 +160,10 @@ def main():
     # Every cell's power must add up to the report's total, and the clock network's to its clock group.
     power = {}
     leakage = {}
+    kinds = {}
     for run in RUNS:
         groups = read_groups(build / f"{run}.groups.rpt")
-        levels, sums = read_cells(build / f"{run}.tt.json", clock_cells)
+        levels, sums, kinds[run] = read_cells(build / f"{run}.tt.json", clock_cells, registers)
         clock_group = groups["Clock"][0] + groups["Clock"][1]
         if not close(sums["total"], groups["Total"][3]):
             fail(f"{run}: the cells add up to {sums['total']:.6e} W, the report to {groups['Total'][3]:.6e} W")
@@ -150,7 +171,7 @@ def main():
             fail(f"{run}: the clock network's cells give {sums['clock']:.6e} W, the clock group {clock_group:.6e} W")
         power[run] = levels
         for corner in ("ss", "ff"):
-            corner_levels, _ = read_cells(build / f"{run}.{corner}.json", clock_cells)
+            corner_levels, _, _ = read_cells(build / f"{run}.{corner}.json", clock_cells)
             leakage[(run, corner)] = {level: figures["leakage"] for level, figures in corner_levels.items()}
 
     # BLOCK RATE
@@ -191,6 +212,18 @@ def main():
             print(row(level, levels[level]))
         print(row("tiles", tiles))
         print(row("macro", macro))
+
+    # BY KIND
+    # Dynamic power at TT of the clock network, the registers, the hold buffers and the other logic, by level,
+    # with the leakage of all cells beside it
+    print()
+    print("by kind (mW)           clock  registers       hold      logic    leakage")
+    for run in RUNS:
+        for label, names in (("top", ["top"]), ("tiles", LEVELS[1:]), ("macro", LEVELS)):
+            figures = {kind: sum(kinds[run][name][kind] for name in names) for kind in KINDS}
+            held = sum(power[run][name]["leakage"] for name in names)
+            print(f"  {run:<10} {label:<6}" + "".join(f"{1000 * figures[kind]:11.3f}" for kind in KINDS)
+                  + f"{1000 * held:11.4f}")
 
     print()
     print("leakage (mW)      SS, top   SS, tiles   SS, macro     FF, top   FF, tiles   FF, macro")

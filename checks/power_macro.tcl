@@ -124,6 +124,13 @@ foreach name $windows {
     puts $channel [join [lsort -unique $clock_cells] \n]
     close $channel
     puts "power-macro: [llength [lsort -unique $clock_cells]] cells in the clock network"
+    # Registers, for the split by kind
+    set registers [lsort -unique [lmap cell [all_registers -cells] { get_full_name $cell }]]
+    if {![llength $registers]} { fail "no registers found" }
+    set channel [open [file join $build register_cells.txt] w]
+    puts $channel [join $registers \n]
+    close $channel
+    puts "power-macro: [llength $registers] registers"
   }
 
   foreach corner $corners {
