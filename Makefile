@@ -160,10 +160,11 @@ report-clock-sinks: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/finish.spef
 	  > $(CHECKS)/attn_tile/clock_sinks.log 2>&1 || { tail -5 $(CHECKS)/attn_tile/clock_sinks.log; exit 1; }
 	python3 checks/clock_sinks.py $(CHECKS)/attn_tile/clock_sinks.tsv
 
-# Hold buffers of the routed top by where they stand in the input ports' cones (run c4)
+# Hold buffers of the routed top and tile by where they stand in the input ports' cones (runs c4, c5)
 .PHONY: report-hold-cone
-report-hold-cone: $(TOP_BUILD)/finish.def
+report-hold-cone: $(TOP_BUILD)/finish.def $(TILE_BUILD)/finish.def
 	python3 checks/hold_cone.py $(TOP_BUILD)/finish.def
+	python3 checks/hold_cone.py $(TILE_BUILD)/finish.def --ports 'bus_in_*' 'res_in*' reset stall 'margin*' 'shift*' 'scan_in*'
 
 # The top is not built here, because its flow needs the placed tile and its views first
 check-floorplan-top:

@@ -4,9 +4,11 @@
     hold_cone.py FINAL.def [--ports PATTERN ...]
 
 The hold buffers are the cells that the flow's hold repair names hold<N>. For each input port that matches a
-pattern, the buffers between the pin and the first cell that is not a buffer are counted in two parts: those on
-the pin's own chain, through buffers of one load each (the input buffer among them) up to the port's first
-fan-out, which delay every load of the port at once, and those after it, which delay one load each. A file that cannot be read, or has no components or nets, fails.
+pattern, the buffers between the pin and the first cell that is not a buffer (the input buffers, the tile's
+feedthrough repeaters and the repair's buffers are buffers; an output port is a load) are counted in two parts:
+those on the pin's own chain, through buffers of one load each up to the port's first fan-out, which delay every
+load of the port at once, and those after it, which delay one load each. A file that cannot be read, or has no
+components or nets, fails.
 """
 import argparse
 import collections
@@ -14,7 +16,7 @@ import fnmatch
 import re
 import sys
 
-BUFFERS = ("hold", "input", "load_slew", "rebuffer", "wire", "split")
+BUFFERS = ("hold", "input", "load_slew", "rebuffer", "wire", "split", "feedthrough")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
@@ -82,7 +84,9 @@ holds = [name for name in masters if re.fullmatch(r"hold\d+", name)]
 
 
 def loads(net):
-    return [(instance, pin) for instance, pin in nets.get(net, []) if instance != "PIN" and pin != "Y"]
+    """Cell inputs and output ports on a net"""
+    return [(instance, pin) for instance, pin in nets.get(net, [])
+            if (instance != "PIN" and pin != "Y") or (instance == "PIN" and pin not in pins)]
 
 
 def is_buffer(instance):
