@@ -486,7 +486,7 @@ The kit's delay cells (``HB1xp67`` to ``HB4xp67``) would need fewer, but they ar
 Where hold is repaired
 ----------------------
 
-- The clock tree stage repairs setup only. On the placement's estimates it padded the operand inputs and the scan hops for a worst hold of -70 ps at FF, and the routed entry registers then kept a median of +44 ps (run c4).
+- The clock tree stage has no hold repair of its own. On the placement's estimates its hold repair padded the operand inputs and the scan hops for a worst hold of -70 ps at FF, and the routed entry registers then kept a median of +44 ps (run c4). The setup repair there still pads the ends that miss hold, with no margin.
 - The global route stage repairs hold first, on the global routes, in the session that also times SS so that hold repair sees setup, with 3 ps at the top and 8 ps in the tile on top of the SDC's 8 ps of uncertainty. Only ends that miss the margin are padded, and the net where an operand or handshake input first fans out is kept whole during the repair, so that its padding goes on the pin's own chain, once for both entry registers.
 - The ECO stage reads the sign-off's extraction of the routed level (``flow/extract_rc.tcl``), in the functional mode at SS and FF and in the shift mode at FF. It takes out each hold buffer whose removal leaves every scene at the margin and 2 ps more for the joined net's wire, one at a time, and then pads the ends under the margin.
 - A hold stage after the ECO reads the sign-off's extraction of the ECO's result and pads what the ECO's reroute left under the margin.

@@ -21,7 +21,8 @@ estimate_parasitics -placement
 report_scenes $build/reports/cts_tree.rpt "clock tree, before repair, estimated wires"
 
 # REPAIR
-# Setup only: hold is first repaired on global routes (plan, Hold budget)
+# No hold repair of its own: hold is first repaired on global routes (plan, Hold budget). The setup repair still
+# pads the ends that miss hold, with no margin.
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement

@@ -39,9 +39,10 @@ estimate_parasitics -placement
 report_scenes $build/reports/cts_tree.rpt "clock tree, before repair, estimated wires"
 
 # REPAIR
-# Setup only. Hold is first repaired on global routes: on the placement's estimates the tree stage padded the
-# operand inputs and the scan hops for a worst hold of -70 ps at FF, and the routed layout kept a median of +44 ps
-# at the entry registers with that padding (runs/c4_hold_buffers.rst; plan, Hold budget).
+# No hold repair of its own: on the placement's estimates the tree stage padded the operand inputs and the scan
+# hops for a worst hold of -70 ps at FF, and the routed entry registers kept a median of +44 ps with that padding
+# (runs/c4_hold_buffers.rst; plan, Hold budget). Hold is first repaired on global routes. The setup repair still
+# pads the ends that miss hold, with no margin.
 repair_timing -setup -setup_margin 10
 join_fence mid_stage
 detailed_placement
