@@ -3,7 +3,8 @@
 # and extracted layout does not need, are taken out one at a time. A buffer goes only where the worst hold slack of
 # the paths through it, in every scene loaded, less its own delay on the earliest of them, stays at or above
 # the margin; the timer then reads the joined net from its estimate, so a later buffer of the same chain is
-# judged with the first one gone. Setup only gains by it. Spare cells and buffers under dont_touch stay.
+# judged with the first one gone. Setup is not judged: the path loses a cell and gains only the joined
+# net's wire. Spare cells and buffers under dont_touch stay.
 # Returns the names of the nets that lost their wires, for the reroute.
 proc remove_surplus_hold {margin} {
   set block [ord::get_db_block]
