@@ -3,12 +3,11 @@ p2: power of the routed tile, final netlist
 ===========================================
 
 The power ratio check now runs on the routed tile: its netlist ``finish.v``, its extracted ``finish.spef``, the typical libraries (TT, 0.7 V, 25 C) and propagated clocks.
-It was developed and run on the routed tile of t7 (``/var/cache/bastia/top/attn_tile/finish.{v,spef}``, read only), with
+It was developed and run on the routed tile of t7 (``attn_tile/finish.{v,spef}`` in t7's build folder, read only, written ``T7`` below), with
 
 .. code-block:: text
 
-   make power-ratio POWER_NETLIST=/var/cache/bastia/top/attn_tile/finish.v \
-     POWER_SPEF=/var/cache/bastia/top/attn_tile/finish.spef
+   make power-ratio POWER_NETLIST=T7/attn_tile/finish.v POWER_SPEF=T7/attn_tile/finish.spef
 
 Without the two variables the target reads ``build/attn_tile/finish.v`` and ``finish.spef``, and the sign-off target calls it in place of the old ``power-estimate``.
 The placed-tile estimate of p1 and its scripts are gone.

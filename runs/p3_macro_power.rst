@@ -3,7 +3,7 @@ p3: power of the whole macro, final layout
 ==========================================
 
 The specification's power ratios are now checked on the whole routed macro: the top's own logic and all 16 tiles, each with its own activity, at TT (0.7 V, 25 C) with the extracted wires of both levels and propagated clocks.
-The final databases of t11 were read (``/var/cache/bastia/build/attn_tile/finish.{v,spef}`` and ``/var/cache/bastia/build/bastia_attn/finish.{v,spef}``, copied into ``build/attn_tile/`` and ``build/bastia_attn/``), with
+The final databases of t11 were read (``attn_tile/finish.{v,spef}`` and ``bastia_attn/finish.{v,spef}`` of t11's build folder, copied into ``build/attn_tile/`` and ``build/bastia_attn/``), with
 
 .. code-block:: text
 

@@ -3,7 +3,7 @@ r1: four-state reset check of the routed netlists
 =================================================
 
 We ran the four-state reset check (``tests/reset/reset_x_tb.sv``) on the routed netlists of both levels, with the same testbench and pass line as on the RTL.
-The netlists are the finish stage of the routed top and tile in the build folder of t6 to t8, read there without change (``/var/cache/bastia/top``, SHA-256 ``6ff4cacf`` for the top and ``d4d5ecf6`` for the tile).
+The netlists are the finish stage of the routed top and tile in the build folder of t6 to t8, read there without change (written ``T6`` below; SHA-256 ``6ff4cacf`` for the top and ``d4d5ecf6`` for the tile).
 The tile netlist was written before the tile flow gave each held output port its own tie cell, so it still has the shared tie net of t6's LVS record.
 
 The target is ``make reset-check RESET_CHECK_STAGE=finish``, which reads ``build/bastia_attn/finish.v`` and ``build/attn_tile/finish.v``.
@@ -23,7 +23,7 @@ Both runs passed.
 .. code-block:: text
 
    make reset-check RESET_CHECK_STAGE=finish RESET_CHECK_THREADS=2 \
-     RESET_TOP_NETLIST=/var/cache/bastia/top/bastia_attn/finish.v RESET_TILE_NETLIST=/var/cache/bastia/top/attn_tile/finish.v
+     RESET_TOP_NETLIST=T6/bastia_attn/finish.v RESET_TILE_NETLIST=T6/attn_tile/finish.v
    RESET CHECK PASS
 
 .. list-table::
