@@ -492,6 +492,7 @@ Where hold is repaired
 - A hold stage after the ECO reads the sign-off's extraction of the ECO's result and pads what the ECO's reroute left under the margin.
 
 The top's margin is 3 ps because its repair works on the sign-off's own extraction.
+The tile's setup repair on global routes aims 12 ps past zero, where it aimed 5: flat timing reads a path inside a tile as the tile alone reads it, so once the top's ``op_ready`` path is freed, the tile's own paths bound the macro's flat setup, and at 5 ps the merge's lane adder ended at +5.7 ps.
 The tile keeps 8 ps, because flat timing at the top reads hold inside a tile 4 to 6 ps worse than the tile alone, and the tile's views come from the router's extraction, whose input hold tables differ from the sign-off's by -6.8 to +3.4 ps (run h3).
 The sign-off judges the fast library's default XOR and XNOR groups, which layout sessions with both corners drop, and so does the one-corner flat timing.
 No constraint, derate, uncertainty or budget changes.
