@@ -15,7 +15,10 @@ report_scenes $build/reports/groute_routed.rpt "global route, before repair"
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+# Setup is repaired 12 ps past zero on the global routes. Flat timing reads a path inside the tile as the tile alone
+# does, so the tile's own paths bound the macro's flat setup: at 5 ps the merge's lane adder ended at +5.7 ps
+# after routing. Its port paths keep what their budgets give.
+repair_timing -setup -setup_margin 12
 # Hold is repaired 8 ps past zero, because flat timing at the top has read hold inside a block 4 to 6 ps worse than
 # the block alone. This is the first hold repair, on the global routes; the ECO stage trims and repairs it again on
 # the sign-off's extraction at the same margin.
