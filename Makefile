@@ -212,7 +212,10 @@ SIGNOFF_JOBS_TILE := 8
 SIGNOFF_JOBS_TOP := 12
 # Each step's wall time and peak memory go to $(SIGNOFF_OUT)/steps.tsv
 STEP = checks/step.sh $(SIGNOFF_OUT)/steps.tsv
-FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated \
+# Flat timing of the final levels reads the hand-off constraints, whose port budgets count from the top's own port
+# registers as the top's sign-off takes them; the top's constraints in a flat run would take the mean over the
+# tiles' registers too (run t17).
+FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated FLAT_SDC_DIR=$(HANDOFF) FLAT_SDC_PREFIX=bastia_attn_ \
   FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
   FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
   FLAT_TOP_SPEF_SS=$(TOP_BUILD)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_BUILD)/finish.spef

@@ -20,9 +20,11 @@ report-tile-views-extraction:
 	python3 checks/lib_compare.py $(TILE_LIB) $(RC_OUT)/attn_tile_ss.lib --tolerance 5 --report-only \
 	  --report $(RC_OUT)/views_ss.tsv > $(RC_OUT)/views_ss.txt; status=$$?; cat $(RC_OUT)/views_ss.txt; exit $$status
 
-# Flat timing of both routed levels with the sign-off's SPEF of each, in the functional mode
+# Flat timing of both routed levels with the sign-off's SPEF of each, in the functional mode, with the hand-off
+# constraints as in make signoff
 flat-timing-signoff-rc:
 	$(MAKE) flat-timing FLAT=$(RC_OUT)/flat_timing FLAT_CLOCKS=propagated FLAT_MODES=func \
+	  FLAT_SDC_DIR=$(HANDOFF) FLAT_SDC_PREFIX=bastia_attn_ \
 	  FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
 	  FLAT_TILE_SPEF_SS=$(SIGNOFF_TILE_SPEF)/SS.spef FLAT_TILE_SPEF_FF=$(SIGNOFF_TILE_SPEF)/FF.spef \
 	  FLAT_TOP_SPEF_SS=$(SIGNOFF_TOP_SPEF)/SS.spef FLAT_TOP_SPEF_FF=$(SIGNOFF_TOP_SPEF)/FF.spef

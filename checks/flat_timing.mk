@@ -16,6 +16,9 @@ FLAT_TILE_SPEF_FF ?= $(FLAT_TILE_SPEF_SS)
 FLAT_TOP_SPEF_SS ?= $(FLAT)/bastia_attn.spef
 FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_SS)
 FLAT_CLOCKS ?= ideal
+# The constraints of each mode, MODE.sdc in the folder with the prefix before it
+FLAT_SDC_DIR ?= constraints/bastia_attn
+FLAT_SDC_PREFIX ?=
 
 # Only the estimated inputs are made here; the script checks those given from elsewhere.
 FLAT_INPUTS = $(filter $(FLAT)/%,$(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF) \
@@ -48,6 +51,7 @@ flat-timing: $(FLAT_INPUTS)
 	  rm -f $$log $(FLAT)/$$mode.rpt; \
 	  for corner in ss ff; do \
 	    FLAT_STEP=timing FLAT_OUT=$(FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	      FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_SDC_PREFIX=$(FLAT_SDC_PREFIX) \
 	      FLAT_SS_LIBS="$(KIT_SLOW_LIBS)" FLAT_FF_LIBS="$(VIEW_LIBS_ff)" \
 	      FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	      FLAT_TILE_SPEF_SS=$(FLAT_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(FLAT_TILE_SPEF_FF) \

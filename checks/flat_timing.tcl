@@ -76,7 +76,10 @@ if {$corner ni {ss ff}} { fail "the corner must be ss or ff, not '$corner'" }
 set upper [string toupper $corner]
 set check [dict get {ss setup ff hold} $corner]
 set delay [dict get {ss max ff min} $corner]
-set sdc [need_file "$mode constraints" [setting FLAT_SDC_DIR constraints/bastia_attn]/$mode.sdc]
+# The constraints are the top's of the mode, or another folder's with a prefix (FLAT_SDC_DIR, FLAT_SDC_PREFIX): the
+# hand-off's for the routed levels, whose port budgets count from reference registers named in the top's netlist.
+set sdc [need_file "$mode constraints" \
+  [setting FLAT_SDC_DIR constraints/bastia_attn]/[setting FLAT_SDC_PREFIX]$mode.sdc]
 set libraries [setting FLAT_${upper}_LIBS]
 set tile_netlist [need_file "tile netlist" [setting FLAT_TILE_NETLIST]]
 set top_netlist [need_file "top netlist" [setting FLAT_TOP_NETLIST]]
