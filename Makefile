@@ -162,9 +162,11 @@ report-clock-sinks: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/finish.spef
 
 # Hold buffers of the routed top and tile by where they stand in the input ports' cones (runs c4, c5)
 .PHONY: report-hold-cone
+HOLD_STAGES := cts groute eco hold
 report-hold-cone: $(TOP_BUILD)/finish.def $(TILE_BUILD)/finish.def
-	python3 checks/hold_cone.py $(TOP_BUILD)/finish.def
-	python3 checks/hold_cone.py $(TILE_BUILD)/finish.def --ports 'bus_in_*' 'res_in*' reset stall 'margin*' 'shift*' 'scan_in*'
+	python3 checks/hold_cone.py $(TOP_BUILD)/finish.def --stages $(foreach stage,$(HOLD_STAGES),$(TOP_BUILD)/$(stage).def)
+	python3 checks/hold_cone.py $(TILE_BUILD)/finish.def --ports 'bus_in_*' 'res_in*' reset stall 'margin*' 'shift*' 'scan_in*' \
+	  --stages $(foreach stage,$(HOLD_STAGES),$(TILE_BUILD)/$(stage).def)
 
 # The top is not built here, because its flow needs the placed tile and its views first
 check-floorplan-top:

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Count the hold buffers of a routed level by where they stand, from its DEF.
 
-    hold_cone.py FINAL.def [--ports PATTERN ...]
+    hold_cone.py FINAL.def [--ports PATTERN ...] [--stages STAGE.def ...]
 
 The hold buffers are the cells that the flow's hold repair names hold<N>. For each input port that matches a
 pattern, the buffers between the pin and the first cell that is not a buffer (the input buffers, the tile's
 feedthrough repeaters and the repair's buffers are buffers; an output port is a load) are counted in two parts:
 those on the pin's own chain, through buffers of one load each up to the port's first fan-out, which delay every
-load of the port at once, and those after it, which delay one load each. A file that cannot be read, or has no
-components or nets, fails.
+load of the port at once, and those after it, which delay one load each. With the DEFs of the layout stages, in
+order, the final hold buffers are also counted by the stage in whose DEF each first stands. A file that cannot be
+read, or has no components or nets, fails.
 """
 import argparse
 import collections
@@ -21,6 +22,7 @@ BUFFERS = ("hold", "input", "load_slew", "rebuffer", "wire", "split", "feedthrou
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--ports", nargs="+", default=["op_data*", "op_valid", "res_ready", "csr_*", "scan_in*"])
+parser.add_argument("--stages", nargs="+", default=[], help="DEFs of the layout stages, in order")
 arguments = parser.parse_args()
 
 
@@ -125,3 +127,39 @@ for pattern, (ports, shared, after) in groups.items():
     print(f"{pattern}\t{ports}\t{shared}\t{after}")
 inside = sum(1 for name in holds if name in counted)
 print(f"hold-cone: {inside} in the cones of these ports, {len(holds) - inside} elsewhere")
+
+
+# BY STAGE
+def stage_holds(path):
+    found = set()
+    inside = False
+    try:
+        with open(path) as handle:
+            for line in handle:
+                text = line.strip()
+                if text.startswith("COMPONENTS "):
+                    inside = True
+                elif text.startswith("END COMPONENTS"):
+                    break
+                elif inside and text.startswith("- "):
+                    name = clean(text.split()[1])
+                    if re.fullmatch(r"hold\d+", name):
+                        found.add(name)
+    except OSError as error:
+        sys.exit(f"hold-cone: FAIL, cannot read {path}: {error}")
+    if not inside:
+        sys.exit(f"hold-cone: FAIL, {path} has no components")
+    return found
+
+
+if arguments.stages:
+    final = set(holds)
+    earlier = set()
+    print("stage\tfirst in its DEF\tof them in the final layout")
+    for path in arguments.stages:
+        present = stage_holds(path)
+        new = present - earlier
+        print(f"{path}\t{len(new)}\t{len(new & final)}")
+        earlier |= present
+    if not final <= earlier:
+        sys.exit(f"hold-cone: FAIL, {len(final - earlier)} final hold buffers stand in no stage's DEF")
