@@ -57,10 +57,12 @@ $(HANDOFF_COPIES):
 	cp $< $@
 
 # CONSTRAINTS
-# Each mode's constraints as the timer holds them on the routed top, written in a session of its own
+# Each mode's constraints as the timer holds them on the routed top, written in a session of its own that times SS
+# and FF, so that the reference registers suit both
 .PRECIOUS: $(HANDOFF)/stamps/sdc_%
 $(HANDOFF)/stamps/sdc_%: $(TOP_BUILD)/finish.odb $(HANDOFF)/bastia_attn.spef FORCE
-	$(call stamp,$(HANDOFF_VIEW_INPUTS) flow/bastia_attn/handoff_sdc.tcl constraints/bastia_attn/$*.sdc,$(LAYOUT) $(TOOL_VERSIONS))
+	$(call stamp,$(HANDOFF_VIEW_INPUTS) flow/bastia_attn/handoff_sdc.tcl flow/bastia_attn/scenes.tcl \
+	  constraints/bastia_attn/$*.sdc $(KIT_FAST_LIBS) $(TILE_VIEWS)/attn_tile_ff.lib,$(LAYOUT) $(TOOL_VERSIONS))
 
 $(HANDOFF)/bastia_attn_%.sdc: $(HANDOFF)/stamps/sdc_%
 	@mkdir -p $(HANDOFF)/logs
