@@ -25,3 +25,14 @@ read_scene_constraints constraints/bastia_attn/$mode.sdc
 foreach scene {ss ff} { read_spef -corner $scene $handoff/bastia_attn.spef }
 set_mode ss
 write_sdc -no_timestamp $handoff/bastia_attn_$mode.sdc
+
+# With both corners' libraries loaded the timer names the slow library in each driving cell, which a session of
+# another corner cannot read. The cell is the same at every corner, so the library's name is taken out.
+set channel [open $handoff/bastia_attn_$mode.sdc]
+set text [read $channel]
+close $channel
+set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+set channel [open $handoff/bastia_attn_$mode.sdc w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff-sdc: $count driving cells named without their library"
