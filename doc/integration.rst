@@ -2,10 +2,10 @@
 Integration notes
 ==================
 
-``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t16), to be placed between the activation buffer to the north and the vector unit to the south.
+``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t17), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off by whole ``make signoff`` runs, first t12 and last t16 (the layouts of release 1.1, whose release run r3 passed on that build), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
+Both levels are signed off by whole ``make signoff`` runs, first t12 and last t17 (the layouts of release 1.2, whose release run r4 passed on that build; t16 for release 1.1), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
 Every figure below names the run that made it.
 
 Placement
@@ -80,7 +80,7 @@ Clocks and resets
 The two clocks are asynchronous to each other.
 They meet only in the register port's handshake, which the macro synchronizes itself, so the integrating level needs no timing between them.
 Each clock has its own tree inside the macro.
-At SS the tree brings ``clk`` to the port registers in 586 ps and ``cfg_clk`` in 117 ps on average, and no port register lies more than 9 ps from that mean in either mode (sign-off, t16).
+At SS the tree brings ``clk`` to the port registers in 577 ps and ``cfg_clk`` in 121 ps on average, and no port register lies more than 18 ps from that mean in either mode (sign-off, t17).
 The Liberty views give each clock pin's insertion delay as clock tree path arcs, for the integrating level's tree to balance against.
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain, ``rst_n`` in ``clk`` and ``cfg_rst_n`` in ``cfg_clk``:
@@ -178,7 +178,7 @@ In scan shift every port has 40% of the 10 ns period outside, on the clock of it
 The vector unit must hold five beats after it drops ``res_ready`` (Bastia-ATTN interface, Result stream).
 
 The Liberty arcs count from the macro's clock pin, so the budgets need the clock's arrival at the port registers added.
-The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run t16 read it there with the delivered parasitics (method in h2):
+The hand-off constraints hold that arrival as a reference pin in the delivered netlist, and run t17 read it there with the delivered parasitics (method in h2):
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +190,17 @@ The hand-off constraints hold that arrival as a reference pin in the delivered n
      - FF, early
      - FF, late
    * - ``clk``
-     - ``u_egress.deskew_second[116]$_DFF_P_/CLK``
-     - 544.4 ps
-     - 627.9 ps
-     - 373.7 ps
-     - 427.4 ps
+     - ``u_ingress.entry1[160]$_DFF_P_/CLK``
+     - 537.7 ps
+     - 617.0 ps
+     - 364.2 ps
+     - 414.9 ps
    * - ``cfg_clk``
-     - ``u_csr_cfg.request_data[11]$_DFF_P_/CLK``
-     - 105.8 ps
-     - 128.4 ps
-     - 66.7 ps
-     - 79.2 ps
+     - ``u_csr_cfg.csr_rdata[9]$_DFF_P_/CLK``
+     - 110.7 ps
+     - 133.7 ps
+     - 69.3 ps
+     - 82.1 ps
 
 Inputs and outputs take the same arrival, the late one at SS for setup and the early one at FF for hold:
 
@@ -210,13 +210,13 @@ Inputs and outputs take the same arrival, the late one at SS for setup and the e
 This is how the sign-off times the reference pin (run h2).
 Its clock path is taken on the same side of the derate as the path under check, whether it launches or captures, and no common clock path is credited.
 For an output, the sign-off thus assumes an outside register whose clock arrives as late as the port registers' at setup and as early at hold.
-The difference between the two arrivals (83 ps at SS and 54 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``, t16) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
+The difference between the two arrivals (79 ps at SS and 51 ps at FF for ``clk``, 23 ps and 13 ps for ``cfg_clk``, t17) is therefore not in the macro's figures, and the integrating level must cover it where its own register's clock is earlier at setup or later at hold.
 
 Read-back against the sign-off
 ==============================
 
 ``make check-views`` checks the views against the interface and these notes, and times one instance of the macro from its LEF and Liberty with the derates and budgets above.
-In run t16 it read the views that ``make handoff`` wrote from the final layout, with the top's parasitics extracted as the sign-off extracts them, and held every port's slack against that run's sign-off of the top.
+In run t17 it read the views that ``make handoff`` wrote from the final layout, with the top's parasitics extracted as the sign-off extracts them, and held every port's slack against that run's sign-off of the top.
 The pins, edges, layers, arcs, derates, budgets and obstructions all agree, every port meets setup at SS and hold at FF, and all 3,254 port figures lie within the check's 5 ps of the sign-off's:
 
 .. list-table::
@@ -230,67 +230,71 @@ The pins, edges, layers, arcs, derates, budgets and obstructions all agree, ever
      - Liberty less delivered netlist
    * - stream inputs (``op_valid``, ``op_data``, ``res_ready``)
      - setup, SS
-     - +15.1 ps
-     - +15.7 ps
-     - -1.9 to -0.4 ps
-     - -1.2 to +0.1 ps
+     - +46.4 ps
+     - +44.8 ps
+     - +1.0 to +1.9 ps
+     - -0.6 to +0.1 ps
    * - stream inputs
      - hold, FF
-     - +25.7 ps
-     - +24.9 ps
-     - +0.2 to +1.7 ps
-     - -0.1 to +0.9 ps
+     - +3.7 ps
+     - +3.6 ps
+     - -0.1 to +0.4 ps
+     - -0.1 to +0.4 ps
    * - stream outputs (``op_ready``, ``op_seg``, ``res_valid``, ``res_data``, ``res_last``, ``res_final``)
      - setup, SS
-     - +188.1 ps
-     - +187.8 ps
-     - -0.3 to +1.1 ps
-     - -0.9 to +0.4 ps
+     - +212.0 ps
+     - +214.0 ps
+     - -2.5 to -1.0 ps
+     - -0.8 to +0.7 ps
    * - stream outputs
      - hold, FF
-     - +49.8 ps
-     - +51.1 ps
-     - -1.3 to -0.8 ps
+     - +55.9 ps
+     - +56.1 ps
      - -0.6 to -0.1 ps
+     - -0.5 to -0.1 ps
    * - register port inputs (``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``)
      - setup, SS
-     - +1,546.6 ps
-     - +1,546.5 ps
-     - +0.1 ps
-     - +0.1 ps
+     - +1,542.1 ps
+     - +1,545.1 ps
+     - -3.1 to -3.0 ps
+     - +0.1 to +0.2 ps
    * - register port inputs
      - hold, FF
-     - +11.5 ps
-     - +12.2 ps
-     - -0.7 ps
-     - -0.1 ps
+     - +7.9 ps
+     - +8.4 ps
+     - -0.5 ps
+     - -0.2 to -0.1 ps
    * - register port outputs (``csr_ack``, ``csr_rdata``)
      - setup, SS
-     - +1,489.0 ps
-     - +1,489.5 ps
-     - -0.5 to -0.2 ps
+     - +1,495.4 ps
+     - +1,492.8 ps
+     - +2.6 to +2.9 ps
      - -0.5 to -0.2 ps
    * - register port outputs
      - hold, FF
-     - +56.1 ps
-     - +55.4 ps
-     - +0.6 to +0.7 ps
-     - 0.0 to +0.1 ps
+     - +55.7 ps
+     - +55.3 ps
+     - +0.4 ps
+     - +0.1 ps
    * - chain inputs (``scan_in``)
      - setup, SS
-     - +114.2 ps
-     - +114.7 ps
-     - -0.6 to +0.1 ps
+     - +129.8 ps
+     - +128.1 ps
+     - -3.1 to +1.9 ps
      - +0.1 ps
    * - chain inputs
      - hold, FF
-     - +16.8 ps
-     - +16.1 ps
-     - -0.7 to +0.7 ps
+     - +3.8 ps
+     - +4.3 ps
+     - -0.5 to 0.0 ps
      - -0.1 ps
 
+Changed in release 1.2: the stream inputs' hold at FF in the timing models is +3.7 ps at the worst ``op_data`` bit, where release 1.1's models gave +25.7 ps, and the chain inputs' +3.8 ps against +16.8 ps.
+The hold padding that the routed layout did not need is gone (plan, Hold budget), and the top keeps 3 ps past the 8 ps hold uncertainty on the sign-off's extraction, so the integrating level's early paths to these pins have that much less room; their setup grew (``op_valid`` +46.4 ps against +15.1 ps).
+The register port's figures lie up to 3.1 ps from the sign-off's at SS because one reference register serves both corners.
+
 The delivered netlist was timed with its own parasitics and the same budgets, the tiles left out, so it has no figure for the tile chains' inputs ``scan_in[15:0]``.
-The hand-off constraints name the reference register nearest the mean arrival at SS.
+The hand-off constraints name the reference register nearest the mean arrival at SS and FF together.
 
 A Liberty input pin is one lumped capacitance, so it cannot carry a long wire between the pin and the first cell inside the macro.
 The top's flow therefore holds every input buffer beside its pin.
@@ -304,7 +308,7 @@ Each rail has one strap every 50 um, ``VSS`` at x = 10.28 um plus multiples of 5
 Each strap must be fed from a bump above it, as the sign-off assumed.
 
 The static IR limit of 3% per rail is split into 1% inside a tile and 2% at the top, because the drops of the two levels add.
-The sign-off of t16 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
+The sign-off of t17 judged the top from feed points on M9 under each bump of a 50 um pitch per rail:
 
 .. list-table::
    :header-rows: 1
@@ -315,20 +319,20 @@ The sign-off of t16 judged the top from feed points on M9 under each bump of a 5
      - together (limit 3%)
    * - ``VDD``
      - 0.30%
-     - 1.12%
-     - 1.42%
+     - 1.11%
+     - 1.41%
    * - ``VSS``
-     - 0.31%
-     - 1.35%
-     - 1.67%
+     - 0.30%
+     - 1.20%
+     - 1.50%
 
 The drop in the chip's own grid down to the bumps is not in these figures.
 
 Power
 =====
 
-The macro draws 278 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 159 mW at half load and 6.4 mW idle.
-These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks, as ``make power-macro`` measured them in run t16 (method in p3).
+The macro draws 275 mW at TT (0.7 V, 25 C) in the sustained workload at one block every 400 cycles, 157 mW at half load and 6.5 mW idle.
+These are the figures of the routed macro, the top's own logic and its 16 tiles together, with the extracted wires of both levels and propagated clocks, as ``make power-macro`` measured them in run t17 (method in p3).
 Activity comes from the testbench itself running on the final netlists of both levels, in the steady-state window of each run, and every netlist run gave the same outputs as the RTL at every clock edge.
 
 .. list-table:: Power of the macro at TT (mW)
@@ -342,33 +346,34 @@ Activity comes from the testbench itself running on the final netlists of both l
      - leakage
    * - sustained, blocks back to back (359 cycles a block)
      - 802 to 1,441
-     - 308.8
-     - 62.1
-     - 244.4
-     - 2.3
+     - 306.0
+     - 62.0
+     - 241.7
+     - 2.4
    * - sustained, one block every 400 cycles
      - 802 to 1,441, and idle
-     - 277.8
-     - 56.0
-     - 219.4
-     - 2.4
+     - 275.3
+     - 55.9
+     - 217.0
+     - 2.5
    * - half load, one block every 400 cycles
      - 357 to 1,068
-     - 158.6
+     - 157.3
      - 36.5
-     - 119.7
-     - 2.4
+     - 118.4
+     - 2.5
    * - idle, clocks running after configuration
      - 242 to 597
-     - 6.4
+     - 6.5
      - 2.8
-     - 0.4
-     - 3.2
+     - 0.5
+     - 3.3
 
 The windows are in the time of the ``sustained``, ``halfload`` and ``idle`` testbench runs.
 The clock network holds every cell whose output carries a clock (the clock tree buffers and the clock gates), with the wires they drive.
 The sustained row at 400 cycles a block spreads the energy of a block over 400 cycles, with the macro idle for the 41 cycles left, which is how the specification's ratios are judged.
-On that basis, idle is 0.023 of sustained and half load 0.571, against limits of 0.15 and 0.60.
+On that basis, idle is 0.024 of sustained and half load 0.571 (0.5714, a margin of 0.0286), against limits of 0.15 and 0.60.
+Release 1.1 gave 277.8 mW, 0.023 and 0.5708: the hold buffers that release 1.2 no longer holds drew 2.1 mW of the 6.8 mW that hold buffers drew at sustained load, and sustained power fell more than half-load power, so the half-load ratio rose by 0.0006 (``make power-macro`` splits each run by kind; run t17).
 The tiles carry 95% of the sustained power, and tile 15, which passes no result lanes of other tiles, draws about 12% less than tile 0, which passes 15.
 
 Leakage depends on temperature far more than on the run:
@@ -381,17 +386,17 @@ Leakage depends on temperature far more than on the run:
      - half load
      - sustained
    * - SS (0.63 V, 100 C)
-     - 22.6
-     - 16.6
-     - 15.8
+     - 23.2
+     - 17.1
+     - 16.2
    * - TT (0.7 V, 25 C)
-     - 3.2
+     - 3.3
+     - 2.5
      - 2.4
-     - 2.3
    * - FF (0.77 V, 0 C)
-     - 1.9
+     - 2.0
      - 1.5
-     - 1.4
+     - 1.5
 
 Every figure here is an estimate in these respects:
 
@@ -414,7 +419,7 @@ Scan
 ====
 
 ``scan_en`` and ``test_mode`` held at 1 select shift, and both are 0 in functional mode.
-The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the final netlists, t16, with the spare flops on the chains):
+The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the final netlists, t17, with the spare flops on the chains):
 
 .. list-table::
    :header-rows: 1
@@ -441,13 +446,13 @@ The 21 chains run from ``scan_in[i]`` to ``scan_out[i]`` (scan shift of the fina
      - the register port
 
 Every scan flop has only an inverted output.
-Chains 17, 18 and 20 shift their data inverted and the others unchanged, as the scan shift of the final netlists found (t16).
+Chains 17, 18 and 20 shift their data inverted and the others unchanged, as the scan shift of the final netlists found (t17).
 ``scan_out`` carries no data in functional mode and is timed in shift only.
 
 Revision and spare cells
 ========================
 
-From release 1.1 the macro carries spare cells for a fix in metal alone: 8 clusters of 56 cells in each tile (448 a tile) and 15 clusters at the top (705 cells), placed over every part of the logic so that no register is more than 50 um from a cluster (plan, Spare cells and revision; measured 40.6 um in the tile and 41.0 um at the top, t16).
+From release 1.1 the macro carries spare cells for a fix in metal alone: 8 clusters of 56 cells in each tile (448 a tile) and 15 clusters at the top (705 cells), placed over every part of the logic so that no register is more than 50 um from a cluster (plan, Spare cells and revision; measured 40.6 um in the tile and 40.8 um at the top, t17).
 They are fixed in place and kept from repair, their inputs are on tie cells and their outputs are open.
 Their scan flops are on the chains above and shift with them, so the chain lengths include them.
 
@@ -472,7 +477,11 @@ The same holds for a tile inside the macro, whose rehearsed abstract equalled th
 The integrating level therefore keeps its placement and routing of the macro, and takes a new GDS, netlists, SPEF and timing views.
 
 The revision is read at the register port: a read of ``ID`` at address 0x0000 returns ``{0x4154, REVISION}`` (Bastia-ATTN interface, Registers).
-``ID`` reads 0x4154_0002 in release 1.1 and 0x4154_0001 in release 1.0, and every later change of metal alone, in a tile or at the top, gives the next ``REVISION``.
+``ID`` reads 0x4154_0002 in releases 1.1 and 1.2 and 0x4154_0001 in release 1.0.
+``REVISION`` names the function that the register port sees and its fixes in metal alone: every later change of metal alone, in a tile or at the top, gives the next ``REVISION``, and a new implementation of the same function keeps it, as release 1.2 (new hold padding, the same RTL) keeps release 1.1's (plan, Revision).
+A release is told apart in its views instead.
+Each level's GDS carries a text label on the kit's text layer (101/0) at its south-west corner, ``bastia_attn release 1.2`` in the top cell and ``attn_tile release 1.2`` in the tile's, which draws no shape.
+The timing models' library comment and a header line of the abstract read ``Bastia-ATTN release 1.2``, and the views' read-back checks both (``make check-views``).
 Each bit of ``REVISION`` reads one of two tie cells that stand side by side at the top's register core (``u_csr_core.u_revision.g_bit[i].u_high`` and ``u_low``), so that a new revision is a change of one short wire per changed bit, made with the fix.
 The rehearsal moved bit 0 to its high tie, which would read 0x4154_0003 (runs e1 and e2).
 
@@ -495,7 +504,7 @@ Views
      - any gap in the mesh on M8, since its obstruction is bloated to the outline
    * - ``bastia_attn_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing models at SS (0.63 V, 100 C), TT and FF, each written separately from the routed top with the wires of ``bastia_attn.spef`` and propagated clocks, the 5% derates in the setup and hold arcs, and clock tree path arcs on both clock pins
-     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,830 um2, t16)
+     - a driving cell on the clock ports, so the integrating level adds its own; the shift mode; arcs of the unread inputs; the derates of the delay arcs, which the integrating level applies (h2); the outline's area, since ``area`` is the sum of the cells (99,061 um2, t17)
    * - ``bastia_attn.v``, ``attn_tile.v``
      - the final netlists of both levels, the top instantiating ``attn_tile`` 16 times as ``g_tile[i].u_tile``
      - nothing, though fill and tap cells are instances without a Liberty view, which timers treat as empty boxes
@@ -506,17 +515,16 @@ Views
      - the top's constraints by mode, as the timer holds them on the routed top
      - a meaning outside the delivered netlist, because every budget counts from a reference pin inside it
 
-The hand-off constraints name their reference pins from the SS corner alone, while the sign-off picks the register nearest the mean arrival at each corner.
-On the layout of t11 the two pins' arrivals differed by 0.7 ps at most (h2).
-In t16 the late SS arrival at the hand-off's ``clk`` pin is 0.7 ps after the sign-off's at its own pin, and the early FF arrival at the hand-off's ``cfg_clk`` pin is 0.6 ps before the sign-off's.
-The other two arrivals were not compared on t16.
+The hand-off constraints name one reference pin a clock for every corner, the register whose arrival stands nearest the mean at SS and FF together, while the sign-off picks the register nearest the mean at each corner.
+On the layout of t11 the two pins' arrivals differed by 0.7 ps at most (h2); in t17's first build, whose hand-off constraints took the pin at SS alone, the register port's pin stood 7.3 ps off the sign-off's at FF, which the read-back found at every ``cfg_clk`` port and which led to the choice at both corners.
+In t17 the read-back, which counts from the hand-off's pins, lies within 2.5 ps of the sign-off at the ``clk`` ports and within 0.5 ps (hold, FF) and 3.1 ps (setup, SS) at the register port; the two pins' arrivals were not compared one by one.
 
 Open
 ====
 
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +4.3 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t16).
+- The tile's feedthrough setup margin is +5.2 ps at SS, the stream and chain inputs' hold at FF +3.6 to +4.3 ps at sign-off (the top's aim is 3 ps past the uncertainty), and the half-load power margin 0.0286 of sustained at the macro (t17).
 - The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
-- The tile's timing views, which the top's sign-off uses, and the tile's hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, the views make each feedthrough about 2 ps faster and the lane outputs a few ps slower (h3); flat timing of both levels on the sign-off's extraction passes with +16.8 ps setup and +8.2 ps hold. At the top the same comparison found 15 to 25% less wire delay on the clock trunk (h2), which is why the top's hand-off parasitics are extracted as the sign-off extracts them. These comparisons were made on the layouts of t12 (h3) and t11 (h2) and not redone on t16, whose flat timing on the router's extraction has +0.3 ps setup and +7.7 ps hold.
+- The tile's timing views, which the top's sign-off uses, and the tile's hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, the views make each feedthrough about 2 ps faster and the lane outputs a few ps slower (h3); flat timing of both levels on the sign-off's extraction passes with +23.8 ps setup and +3.1 ps hold in t17, against +17.8 and +1.2 ps on the router's. At the top the same comparison found 15 to 25% less wire delay on the clock trunk (h2), which is why the top's hand-off parasitics are extracted as the sign-off extracts them. The views' comparisons were made on the layouts of t12 (h3) and t11 (h2) and not redone on t17.
 - Mutants: with the clock gate and register load rules in the sign-off's extra testbench, every tile mutant is caught and one top mutant survives, which changes only a restart time that the interface leaves open (m1, m3). At a release only the design's own testbench counts, and there the survivors of m1 stay: five at the top and three at the tile.
 - Metal fill is not drawn, and its effect on timing is not known.

@@ -185,6 +185,17 @@ Area is the standard-cell area without taps and fill.
      - 651,043 with the top's own
      - 5,844 (tile)
      - ``t16_spare_cells.rst``
+   * - t17
+     - both, routed
+     - ``make signoff`` whole from a clean checkout with the hold padding repaired at its causes (release 1.2)
+     - +5.2 (tile), +44.8 (top, sign-off), +17.8 (flat)
+     - 0
+     - +8.0 (tile), +3.1 (top, sign-off), +1.2 (flat), FF
+     - 0 after detailed route
+     - 0 (sign-off, sampled windows)
+     - 640,837 with the top's own
+     - 5,814 (tile)
+     - ``t17_hold_recovery.rst``
 
 Records of runs that are not layouts:
 

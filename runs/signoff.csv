@@ -10,18 +10,18 @@ attn_tile,bench_onepass_to_ns,955
 attn_tile,bench_sustained_cycles_per_block,359
 attn_tile,bench_sustained_from_ns,794
 attn_tile,bench_sustained_to_ns,1433
-attn_tile,cell_area_um2,5843.53
+attn_tile,cell_area_um2,5813.51
 attn_tile,core_area_um2,8754.65
 attn_tile,die_area_um2,9222.49
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,4
-attn_tile,hold_slack_ns,0.007101
+attn_tile,hold_slack_ns,0.008047
 attn_tile,period_ns,0.8889
-attn_tile,power_mw,15.2762
-attn_tile,setup_slack_ns,0.004304
+attn_tile,power_mw,15.1781
+attn_tile,setup_slack_ns,0.00522
 attn_tile,synth_cells,32712
 attn_tile,timed_endpoints,23958
-attn_tile,wire_length_um,290164
+attn_tile,wire_length_um,289654
 bastia_attn,bench_halfload_cycles_per_block,400
 bastia_attn,bench_halfload_from_ns,362
 bastia_attn,bench_halfload_to_ns,1073
@@ -33,16 +33,16 @@ bastia_attn,bench_onepass_to_ns,955
 bastia_attn,bench_sustained_cycles_per_block,359
 bastia_attn,bench_sustained_from_ns,794
 bastia_attn,bench_sustained_to_ns,1433
-bastia_attn,cell_area_um2,6333.29
+bastia_attn,cell_area_um2,6045.22
 bastia_attn,core_area_um2,168085
 bastia_attn,die_area_um2,170557
 bastia_attn,excepted_endpoints,385
 bastia_attn,exceptions,17
-bastia_attn,hold_slack_ns,0.009021
+bastia_attn,hold_slack_ns,0.003121
 bastia_attn,max_delays_ns,0.8889
 bastia_attn,period_ns,0.8889
-bastia_attn,power_mw,257.937
-bastia_attn,setup_slack_ns,0.01499
-bastia_attn,synth_cells,21701
+bastia_attn,power_mw,255.573
+bastia_attn,setup_slack_ns,0.044778
+bastia_attn,synth_cells,21696
 bastia_attn,timed_endpoints,61429
-bastia_attn,wire_length_um,403388
+bastia_attn,wire_length_um,389884

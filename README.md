@@ -6,40 +6,42 @@ It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which place
 
 ![Routed top level: the top logic at the west end, tiles 0 to 7, the mid-array stage, tiles 8 to 15](doc/images/bastia_attn_routed.png)
 
-The picture is the routed top of run t16 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
+The picture is the routed top of run t17 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
 
-**Status: released, release 1.1.** Release 1.1 is commit ebcc961: on the build of run t16, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, with the `lock` check applied and passing and every main figure within its record (`runs/r3_release.rst`).
-That build is `make signoff` run whole from a clean checkout of commit cf9fdab with an empty build folder (run t16, 1 h 55 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals, and every project check passed on the final databases. ebcc961 differs from cf9fdab only in the rehearsal's script and records. `signoff/pending` is empty.
-The previous release, **1.0**, is commit 0e7125c (build of t12, `runs/r2_release.rst`); it stays buildable from that commit.
+**Status: release 1.2, release runs pending.** The layouts of release 1.2 are those of run t17; the release run of both levels on that build follows this commit (`runs/r4_release.rst`).
+That build is `make signoff` run whole from a clean checkout of commit 7698e9a with an empty build folder, standing where the lock files are (run t17, 56 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals and `lock` applied, and every project check passed on the final databases. This commit differs from 7698e9a only in records and documents. `signoff/pending` is empty.
+The previous release, **1.1**, is commit ebcc961 (build of t16, `runs/r3_release.rst`), and 1.0 is commit 0e7125c; both stay buildable from their commits.
 
-Changed in 1.1 against 1.0, with the function, the ports, the outline and the limits unchanged:
+Changed in 1.2 against 1.1, with the function, the ports, the outline, the spares and the limits unchanged, and `ID` reading 0x4154_0002 as in 1.1 (plan, Revision):
 
-- spare cells in the base layers, 8 clusters of 56 in each tile and 15 clusters (705 cells) at the top, placed after the outline's derivation, tied, fixed and kept, with their scan flops on the chains (plan, Spare cells and revision);
-- the revision field of `ID` on a pair of tie cells per bit, so that a fix in metal alone can set the next revision; `ID` reads 0x4154_0002 (it read 0x4154_0001 in 1.0);
-- a fix in spares rehearsed as a change of metal alone in the tile, at the top with a revision bit, and in one top holding the rehearsed tile, using the spare clock gate and an asynchronous spare too (runs e1 to e3);
-- the tile's ECO stage gives the scan enable tree SLVT cells (its slew at the sign-off's extraction), and flat timing times one corner a session (t15, t16);
-- the integration notes give the layers that a fix in metal alone may change and the figures of t16.
+- the hold budget of each port group derived from the derated arrivals before any flow change (plan, Hold budget; `make report-hold-budget`; design review H1 to H5): the top's operand inputs need about 55 ps a bit at FF, 40 ps of it derate, and release 1.1's top needed 4,332 hold buffers where it held 9,007 (c5);
+- hold repaired first on global routes and only where it misses, one chain a pin for the operand and handshake inputs, surplus buffers taken out in the ECO on the sign-off's own extraction in both modes, and a hold stage after the ECO: hold buffers 4,554 at the top and 1,004 a tile, against 9,007 and 1,339 (t17);
+- the tile's setup repair aims 12 ps past zero, since the tile's own paths now bound the macro's flat setup;
+- flat timing of the final levels reads the hand-off constraints, whose port budgets count from the top's own port registers as its sign-off does, and the hand-off constraints take their reference registers at SS and FF together (t17);
+- each level's GDS names the release in a text label on the text layer, and the hand-off Liberty and LEF in their headers, which the views' read-back checks;
+- the power of the whole macro split by kind (clock network, registers, hold buffers, other logic, leakage) for 1.1's and 1.2's builds.
 
-Every figure below comes from run t16 on commit cf9fdab, which release 1.1's run r3 reproduced, unless the table names another run.
+Every figure below comes from run t17 on commit 7698e9a, which release 1.2's run r4 reproduced, unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 1.125 GHz at SS with 5% OCV, setup | tile +4.3 ps (sign-off, extracted); top +15.0 ps (sign-off, tiles by their views); flat across both routed levels +0.3 ps | t16 |
-| hold at FF | tile +7.1 ps (sign-off); top +9.0 ps (sign-off); flat across both routed levels +7.7 ps | t16 |
-| scan shift at 100 MHz | setup +1,923 ps (tile), +271.1 ps (top); flat +253.4 ps; shift of all 21 chains simulated on the routed netlists | t16 |
+| core clock 1.125 GHz at SS with 5% OCV, setup | tile +5.2 ps (sign-off, extracted; a feedthrough); top +44.8 ps (sign-off, tiles by their views); flat across both routed levels +17.8 ps, +23.8 ps on the sign-off's extraction | t17 |
+| hold at FF | tile +8.0 ps (sign-off); top +3.1 ps (sign-off); flat across both routed levels +1.2 ps, +3.1 ps on the sign-off's extraction | t17 |
+| scan shift at 100 MHz | setup +1,924 ps (tile), +264.1 ps (top); flat +249.0 ps; shift of all 21 chains simulated on the routed netlists | t17 |
 | one-pass block at most 240 cycles | 224 cycles | testbench `onepass` |
 | sustained workload, one block per 400 cycles | 359 cycles a block | testbench `sustained` |
-| size about 465,000 placed cells, 24 to 32 rows accepted | 651,043 placed at 32 rows (16 x 38,310 + 38,083 of the top's own), spares included; 32 rows kept for the throughput limits | s1, t16 |
-| outline about 6:1, fixed at RTL freeze; channels at most 10 um | 1,016.064 x 167.860 um (170,556.5 um2 against the goal of 170,557), 6.05 to 1; tile 9,222.5 um2 against 9,223; widest channel 9.936 um | t16, `rtl_freeze.rst` |
-| idle power at most 15% of sustained | 2.3% (whole macro at TT: 6.4 mW against 277.8 mW) | t16 (method p3) |
-| half-load power at most 60% of sustained | 57.1% (whole macro at TT: 158.6 mW) | t16 (method p3) |
-| at least 90% of flops behind clock gates | 99.7% of 92,803 | t16 |
-| SLVT at most 35% of cells | 11.0% of 651,043 | t16 |
-| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.30% / 0.31%; top 1.12% / 1.35% (VDD / VSS, sign-off); 1.42% / 1.67% together | t16 |
-| DRC, LVS | clean at both levels (DRC on the windows that the sign-off samples, LVS to the cells' pins) | t16 |
-| lines and branches covered at least 90%; mutants | 100% and 100% at both levels; mutants caught with the clock gate rules: tile 100% and 100% of control, top 100% and 95%; by the design's own testbench alone, which binds at a release: tile 100% and 85%, top 96.7% and 80% | t16 (m3) |
-| hand-off views agree with the sign-off | all 3,254 port figures of the Liberty within 5 ps of the top's sign-off; pins, layers and arcs as the interface gives them | t16 (method h1, h2) |
-| spares within 50 um of every register (plan) | worst register 40.6 um (tile) and 41.0 um (top) from its cluster; 448 spares in each tile, 705 at the top | t16 |
+| size about 465,000 placed cells, 24 to 32 rows accepted | 640,837 placed at 32 rows (16 x 37,933 + 33,909 of the top's own), spares included; 32 rows kept for the throughput limits | s1, t17 |
+| outline about 6:1, fixed at RTL freeze; channels at most 10 um | 1,016.064 x 167.860 um (170,556.5 um2 against the goal of 170,557), 6.05 to 1; tile 9,222.5 um2 against 9,223; widest channel 9.936 um | t17, `rtl_freeze.rst` |
+| idle power at most 15% of sustained | 2.4% (whole macro at TT: 6.5 mW against 275.3 mW) | t17 (method p3) |
+| half-load power at most 60% of sustained | 57.1% (whole macro at TT: 157.3 mW) | t17 (method p3) |
+| at least 90% of flops behind clock gates | 99.7% of 92,803 | t17 |
+| SLVT at most 35% of cells | 12.5% of 640,837 | t17 |
+| static IR drop at most 3% per rail (1% tile, 2% top) | tile 0.30% / 0.30%; top 1.11% / 1.20% (VDD / VSS, sign-off); 1.41% / 1.50% together | t17 |
+| DRC, LVS | clean at both levels (DRC on the windows that the sign-off samples, LVS to the cells' pins) | t17 |
+| lines and branches covered at least 90%; mutants | 100% and 100% at both levels; mutants caught with the clock gate rules: tile 100% and 100% of control, top 100% and 95%; by the design's own testbench alone, which binds at a release: tile 100% and 85%, top 96.7% and 80% | t17 (m3) |
+| hand-off views agree with the sign-off | all 3,254 port figures of the Liberty within 5 ps of the top's sign-off; pins, layers, arcs and the release's name as the interface and the notes give them | t17 (method h1, h2) |
+| spares within 50 um of every register (plan) | worst register 40.6 um (tile) and 40.8 um (top) from its cluster; 448 spares in each tile, 705 at the top | t17 |
+| release goals of 1.2: top hold buffers at most 6,000 and within the plan's figure and what the record explains by cone; flat setup in `func` at least +10 ps | 4,554 hold buffers, 222 over the plan's 4,332, within the 4,884 that the same budget gives on t17's own tree, whose scan hops need more (t17); flat setup +17.8 ps | t17 |
 
 ## Using it
 
@@ -52,11 +54,11 @@ These are the layout messages (unconstrained endpoints, unmatched constraints, i
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
 The testbench runs of the sign-off include a second testbench with the clock gate and register load rules bound in (`tb/attn_gating_checks.sv`), and CI also runs those rules on the RTL itself (`make check-gating`). It took 12 to 21 minutes on 15 shared cores in earlier clean runs.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires, the IR drop of both levels added per rail, the spare cells against the plan (`make check-spares`), and the read-back of the hand-off views against the top's sign-off.
+`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires (the router's, and after the two sign-off runs the sign-off's own), the hold buffers by cone and stage and the hold budget of both levels (reports), the IR drop of both levels added per rail, the spare cells against the plan (`make check-spares`), and the read-back of the hand-off views against the top's sign-off.
 The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
-In run t16 it took 1 h 55 min on 15 cores, with a CI run beside it, and at most 9.8 GB in one process; the top's sign-off took 69 minutes on 12 jobs, most of it DRC.
+In run t17 it took 56 min on 15 cores, and at most 9.4 GB in one process; the top's sign-off took 28 minutes on 12 jobs.
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
-Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), the rehearsals of a fix in spares `make rehearsal-tile`, `make rehearsal-top` and `make rehearsal-macro` (the top holding the rehearsed tile, after the other two; all after `make signoff`, outside it), and the negative tests `make check-views-damaged`, `make check-spares-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks`, `make report-tile-views-extraction` and `make report-hold-cone`.
+Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), the rehearsals of a fix in spares `make rehearsal-tile`, `make rehearsal-top` and `make rehearsal-macro` (the top holding the rehearsed tile, after the other two; all after `make signoff`, outside it), and the negative tests `make check-views-damaged`, `make check-spares-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks`, `make report-tile-views-extraction`, `make report-hold-cone` (hold buffers by cone and stage) and `make report-hold-budget` (the hold budget of each port group on the sign-off's extraction).
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Tools
@@ -88,7 +90,7 @@ Closed:
 - The specification (`doc/plan.rst`, `doc/interface.rst` with every register's access and reset, both streams' cycle rules and every case where requests meet), the design review with its fixes (`doc/design_review.rst`), the bit-exact reference model and its cases.
 - The whole RTL at full size (16 tiles of 2 x 16 PEs, `ARRAY_ROWS` = 32) and the self-checking testbench with its 11 runs, passing at both levels with both throughput limits met. RTL freeze (`runs/rtl_freeze.rst`).
 - Constraints of both levels by mode, the flow of both levels from synthesis to a merged GDS with scripted ECO stages on the routed databases.
-- One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12 on commit 0e7125c, again t13 and t14 on the commits of the testbench changes, and t16 with the spare cells).
+- One whole `make signoff` from a clean checkout: SIGNOFF PASS at both levels with the outline goals, and every project check passing on the final databases (t12 on commit 0e7125c, again t13 and t14 on the commits of the testbench changes, t16 with the spare cells, and t17 with the hold padding of release 1.2, standing where the lock files are).
 - The power of the whole routed macro, the top and all 16 tiles each with its own activity, at TT, checked against both ratios in `make signoff` (p3, t12, t14).
 - The hand-off views (`make handoff`): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of both modes, read back as an integrator gets them and within 5 ps of the sign-off at every port (h1, h2, t12, t16, r3); the abstract was written again from the build of t12 with commit bebfb0b's script, which leaves M9 to the supply pins, and everything else came out byte for byte the same; the integration notes (`doc/integration.rst`) with placement, pin map, clocks and resets, port timing, power, IR shares, keep-outs, scan and the views' contents.
 - Testbench run time cut by 18% in instructions with the same port traces (b2); the tile's clock latency spread explained (c3).
@@ -97,20 +99,22 @@ Closed:
 - Spare cells for a fix in metal alone (plan, Spare cells and revision; design review E1 to E5): 8 clusters of 56 cells in each tile and 15 clusters at the top, placed after the outline's derivation, tied, fixed in place, kept from repair, and with their scan flops on the chains; the revision field of `ID` on a pair of tie cells per bit, read by the testbench as 0x4154_0002. `make check-spares` checks both final databases against the plan and was seen to fail on a damaged copy and on the first build's channel clusters (t16).
 - A fix in spares rehearsed on copies of the final tile and top as a change of metal alone, the top also changing one revision bit: SIGNOFF PARTIAL with `frozen`, `routing` and `slack` passing at both levels, 6 and 8 nets routed again, no cell added or moved (e1); and judged together in one top that holds the rehearsed tile, whose abstract equalled the signed-off one byte for byte, with the same verdict and slack (e2); and again with the tile's new register behind the spare clock gate and a new register on the top's asynchronous spare with its reset, with the same verdicts (e3).
 - Release 1.1 (r3): `signoff run --release` passed at both levels on the build of t16 with `lock` applied, the hand-off views of that build read back again, and the integration notes give the spares, the layers that a fix in metal alone may change, the abstract that it leaves as it is, how the revision is read, and the figures of t16.
-- The top's 1,726 added hold buffers of t16 traced (c4): 1,514 are on the operand inputs, where the repair padded each entry register after its input buffer instead of each pin once; the flat setup path into `u_ingress.op_ready` carries two hold buffers from the tree stage that the routed layout does not need.
+- The top's 1,726 added hold buffers of t16 traced (c4): 1,514 are on the operand inputs, where the repair padded each entry register after its input buffer instead of each pin once; the flat setup path into `u_ingress.op_ready` carries two hold buffers from the tree stage that the routed layout does not need. The check's split by cone was corrected (c5).
+- Release 1.2: the hold budget of both levels from derated arrivals (plan, Hold budget; c5), the hold padding repaired at its causes (the tree stage's repair on estimates, the margin, one chain a pin, the surplus that routing leaves, taken out on the sign-off's extraction in both modes), 4,554 hold buffers at the top and 1,004 a tile against 9,007 and 1,339, flat setup +17.8 ps against +0.3 ps, power by kind before and after, the revision restated and the release named in the GDS and the views (t17, r4).
+- Why flat timing read the top's inputs 12 to 15 ps worse than the top's sign-off: a flat run takes the port budgets' reference over the tiles' registers too; the final flat timing now reads the hand-off constraints, which name the top's own reference registers (t17).
 - The fast library's default XOR and XNOR timing groups, which a session with both corners drops at FF: flat timing now times one corner a session as the sign-off does, and fails on that warning (t15).
-- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`, `t15`, `t16`, `e2`, `c4`).
+- CI as described above, and the project's checks, each seen to fail once on a bad input (`runs/c2_project_checks.rst`, `r1`, `p2`, `p3`, `t9`, `h1`, `h2`, `h3`, `m2`, `m3`, `i2`, `t15`, `t16`, `e2`, `c4`, `c5`, `t17`).
 
 Open:
 
-- No rehearsed database had a GDS-level DRC, a scan shift or a whole sign-off run, which fails `rtl` and `equiv` by design; a flop behind the spare clock gate lengthened the tile's clock tree path in its slow view by 8.5 ps, which the top's tree was not balanced to (e1 to e3).
-- Hold padding from the tree stage that the routed layout does not need stays in: the operand entry registers keep a median hold slack of +44 ps at FF against the flow's margin of 8 ps, and two such buffers cost the `op_ready` path 66 ps of setup at SS, which leaves flat setup at +0.3 ps. Why the repair padded per register more often in t16 than in t14, and why flat timing reads that path 15 ps worse than the top's sign-off, were not traced. Taking surplus buffers out in the ECO stage changes the layout, so it was left for after release 1.1 (c4).
-- The layout stages time the fast corner beside the slow one in one session, so their hold repair does not see the fast library's default XOR and XNOR groups; the sign-off and the flat timing time each corner alone. The macro power script reads the corners together too and prints the same warning, which changes none of its figures (t15).
+- No rehearsed database had a GDS-level DRC, a scan shift or a whole sign-off run, which fails `rtl` and `equiv` by design; a flop behind the spare clock gate lengthened the tile's clock tree path in its slow view by 8.5 ps, which the top's tree was not balanced to (e1 to e3). The rehearsals were made on release 1.1's layouts and not run again on 1.2's.
+- The top's 4,554 hold buffers stand 222 over the plan's figure of 4,332, which was derived on release 1.1's tree: t17's tree needs 1,119 on the scan hops and 210 on the register paths where 1.1's needed 433 and 12, since the top was placed and its tree built again. The order of the scan chains across clock-gate branches, which sets the scan hops' need, and the 13.8 ps by which the entry registers' clock comes after the reference register's at FF, were not changed (plan, Hold budget; t17). Why t14's repair put its padding on the pins' own chains more often than t16's was not traced; the flow now keeps each operand pin's first net whole for the repair.
+- The layout stages time the fast corner beside the slow one in one session, so that their hold repair sees setup (design review H2), and so it does not see the fast library's default XOR and XNOR groups; the sign-off and the flat timing time each corner alone and judge those groups (t17: hold +8.0 ps in the tile, +1.2 ps flat). The macro power script reads the corners together too and prints the same warning, which changes none of its figures (t15).
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none); both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +4.3 ps at SS, and the half-load power margin 0.029 of sustained at the macro (t16).
+- The tile's feedthrough setup margin is +5.2 ps at SS, the top's hold margin +3.1 ps at FF (3 ps is the top's aim past the 8 ps uncertainty), flat hold +1.2 ps, and the half-load power margin 0.0286 of sustained at the macro (t17).
 - The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
 - Mutants: one survivor at the top, 93, which sends the abort beat after a core reset about 7 cycles early, inside the restart time that the interface leaves open (m1, m3). A release counts only the design's own testbench, where the gate rules cannot be bound, so there the survivors of m1 stay: tile 92, 98, 99 and top 29, 93, 94, 97, 98. The PE rule does not run in the top's mutation runs, where the tiles are flattened away with their ports, and the load rule bounds the number of loads but not their cycles; the tile-wide gates and 202 gates of the top are under no load rule (m3).
 - The testbench's 11 runs take about 24 s at a load average of 20 to 22 (b2), against its 40 s limit; at the heaviest load seen they would take about 32 s. In the sign-off's mutation runs at a load average of about 15, the 11 runs took 19.6 s (tile) and 27.8 s (whole macro flattened), and 24.9 s and 31.4 s with the gate rules (m3).
 - The late-synchronizer variants of the register port's timing, which a simulation without delays cannot produce (`runs/i1_register_port.rst`). The two other cases of the interface that the testbench did not reach are now reached in every run (i2).
-- The tile's timing views, by which the top's sign-off times the tiles, and its hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, each feedthrough is about 2 ps faster in the views and the lane outputs a few ps slower, about 14 ps on the longest bus span (h3); flat timing of both levels on the sign-off's extraction passes with +16.8 ps setup and +8.2 ps hold (h3, build of t12), against +11.1 and +8.4 on the router's. The difference is reported (`make report-tile-views-extraction`), not judged. The top's hand-off parasitics are extracted as the sign-off extracts them (h2).
-- The array has 651,043 placed cells, spares included, against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
+- The tile's timing views, by which the top's sign-off times the tiles, and its hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, each feedthrough is about 2 ps faster in the views and the lane outputs a few ps slower, about 14 ps on the longest bus span (h3); flat timing of both levels on the sign-off's extraction passes with +23.8 ps setup and +3.1 ps hold (t17), against +17.8 and +1.2 on the router's. The difference is reported (`make report-tile-views-extraction`), not judged. The top's hand-off parasitics are extracted as the sign-off extracts them (h2).
+- The array has 640,837 placed cells, spares included, against the 465,000 estimated, because 32 rows are kept for the throughput limits (`runs/s1_sizing.rst`).
