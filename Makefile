@@ -43,9 +43,13 @@ endef
 # SIGN-OFF EXTRACTION OF A ROUTED LEVEL
 # The ECO and hold stages time the routed level on it (flow/extract_rc.tcl).
 RC_EXTRACT = openroad -threads $(THREADS) -exit -no_init -no_splash flow/extract_rc.tcl
-# level, stage, LEFs of its macros
+# level, stage, LEFs of its macros. Like a stage, the extraction runs again only when the content of its inputs
+# changes, since its SPEF carries a date and the next stage's stamp holds the SPEF's hash.
 define stage_rc
-$(BUILD)/$(1)/$(2)_rc.spef: $(BUILD)/$(1)/$(2).odb flow/extract_rc.tcl $(3) $$(KIT_RCX) $$(KIT_RC)
+$(BUILD)/$(1)/stamps/$(2)_rc: $(BUILD)/$(1)/$(2).odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(2).def flow/extract_rc.tcl $(3) $$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $$(KIT_RCX) $$(KIT_RC),$$(RC_EXTRACT))
+
+$(BUILD)/$(1)/$(2)_rc.spef: $(BUILD)/$(1)/stamps/$(2)_rc
 	RC_DEF=$(BUILD)/$(1)/$(2).def RC_MACRO_LEFS="$(3)" RC_SPEF=$$@ $$(RC_EXTRACT) 2>&1 | tee $(BUILD)/$(1)/logs/$(2)_rc.log
 endef
 
