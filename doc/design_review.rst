@@ -170,27 +170,27 @@ The plan for removing the hold padding that the routed layout does not need (rel
      - The entry registers' 54 ps at FF between the reference register's early arrival and their own late arrival is mostly the 5% derate on a tree of about 400 ps, with no common-path credit, so moving their clock removes little padding; a buffer target set without a derivation may be unreachable or hide surplus.
      - high
      - The hold budget of each port group is derived from derated arrivals first (40.0 ps derate and 16.1 ps skew of the top's 56.1 ps), with what skew toward the reference can give within the sign-off's clock check and what it moves; the buffer reference (4,332 at the top) comes from it, and the target is at most 6,000 and within that reference plus what the record explains by cone.
-     - ``make report-hold-budget`` on release 1.1 (run c5) and on the final layouts, and the count by cone (``make report-hold-cone``) on the final top
+     - ``make report-hold-budget`` on release 1.1 (run c5) and on the final layouts, and the count by cone (``make report-hold-cone``) on the final top (t17)
    * - H2
      - Hold repair in a session with the FF libraries alone, which times the fast library's default XOR and XNOR groups, does not see setup at SS, where ``op_ready`` is at +0.3 ps flat and the tile's feedthroughs at +4.3 ps.
      - high
      - Layout hold repair stays in sessions that also time SS; the sign-off and the one-corner flat timing judge the default groups.
-     - setup at SS and hold at FF of both levels and flat on the final layouts; the release runs of 1.2 (not run yet)
+     - setup at SS and hold at FF of both levels and flat on the final layouts (t17), and the release runs of 1.2 (r4)
    * - H3
      - The top's ECO repaired hold to 3 ps on the router's extraction, and the tile keeps 8 ps because flat hold inside a tile reads 4 to 6 ps worse than the tile alone; the router's parasitics give the clock trunk less delay than the sign-off's (h2), so padding trimmed on them moves hold misses into flat timing and the sign-off.
      - medium
      - The ECO and the hold stage after it time each level on the sign-off's extraction, in both modes, and take out a buffer only where every scene keeps the level's margin (3 ps at the top, 8 ps in the tile) and 2 ps more; ``make flat-timing-signoff-rc`` runs before ``make signoff``.
-     - ``make flat-timing-signoff-rc`` and the sign-off's hold at FF of both levels on the final layouts
+     - ``make flat-timing-signoff-rc`` and the sign-off's hold at FF of both levels on the final layouts (t17)
    * - H4
      - The plan said that every change of metal changes the revision, and the locked testbench reads ``ID`` = 0x4154_0002, so a new implementation in 1.2 cannot raise it, and 1.1 and 1.2 read the same ``ID``.
      - medium
      - ``REVISION`` names the register-visible function and its metal-only fixes, which a new implementation of the same function keeps; 1.2 is told from 1.1 by a text label in each level's GDS, which draws no shape, and by a header line in each hand-off view.
-     - the bench's ``registers`` run reads 0x4154_0002 on 1.2's netlists, and the read-back of the views finds the release named (``make check-views``)
+     - the bench's ``registers`` run reads 0x4154_0002 on 1.2's netlists (gatesim of t17 and r4), and the read-back of the views finds the release named (``make check-views``, t17 and r4)
    * - H5
      - A missed goal of the release (hold buffers, flat setup) listed in ``signoff/pending`` leaves the run at SIGNOFF OPEN, which ``--release`` refuses, while every limit of the specification may be met.
      - medium
      - ``signoff/pending`` holds only items of the specification's limits; a missed goal stands in the README's Open list and in its record with the best figure and what limits it.
-     - the release runs of 1.2 (not run yet)
+     - the release runs of 1.2, SIGNOFF PASS at both levels with ``signoff/pending`` empty (r4)
 
 Found in verification
 =====================

@@ -224,3 +224,4 @@ Records of runs that are not layouts:
 - ``r3_release.rst``: release 1.1, the release run of both levels on the build of t16 with ``lock`` applied, SIGNOFF PASS at both with every figure within its record.
 - ``e3_rehearsal_gate_async.rst``: the rehearsals again with the tile's new register behind the spare clock gate and a new register of the register port on the asynchronous spare with its reset; SIGNOFF PARTIAL with frozen, routing and slack passing at the tile, the top and the top holding the rehearsed tile.
 - ``c5_hold_budget.rst``: the hold budget of release 1.1's port groups at FF from the sign-off's extraction: the top's operand inputs need 54.9 ps a bit, 40.0 ps of it derate, and the top needs 4,332 hold buffers of ``BUFx2`` (3,510 of ``BUFx4``) where it holds 9,007, the tile 1,182 where it holds 1,339; the hold cone count corrected.
+- ``r4_release.rst``: release 1.2, the release run of both levels on the build of t17 with ``lock`` applied, SIGNOFF PASS at both with every figure within its record.

@@ -8,8 +8,8 @@ It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which place
 
 The picture is the routed top of run t17 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
 
-**Status: release 1.2, release runs pending.** The layouts of release 1.2 are those of run t17; the release run of both levels on that build follows this commit (`runs/r4_release.rst`).
-That build is `make signoff` run whole from a clean checkout of commit 7698e9a with an empty build folder, standing where the lock files are (run t17, 56 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals and `lock` applied, and every project check passed on the final databases. This commit differs from 7698e9a only in records and documents. `signoff/pending` is empty.
+**Status: released, release 1.2.** Release 1.2 is commit 64b26f0: on the build of run t17, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, with the `lock` check applied and passing and every main figure within its record, and the hand-off views of that build read back again (`runs/r4_release.rst`).
+That build is `make signoff` run whole from a clean checkout of commit 7698e9a with an empty build folder, standing where the lock files are (run t17, 56 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals and `lock` applied, and every project check passed on the final databases. 64b26f0 differs from 7698e9a only in records, documents and pictures. Since the release, main has changed only the make rules of the ECO's extraction, which now go by content rather than file dates (6941f30, the same layouts), and the records. `signoff/pending` is empty.
 The previous release, **1.1**, is commit ebcc961 (build of t16, `runs/r3_release.rst`), and 1.0 is commit 0e7125c; both stay buildable from their commits.
 
 Changed in 1.2 against 1.1, with the function, the ports, the outline, the spares and the limits unchanged, and `ID` reading 0x4154_0002 as in 1.1 (plan, Revision):
