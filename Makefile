@@ -9,9 +9,11 @@ SHELL := /bin/bash
 BUILD := build
 
 # RELEASE
-# The release that the layouts and views are built as. It names them in each level's GDS (a text label) and in the
-# hand-off views' headers; the ID register's revision names the function instead (plan, Revision).
-RELEASE := 1.2
+# The release that the views are built as. It names them in the GDS (a text label) and in the hand-off views'
+# headers; the ID register's revision names the function instead (plan, Revision). The base layouts of both levels
+# are release 1.2's, which this release changes in metal alone, so their GDS keep 1.2's label.
+RELEASE := 1.3
+BASE_RELEASE := 1.2
 
 KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SLOW_LIBS) $(KIT_RC) $(KIT_TRACKS)
 
@@ -106,6 +108,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/stamps/synth
 
 include flow/bastia_attn.mk
 include flow/bastia_attn_route.mk
+include flow/eco.mk
 
 # PICTURES FOR THE DOCUMENTS
 # The README's picture is the routed top, made small enough to commit.

@@ -327,6 +327,7 @@ Addresses are byte addresses of 32-bit registers at 0x0000 to 0x001C.
 An unmapped address reads 0 and ignores writes.
 Bits not listed read 0 and ignore writes, and writes to read-only fields are ignored.
 No access has an effect beyond writing its field, and an access carried out twice leaves the same state as one.
+The one exception is a write that clears ``HELD``: carried out twice, its second run also clears a hold that came between the two runs.
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +350,9 @@ No access has an effect beyond writing its field, and an access carried out twic
      - ``ID``
      - 15:0 ``REVISION``
      - read-only
-     - 0x0002
+     - 0x0003
      -
-     - revision of the layout
+     - revision of the register-visible function
    * - 0x0004
      - ``CTRL``
      - 0 ``ENABLE``
@@ -387,6 +388,13 @@ No access has an effect beyond writing its field, and an access carried out twic
      - not reset
      -
      - the array holds because ``res_ready`` is low
+   * - 0x0010
+     - ``STATUS``
+     - 2 ``HELD``
+     - read, write 1 to clear
+     - 0
+     - at the edge at which the write is carried out
+     - the array has held at an edge since the core reset or the last clear
    * - 0x0014
      - ``LAST_PASSES``
      - 2:0
@@ -409,19 +417,30 @@ No access has an effect beyond writing its field, and an access carried out twic
      -
      - passes of those blocks, wrapping
 
-``REVISION`` names the layout, and a reader tells releases apart by it:
+``REVISION`` names the function that the register port sees, together with its fixes in metal alone.
+A change of that function, or a fix in metal at either level, gives the next revision, and a new implementation of the same function keeps it.
+Releases with the same ``ID`` are told apart by the text label in each level's GDS and by the header comments of the timing models and the abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - release
      - ``ID``
+     - change
    * - 1.0
      - 0x4154_0001
+     - first release
    * - 1.1
      - 0x4154_0002
+     - spare cells and the revision on tie cells
+   * - 1.2
+     - 0x4154_0002
+     - new hold padding, the same function
+   * - 1.3
+     - 0x4154_0003
+     - ``STATUS.HELD``, in metal alone
 
-From release 1.1 each bit of ``REVISION`` is set by a tie cell, and every later change of metal alone gives the next revision.
+From release 1.1 each bit of ``REVISION`` is set by a tie cell.
 
 A write applies at the ``clk`` edge at which the core carries it out, before its ``csr_ack``.
 A read returns the value before that edge, so a field that changes at the same edge reads its old value.
@@ -433,6 +452,14 @@ A write of 1 to ``ENABLE`` lets ``op_ready`` rise for a first predict beat from 
 ``STOPPED`` read at an edge is ``res_ready`` low three edges earlier, whether or not a block runs.
 It is 1 exactly at the edges at which the array holds.
 
+``HELD`` is set at every edge at which the array holds, that is at every edge at which ``STOPPED`` would read 1.
+A write to ``STATUS`` with data bit 2 set clears it at the edge at which the write is carried out, and a write with bit 2 clear leaves it.
+A hold at the edge of a clear wins, and ``HELD`` stays 1.
+A read returns ``HELD`` as it was before its edge, so a hold that begins at the read's edge shows in the next read.
+``rst_n`` clears ``HELD``, and ``cfg_rst_n`` alone leaves it.
+Because ``STOPPED`` is not reset, ``HELD`` can be set at the first edge after the core leaves reset, when ``res_ready`` was low three edges before.
+A driver that polls ``STATUS`` reads ``HELD`` and then writes 0x4 to clear it, and a hold after the read and before the clear's edge is then lost; reading again after the clear shows any hold at or after the clear's edge.
+
 .. list-table:: Register reads around the resets
    :header-rows: 1
 
@@ -441,10 +468,10 @@ It is 1 exactly at the edges at which the array holds.
      - registers after the reset
    * - ``rst_n``
      - waits without ``csr_ack`` and is carried out after the reset
-     - the reset column, with ``STOPPED`` following ``res_ready``
+     - the reset column, with ``STOPPED`` following ``res_ready`` and ``HELD`` set from the first edge after the reset at which the array holds. A clear of ``HELD`` that runs both before and after the reset also clears a hold since the reset ended.
    * - ``cfg_rst_n``
      - is taken once the register port is out of reset
-     - unchanged
+     - unchanged, ``HELD`` included. A clear whose request the requester still holds when the port leaves reset runs a second time, and that run also clears a hold since the first.
 
 Requests that meet
 ==================
@@ -466,6 +493,12 @@ Requests that meet
      - the read returns the written value of a read/write field, because the write applied before its ``csr_ack``
    * - a read of ``STATUS``, ``BLOCKS``, ``PASSES`` or ``LAST_PASSES`` while they change
      - the read returns a value that the register held at one ``clk`` edge between the edge that took the request and ``csr_ack``
+   * - a clear of ``HELD`` at an edge at which the array holds
+     - ``HELD`` stays 1
+   * - a read of ``STATUS`` at an edge at which the array holds, with ``HELD`` 0 before it
+     - the read returns ``HELD`` 0 and ``STOPPED`` 1, and the next read returns ``HELD`` 1
+   * - a clear of ``HELD`` presented while ``rst_n`` holds the core in reset
+     - it waits, and clears ``HELD`` at the edge at which it runs after the reset, unless the array holds at that edge
    * - two register requests
      - cannot meet, because the port takes one at a time
    * - a register request presented while ``rst_n`` holds the core in reset

@@ -37,8 +37,8 @@ $(eval $(call layout_stage,attn_tile,finish,$(TILE_BUILD)/hold.odb $(KIT_FAST_LI
 PYTHON_EXE ?= python3
 
 $(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/finish.odb FORCE
-	$(call stamp,$(TILE_BUILD)/finish.def flow/lib/merge_gds.py $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT),$(PYTHON_EXE) $(RELEASE))
+	$(call stamp,$(TILE_BUILD)/finish.def flow/lib/merge_gds.py $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT),$(PYTHON_EXE) $(BASE_RELEASE))
 
 $(TILE_BUILD)/attn_tile.gds: $(TILE_BUILD)/stamps/gds
-	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TILE_BUILD)/finish.def --tech $(KIT_LYT) --label "attn_tile release $(RELEASE)" \
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TILE_BUILD)/finish.def --tech $(KIT_LYT) --label "attn_tile release $(BASE_RELEASE)" \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --gds $(KIT_GDS) --out $@ 2>&1 | tee $(TILE_BUILD)/logs/gds.log

@@ -30,9 +30,9 @@ TOP_GDS_INPUTS = $(TOP_BUILD)/finish.def $(TILE_LEF) $(TILE_BUILD)/attn_tile.gds
   $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT)
 
 $(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/finish.odb $(TILE_BUILD)/attn_tile.gds FORCE
-	$(call stamp,$(TOP_GDS_INPUTS),$(PYTHON_EXE) $(RELEASE))
+	$(call stamp,$(TOP_GDS_INPUTS),$(PYTHON_EXE) $(BASE_RELEASE))
 
 $(TOP_BUILD)/bastia_attn.gds: $(TOP_BUILD)/stamps/gds
-	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TOP_BUILD)/finish.def --tech $(KIT_LYT) --label "bastia_attn release $(RELEASE)" \
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(TOP_BUILD)/finish.def --tech $(KIT_LYT) --label "bastia_attn release $(BASE_RELEASE)" \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(TILE_LEF)) --gds $(KIT_GDS) $(abspath $(TILE_BUILD)/attn_tile.gds) \
 	  --out $@ 2>&1 | tee $(TOP_BUILD)/logs/gds.log

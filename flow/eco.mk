@@ -1,0 +1,66 @@
+.PHONY: eco-source synth-eco eco-top gds-eco
+
+# METAL ECO OF RELEASE 1.3
+# Release 1.2's RTL, testbench and layout scripts are frozen, so that they rebuild its databases. The ECO's RTL and
+# testbench are a copy of them with the patches of eco/ applied, and the patched RTL is synthesized for the ECO's
+# equivalence check. The ECO itself is a script on 1.2's final top database; the tile does not change.
+ECO_SOURCE := $(BUILD)/eco/source
+ECO_PATCHES := eco/held_rtl.patch
+ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*))
+ECO_BUILD := $(BUILD)/bastia_attn_eco
+
+eco-source: $(ECO_SOURCE)/applied
+synth-eco: $(ECO_BUILD)/synth.v
+eco-top: $(ECO_BUILD)/finish.odb
+gds-eco: $(ECO_BUILD)/bastia_attn.gds
+
+# PATCHED COPY
+# A patch that no longer applies exactly fails, since fuzz could place a hunk on the wrong lines.
+$(ECO_SOURCE)/stamps/source: FORCE
+	$(call stamp,$(ECO_ORIGINALS) $(ECO_PATCHES),patch -p1 --fuzz=0)
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/stamps/source
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the top's own synthesis. The netlist serves equivalence alone: the layout keeps
+# release 1.2's cells.
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(call design_files,design.json))
+
+$(ECO_BUILD)/stamps/synth: $(ECO_SOURCE)/applied $(TILE_LIB) FORCE
+	$(call stamp,$(ECO_RTL) $(TOP_SDC) /opt/signoff/sdc.tcl tools/synth.tcl $(KIT_SLOW_LIBS) $(TILE_LIB),$(SYNTHESIS) $(TOOL_VERSIONS) $(KIT_DONT_USE) $(ECO_RTL))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(ECO_BUILD)/logs
+	$(SYNTHESIS) top bastia_attn resets "rst_n cfg_rst_n" keep attn_mid_stage macros attn_tile \
+	  macro_libs "$(TILE_LIB)" sdc $(TOP_SDC) out $(ECO_BUILD) files "$(ECO_RTL)" 2>&1 | tee $(ECO_BUILD)/logs/synth.log
+
+# THE ECO ON RELEASE 1.2'S FINAL TOP
+ECO_INPUTS = $(TOP_BUILD)/finish.def flow/bastia_attn/held_flag.tcl flow/bastia_attn/setup.tcl \
+  flow/bastia_attn/scenes.tcl $(wildcard flow/lib/*.tcl) $(FLOW_INPUTS_bastia_attn) $(TOP_ROUTE_INPUTS) $(KIT_FILES) \
+  $(KIT_RCX) constraints/bastia_attn/shift.sdc
+
+$(ECO_BUILD)/stamps/eco: $(TOP_BUILD)/finish.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(LAYOUT) $(TOOL_VERSIONS))
+
+$(ECO_BUILD)/finish.odb: $(ECO_BUILD)/stamps/eco
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/bastia_attn/held_flag.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+
+# GDS OF THE ECO
+# As the base top's, with the tile's GDS of the base build, and labelled with this release
+ECO_GDS_INPUTS = $(ECO_BUILD)/finish.def $(TILE_LEF) $(TILE_BUILD)/attn_tile.gds flow/lib/merge_gds.py \
+  $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_GDS) $(KIT_LYT)
+
+$(ECO_BUILD)/stamps/gds: $(ECO_BUILD)/finish.odb $(TILE_BUILD)/attn_tile.gds FORCE
+	$(call stamp,$(ECO_GDS_INPUTS),$(PYTHON_EXE) $(RELEASE))
+
+$(ECO_BUILD)/bastia_attn.gds: $(ECO_BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(ECO_BUILD)/finish.def --tech $(KIT_LYT) --label "bastia_attn release $(RELEASE)" \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(TILE_LEF)) --gds $(KIT_GDS) $(abspath $(TILE_BUILD)/attn_tile.gds) \
+	  --out $@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
