@@ -148,8 +148,9 @@ def revision_value(revision_rtl, instance_rtl):
 
 # JUDGING
 class Judge:
-    def __init__(self, name, level, supplies):
+    def __init__(self, name, level, supplies, used=()):
         self.name = name
+        self.used = set(used)
         self.supplies = supplies
         self.level = level
         self.findings = defaultdict(list)
@@ -202,6 +203,8 @@ class Judge:
         for name, (cluster, kind, index, cell) in sorted(self.expected.items()):
             if name not in self.level.spares:
                 self.fail("count", f"{name} ({cell}) is missing")
+        for name in sorted(self.used - set(self.level.spares)):
+            self.fail("count", f"{name} is named as used by an ECO and is no spare of {self.name}")
 
     def places(self):
         for name, (cluster, kind, index) in sorted(self.parsed.items()):
@@ -253,6 +256,11 @@ class Judge:
                     elif on_flop and source["root"] != chain_clock:
                         self.fail("inputs", f"{name} SI follows a flop on {source['root']}, "
                                   f"and {name} is on {chain_clock}")
+                elif name in self.used:
+                    if source["kind"] not in ("pin", "port"):
+                        self.fail("inputs", f"{name} {pin} is on {seen}, and an ECO uses {name}")
+                    elif source["kind"] == "pin" and source["cell"].startswith("TIE"):
+                        self.fail("inputs", f"{name} {pin} is still on the tie {seen}, and an ECO uses {name}")
                 elif pin in ("SETN", "RESETN"):
                     if not self.tied(source, cluster, "tiehi", "H"):
                         self.fail("inputs", f"{name} {pin} is on {seen}, not on its cluster's high tie")
@@ -271,7 +279,18 @@ class Judge:
             if len(loads) != count:
                 raise DumpError(f"{name} {pin} lists {len(loads)} of its {count} loads")
             shown = ", ".join(describe(load) for load in loads[:3]) + (" and more" if len(loads) > 3 else "")
-            if kind in ("tie", "tiehi"):
+            if name in self.used:
+                if kind == "sdfh" and pin == "QN":
+                    chain = [load for load in loads if (load["kind"] == "pin" and load["pin"] == "SI"
+                                                        and load["cell"].startswith("SDF"))
+                             or (load["kind"] == "port" and load["name"].startswith("scan_out"))]
+                    if len(chain) != 1:
+                        self.fail("outputs", f"{name} QN drives {len(chain)} scan inputs or outputs, not one")
+                    if len(loads) == len(chain):
+                        self.fail("outputs", f"{name} QN drives only its chain, and an ECO uses {name}")
+                elif not loads:
+                    self.fail("outputs", f"{name} {pin} drives nothing, and an ECO uses {name}")
+            elif kind in ("tie", "tiehi"):
                 strays = [load for load in loads if load["kind"] != "pin" or load["hops"]
                           or self.parsed.get(load["name"], (None,))[0] != cluster]
                 if strays:
@@ -398,6 +417,18 @@ def table(judge, centroids, served, worst, revision_rows, value, origin):
         lines.append(cluster.ljust(width) + "".join(cell.rjust(7) for cell in cells))
     lines.append("")
 
+    lines.append("Left unused, by cluster and kind")
+    lines.append("cluster".ljust(width) + "".join(kind.rjust(7) for kind in kinds))
+    for cluster in level.sites:
+        left = defaultdict(int)
+        for name, (member, kind, index) in judge.parsed.items():
+            if member == cluster and name not in judge.used:
+                left[kind] += 1
+        lines.append(cluster.ljust(width) + "".join(str(left[kind]).rjust(7) for kind in kinds))
+    used = ", ".join(sorted(judge.used)) or "none"
+    lines.append(f"used by an ECO: {used}")
+    lines.append("")
+
     lines.append("Clusters (um; distances are Manhattan)")
     lines.append(f"{'cluster':16}{'site':>16}{'centroid':>18}{'cells':>7}{'farthest':>10}{'registers':>11}{'worst':>8}")
     for cluster, site in level.sites.items():
@@ -417,7 +448,7 @@ def table(judge, centroids, served, worst, revision_rows, value, origin):
         spare = level.spares[name]
         pins = level.pins.get(name, {})
         inputs = " ".join(f"{pin}={describe(source)}" for pin, source in sorted(pins.items())) or "-"
-        flags = spare["status"] + (" dont_touch" if spare["dont_touch"] else "")
+        flags = spare["status"] + (" dont_touch" if spare["dont_touch"] else "") + (" used" if name in judge.used else "")
         lines.append(f"{name:30} {spare['cell']:24} {spare['at'][0]:8.2f} {spare['at'][1]:8.2f} {flags:16} {inputs}")
     lines.append("")
 
@@ -445,6 +476,8 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--revision-rtl", default="rtl/attn_revision.sv")
     parser.add_argument("--instance-rtl", default="rtl/attn_csr_core.sv")
+    parser.add_argument("--used", nargs="*", default=[], metavar="SPARE",
+                        help="spares that an ECO wires into the design's logic")
     parser.add_argument("--skip-supplies", action="store_true",
                         help="leave the supply pins unjudged, in a database from before their connection")
     arguments = parser.parse_args()
@@ -454,7 +487,7 @@ def main():
         level = read_dump(arguments.dump)
         if level.end[0] != arguments.level:
             raise DumpError(f"{arguments.dump} holds {level.end[0]}, not {arguments.level}")
-        judge = Judge(arguments.level, level, not arguments.skip_supplies)
+        judge = Judge(arguments.level, level, not arguments.skip_supplies, arguments.used)
         judge.plan_cells()
         judge.count()
         judge.places()
@@ -476,12 +509,13 @@ def main():
     clusters = len(level.sites)
     farthest = max((manhattan(level.spares[name]["at"], level.sites[parsed[0]])
                     for name, parsed in judge.parsed.items()), default=0.0)
+    used = f", {len(judge.used)} used by an ECO on the design's logic" if judge.used else ""
     summaries = {
         "count": f"{len(level.spares)} spares of {len(judge.expected)} planned in {clusters} clusters",
         "places": f"farthest spare {farthest:.1f} um from its site (spread {judge.spread:g} um)",
         "inputs": "every input on its tie, clock, chain or scan enable, "
-                  + ("and every supply connected" if judge.supplies else "supplies not judged before finish"),
-        "outputs": "outputs open, ties on their own cluster, flops on their chains",
+                  + ("and every supply connected" if judge.supplies else "supplies not judged before finish") + used,
+        "outputs": "outputs open, ties on their own cluster, flops on their chains" + used,
         "reach": (f"worst register {worst[0]} {worst[2]:.1f} um from {worst[1]} (reach {judge.reach:g} um)"
                   if worst else "no register"),
     }

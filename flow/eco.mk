@@ -8,6 +8,9 @@ ECO_SOURCE := $(BUILD)/eco/source
 ECO_PATCHES := eco/held_rtl.patch
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*))
 ECO_BUILD := $(BUILD)/bastia_attn_eco
+# The spares that the ECO wires into the design (flow/bastia_attn/held_flag.tcl), for the spare check
+ECO_SPARES := spare_port_sdfh_0 spare_port_nand2_0 spare_port_or2_0 spare_port_or2_1 spare_port_or2_2 \
+  spare_port_nor2_0 spare_port_nor2_4 spare_port_nor2_5 spare_port_and2_0 spare_port_and2_1
 
 eco-source: $(ECO_SOURCE)/applied
 synth-eco: $(ECO_BUILD)/synth.v

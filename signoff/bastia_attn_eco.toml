@@ -117,7 +117,7 @@ reason = "the revision is a constant on tie cells, which never toggles by design
 [frozen]
 start = "build/bastia_attn/finish.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = []
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "STATUS.HELD and revision 3 are wired from the register port's spare cells and the revision ties"
 
 [[goal]]
