@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time against the requirements and the plan alone, once more before the spare cells of release 1.1, and once more before the hold padding of release 1.2.
+The plan was reviewed twice before design work, each time against the requirements and the plan alone, once more before the spare cells of release 1.1, once more before the hold padding of release 1.2, and once more before the change of release 1.3 in metal.
 Each row gives the case that broke the plan, its severity, the fix as built, and the test or run that shows the fix.
 A row whose test does not exist yet says so.
 
@@ -191,6 +191,51 @@ The plan for removing the hold padding that the routed layout does not need (rel
      - medium
      - ``signoff/pending`` holds only items of the specification's limits; a missed goal stands in the README's Open list and in its record with the best figure and what limits it.
      - the release runs of 1.2, SIGNOFF PASS at both levels with ``signoff/pending`` empty (r4)
+
+Change of function in metal
+===========================
+
+The plan for ``STATUS.HELD`` as a change of metal alone on release 1.2's layouts (release 1.3; plan, Metal change of release 1.3) was reviewed against the interface, the register core's RTL, the spare cells' script, the rehearsal records e1 to e3, the sign-off configurations and the sign-off's rules for ``frozen``, ``equiv``, ``rtl``, mutants and faults, before any layout change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The interface lets an access run twice, around ``rst_n``, or again after ``cfg_rst_n`` while the requester holds ``csr_req``. A write of 0x4 to ``STATUS`` clears ``HELD`` at its first run, the array holds and sets it, and the second run clears it, where one run would leave it set.
+     - medium
+     - The interface states the clear as the one exception to the rule that an access carried out twice leaves the state of one, with ``HELD``'s outcome in both rows of its reset table.
+     - the ``core_reset`` and ``cfg_reset`` runs of the patched testbench (bench of ``bastia_attn_eco``, t18)
+   * - J2
+     - The used spare flop is a top-level cell with a spare's name, and the patched register is ``u_csr_core.held``. ``frozen`` counts cells and clock-tree sinks by name, so a rename reads as a flop removed and one added, which fails ``clock_tree`` and the goals of 0.
+     - high
+     - The spare keeps its name, and ``equiv`` and ``rtl`` pair it with the RTL's register by function; a failure to pair would be recorded, not answered by a rename.
+     - ``frozen``, ``equiv`` and ``rtl`` of ``bastia_attn_eco``, which pair it (e4, t18)
+   * - J3
+     - CI is to judge coverage and mutants on every landing. ``design`` and ``bench`` alone on the ECO's configuration leave the shipped ``HELD`` logic unjudged, and a second top-level coverage and mutant run adds about 12 minutes to a run of 12 to 21.
+     - medium
+     - Coverage and mutants run on the ECO's configuration in place of the base top's, whose RTL is frozen and testbench locked; the base levels keep ``lock``, ``design`` and ``bench``.
+     - CI's report and its time (README)
+   * - J4
+     - The rehearsals' routing destroyed the whole wire of every touched net, and here those include ``stopped``, a reset leaf, ``request_data[2]`` and the input of ``read_data[2]``, whose wires reach higher layers; the router also moves neighbours.
+     - medium
+     - The router keeps the wires of touched nets and routes only what their new pins lack, each net held to M2 and M3 or to its own highest layer; the held layers are named after the trial routes. A wire of another net moved onto a held layer would be held as a special wire, and none was.
+     - ``frozen`` with ``layers`` of ``bastia_attn_eco`` (e4, t18) and ``make report-eco-layers``
+   * - J5
+     - The rehearsals' configuration writer carries the base's ``[[extra_bench]]`` over, and the locked gate-rule testbench expects ``ID`` 0x4154_0002 and ``STATUS`` without ``HELD``, so coverage and mutants of the ECO would fail.
+     - medium
+     - The ECO's configuration is written by hand and names the patched copies of the testbench and its gate rules.
+     - coverage and mutants of ``bastia_attn_eco`` (CI, t18)
+   * - J6
+     - The sign-off draws 50 mutants over all modules, and a draw can miss the few gates of ``HELD``.
+     - medium
+     - The new logic's own faults (set term lost, clear ignored, clear winning at a hold, reset lost, the wrong read bit) are ``[[fault]]`` entries of the ECO's configuration that must fail ``bench``.
+     - the ``faults`` check of ``bastia_attn_eco`` (t18)
 
 Found in verification
 =====================

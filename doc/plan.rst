@@ -820,11 +820,87 @@ Revision
 ``ID`` is read only in the top's register core, so the revision is at the top only.
 ``REVISION`` names the function that the register port sees and its metal-only fixes: a fix in metal, in a tile or at the top, also changes the revision, and a new implementation of the same function keeps it.
 Release 1.2 is such an implementation of release 1.1's function (new hold padding, the same RTL), so it reads the same ``ID``, 0x4154_0002.
-A release is told apart in its views and in the GDS itself: each level's GDS carries a text label on the cells' text layer at the die's south-west corner, ``bastia_attn 1.2 <commit>``, which draws no shape, and the timing models and the abstract name the release in their header comments (integration notes, Revision and spare cells).
+Release 1.3 adds ``STATUS.HELD`` in metal and reads 0x4154_0003.
+A release is told apart in its views and in the GDS itself: each level's GDS carries a text label on the cells' text layer at the die's south-west corner (``bastia_attn release 1.3``), which draws no shape, and the timing models and the abstract name the release in their header comments (integration notes, Revision and spare cells).
+The base layouts that an ECO changes keep their own label: the tile's GDS in release 1.3 reads ``attn_tile release 1.2``.
 The wrapper ``attn_revision`` gives each of the 16 bits of ``REVISION`` a ``TIEHIx1`` and a ``TIELOx1`` cell, the bit reading the one of its value.
 Synthesis keeps both, the flow places the unread tie beside the read one and fixes both, and the ties of the top's other constants are rebuilt by the tie repair, which takes another cell.
 A new revision is then a change of one short wire per bit.
 Coverage judges the wrapper on toggles, which a constant never passes, so the sign-off excludes it with that reason, and the bench reads ``ID`` in every run of the ``registers`` case.
+
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 adds ``STATUS.HELD`` (interface, Registers) as a change of metal alone on release 1.2's final top.
+The RTL, testbench and layout scripts of 1.2 stay as they are and rebuild its databases.
+The change is a patch of the register core and of ``attn_revision`` in ``eco/``, which make applies to a copy, and a script on 1.2's final top (``flow/bastia_attn/held_flag.tcl``).
+The tile does not change, and its final DEF is 1.2's byte for byte.
+
+The patched RTL adds one register, ``held``, set at every edge at which ``stopped`` is high, cleared by a write of STATUS with data bit 2 set, and reset by the core reset.
+Its next state is ``!reset & (stopped | (held & !clear))``, and the read path ORs ``held`` into bit 2 of the read data at index 4, where bit 2 read 0 before.
+The layout has the other signals as nets of 1.2's netlist: the inverted outputs of ``request_address[2:0]``, ``request_data[2]`` and ``stall_q``, the control gate's enable (``write_access | reset``, whose reset term the next state masks), a leaf of the core reset, and the AO221 term of bit 2 that joins the registers at indices 2 and 5, which is 0 at index 4.
+
+The register port's cluster holds all of it, since every register the change joins is in the register core or near it.
+The flop is the cluster's first spare on ``clk``, which keeps its name, its clock and its place on the chain.
+
+.. list-table:: Cells of the change, all in cluster ``port`` (site at 14, 140 um)
+   :header-rows: 1
+
+   * - cell
+     - function
+     - inputs
+   * - ``spare_port_nand2_0``
+     - ``a1 | a0``
+     - ``request_address[1]``, ``[0]`` (inverted outputs)
+   * - ``spare_port_or2_0``
+     - index is not 4
+     - ``request_address[2]`` (inverted), ``spare_port_nand2_0``
+   * - ``spare_port_nor2_5``
+     - index 4 and data bit 2
+     - ``spare_port_or2_0``, ``request_data[2]`` (inverted)
+   * - ``spare_port_and2_0``
+     - clear
+     - ``spare_port_nor2_5``, the control gate's enable
+   * - ``spare_port_or2_2``
+     - ``!held | clear``
+     - ``spare_port_sdfh_0`` (QN), ``spare_port_and2_0``
+   * - ``spare_port_and2_1``
+     - ``!(stopped | (held & !clear))``
+     - ``stall_q`` (QN), ``spare_port_or2_2``
+   * - ``spare_port_nor2_0``
+     - next state
+     - ``spare_port_and2_1``, core reset leaf ``net3659``
+   * - ``spare_port_sdfh_0``
+     - ``held``
+     - ``D`` from ``spare_port_nor2_0``; clock, scan input and scan enable as before
+   * - ``spare_port_nor2_4``
+     - ``held`` at index 4
+     - ``spare_port_or2_0``, ``spare_port_sdfh_0`` (QN)
+   * - ``spare_port_or2_1``
+     - read term of bit 2
+     - the AO221's old term, ``spare_port_nor2_4``; drives the AO221's ``C``
+
+``REVISION`` bit 0 moves from its low tie to the high tie beside it, 0.4 um away, which gives 0x0003.
+The registers that the change joins stand 15.5 um (``read_data[2]``) to 31.5 um (``stall_q``) from the cluster's site, within the plan's 50 um.
+The change adds 33 um of wire on its new nets and 9.6 to 15.8 um on each of the nine design nets that gain a pin.
+After the change the cluster keeps 5 scan flops, 5 NAND2, 3 NOR2, one AND2, no OR2 and the rest of its mix; the other 14 clusters keep all their spares.
+
+Every new path was timed after the route on the router's extraction, setup at SS and hold at FF (``reports/held_paths.tsv`` of the ECO, run e4).
+The worst setup is +306.3 ps into ``read_data[2]`` from ``request_address[0]`` (a crossing, held to one core period), and +356.1 ps into ``held`` from ``request_address[6]`` through the control gate's enable.
+Within ``clk`` the worst setup is +487.2 ps (reset leaf to ``held``), and the worst hold +71.2 ps (``stall_q`` to ``held``), +74.9 ps on the flop's own loop and +77.8 ps from ``held`` to ``read_data[2]``.
+Hold needs no spare buffer, so none is used.
+The paths from the register side's ``cfg_clk`` registers are crossings with a maximum delay and no hold check.
+
+The router takes the change in one incremental session: it keeps every wire of the design, routes only what the new pins lack, and trims the stubs that a removed pin leaves.
+Each net whose pins change is held to M2 and M3, or to M2 up to the highest layer that its own wire already reaches, because a range below a net's wire has the router route the whole net anew.
+The trial routes (run e4) settled the layers that the change holds: without the ranges one new branch went up to M5, and with them the change draws on M2, M3 and M4 and the vias V1 to V3 (with their enclosures on M1).
+Four of the touched nets already reach M4 next to the register core, and their branches run on M4.
+The change holds V4 to V8 and M5 to M9, which the ECO's sign-off names under ``[frozen]`` ``layers``, with the base layers, pins, pin order, outline and clock tree.
+One neighbour net (``_41572_``) was moved by the router on M2 and M3, and no wire of another net moved onto a held layer.
+
+The used spares keep their names, as ``frozen`` counts cells and clock-tree sinks by name, and the sign-off's ``equiv`` and ``rtl`` pair ``spare_port_sdfh_0`` with the RTL's ``u_csr_core.held`` by function (run e4).
+The spare check (``make check-spares``) takes the ECO's list of used spares: a used spare must keep its name, cell, place and fixed status, its inputs must have left their ties for the design's nets, its outputs must drive the design, and the used flop must keep its clock, scan enable, scan input and one chain load on ``QN``.
+Every other spare is still judged as tied and open, and the check reads the revision from the patched RTL.
 
 Sizing
 ======
