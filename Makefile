@@ -170,8 +170,9 @@ report-clock-sinks: $(TILE_BUILD)/finish.odb $(TILE_BUILD)/finish.spef
 # Hold buffers of the routed top and tile by where they stand in the input ports' cones (runs c4, c5)
 .PHONY: report-hold-cone
 HOLD_STAGES := cts groute eco hold
-report-hold-cone: $(TOP_BUILD)/finish.def $(TILE_BUILD)/finish.def
-	python3 checks/hold_cone.py $(TOP_BUILD)/finish.def --stages $(foreach stage,$(HOLD_STAGES),$(TOP_BUILD)/$(stage).def)
+HOLD_CONE_TOP_DEF ?= $(TOP_BUILD)/finish.def
+report-hold-cone: $(HOLD_CONE_TOP_DEF) $(TILE_BUILD)/finish.def
+	python3 checks/hold_cone.py $(HOLD_CONE_TOP_DEF) --stages $(foreach stage,$(HOLD_STAGES),$(TOP_BUILD)/$(stage).def)
 	python3 checks/hold_cone.py $(TILE_BUILD)/finish.def --ports 'bus_in_*' 'res_in*' reset stall 'margin*' 'shift*' 'scan_in*' \
 	  --stages $(foreach stage,$(HOLD_STAGES),$(TILE_BUILD)/$(stage).def)
 
@@ -187,13 +188,14 @@ check-floorplan-top:
 # stage whose DEF is read in each level.
 .PHONY: check-cell-mix
 CELL_MIX_STAGE ?= place
+CELL_MIX_TOP_DEF ?= $(TOP_BUILD)/$(CELL_MIX_STAGE).def
 CELL_MIX = openroad -exit -no_init -no_splash checks/cell_mix.tcl
 
 check-cell-mix:
 	@mkdir -p $(CHECKS)/cell_mix
 	CELL_MIX_DEF=$(TILE_BUILD)/$(CELL_MIX_STAGE).def CELL_MIX_OUT=$(CHECKS)/cell_mix/attn_tile.txt $(CELL_MIX) 2>&1 \
 	  | tee $(CHECKS)/cell_mix/attn_tile.log
-	CELL_MIX_DEF=$(TOP_BUILD)/$(CELL_MIX_STAGE).def MACRO_LEFS=$(TILE_LEF) CELL_MIX_OUT=$(CHECKS)/cell_mix/bastia_attn.txt \
+	CELL_MIX_DEF=$(CELL_MIX_TOP_DEF) MACRO_LEFS=$(TILE_LEF) CELL_MIX_OUT=$(CHECKS)/cell_mix/bastia_attn.txt \
 	  $(CELL_MIX) 2>&1 | tee $(CHECKS)/cell_mix/bastia_attn.log
 	python3 checks/cell_mix.py $(CHECKS)/cell_mix/attn_tile.txt $(CHECKS)/cell_mix/bastia_attn.txt
 
@@ -210,24 +212,34 @@ check-gating-faults:
 	tests/gating/faults.sh $(BUILD)/gating_faults
 
 # FULL SIGN-OFF
-# Both levels to GDS, the sign-off command on each, tile first, and the project's own checks on the final
-# databases. The tile's sign-off runs beside the top's layout and the checks, which need only its views; the top's
-# sign-off waits for it, since it reads the tile's verdict. Every step runs even when one before it fails, and the
-# target fails if any did.
+# Both levels of the base to GDS, then the ECO on the base top, the sign-off command on each, tile first, and the
+# project's own checks on the final databases, which are the tile's and the ECO's. The tile's sign-off runs beside
+# the top's layout and the checks, which need only its views; the top's sign-offs wait for it, since they read the
+# tile's verdict, and then run side by side. The base top is signed off on its own record row, which stays release
+# 1.2's; the ECO's run renews its own. Every step runs even when one before it fails, and the target fails if any
+# did.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
-# The tile's sign-off shares the machine with the top's layout and checks; the top's runs alone.
+# The tile's sign-off shares the machine with the top's layout and checks, and the two top runs share it with each
+# other.
 SIGNOFF_JOBS_TILE := 8
-SIGNOFF_JOBS_TOP := 12
+SIGNOFF_JOBS_TOP := 7
 # Each step's wall time and peak memory go to $(SIGNOFF_OUT)/steps.tsv
 STEP = checks/step.sh $(SIGNOFF_OUT)/steps.tsv
 # Flat timing of the final levels reads the hand-off constraints, whose port budgets count from the top's own port
 # registers as the top's sign-off takes them; the top's constraints in a flat run would take the mean over the
 # tiles' registers too (run t17).
 FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated FLAT_SDC_DIR=$(HANDOFF) FLAT_SDC_PREFIX=bastia_attn_ \
-  FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
+  FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_FINAL)/finish.v \
   FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
-  FLAT_TOP_SPEF_SS=$(TOP_BUILD)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_BUILD)/finish.spef
+  FLAT_TOP_SPEF_SS=$(TOP_FINAL)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_FINAL)/finish.spef
+# The checks of the final top read the ECO's database, netlist, RTL and bench
+FINAL_RESET = RESET_CHECK_STAGE=finish RESET_TOP_NETLIST=$(TOP_FINAL)/finish.v
+FINAL_SCAN = SCAN_STAGE=finish SCAN_TOP_NETLIST=$(SCAN)/$(notdir $(TOP_FINAL))/finish.v
+FINAL_SPARES = SPARES_STAGE=finish SPARES_TOP_DB=$(TOP_FINAL)/finish.odb SPARES_USED="$(ECO_SPARES)" \
+  SPARES_REVISION_RTL=$(ECO_SOURCE)/rtl/attn_revision.sv SPARES_INSTANCE_RTL=$(ECO_SOURCE)/rtl/attn_csr_core.sv
+FINAL_POWER = POWER_MACRO_TOP_NETLIST=$(TOP_FINAL)/finish.v POWER_MACRO_TOP_SPEF=$(TOP_FINAL)/finish.spef \
+  POWER_MACRO_DESIGN=designs/bastia_attn_eco.json
 
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
@@ -236,23 +248,39 @@ signoff:
 	{ $(STEP) attn_tile-signoff signoff run signoff/attn_tile.toml --record -j $(SIGNOFF_JOBS_TILE) \
 	    --out $(SIGNOFF_OUT)/attn_tile > $(SIGNOFF_OUT)/attn_tile.log 2>&1 || touch $(SIGNOFF_OUT)/attn_tile.failed; } & tile=$$!; \
 	top=1; $(STEP) top-layout $(MAKE) gds-top || { failed="$$failed top-layout"; top=0; }; \
+	eco=$$top; [ $$top = 0 ] || $(STEP) eco-layout $(MAKE) gds-eco synth-eco || { failed="$$failed eco-layout"; eco=0; }; \
+	$(STEP) base-layouts $(MAKE) check-base-layouts || failed="$$failed base-layouts"; \
+	$(STEP) eco-layers $(MAKE) report-eco-layers || failed="$$failed eco-layers"; \
 	$(STEP) handoff $(MAKE) handoff || failed="$$failed handoff"; \
 	$(STEP) reset-check-rtl $(MAKE) reset-check || failed="$$failed reset-check"; \
-	$(STEP) reset-check-finish $(MAKE) reset-check RESET_CHECK_STAGE=finish || failed="$$failed reset-check-finish"; \
-	$(STEP) scan $(MAKE) scan SCAN_STAGE=finish || failed="$$failed scan"; \
-	$(STEP) cell-mix $(MAKE) check-cell-mix CELL_MIX_STAGE=finish || failed="$$failed cell-mix"; \
-	$(STEP) spares $(MAKE) check-spares SPARES_STAGE=finish || failed="$$failed spares"; \
-	$(STEP) power-macro $(MAKE) power-macro || failed="$$failed power-macro"; \
+	$(STEP) reset-check-eco-rtl $(MAKE) reset-check TOP_RTL="$(ECO_RTL)" RESET_CHECK=$(BUILD)/reset_check_eco \
+	  || failed="$$failed reset-check-eco-rtl"; \
+	$(STEP) reset-check-finish $(MAKE) reset-check $(FINAL_RESET) || failed="$$failed reset-check-finish"; \
+	$(STEP) scan $(MAKE) scan $(FINAL_SCAN) || failed="$$failed scan"; \
+	$(STEP) cell-mix $(MAKE) check-cell-mix CELL_MIX_STAGE=finish CELL_MIX_TOP_DEF=$(TOP_FINAL)/finish.def \
+	  || failed="$$failed cell-mix"; \
+	$(STEP) spares $(MAKE) check-spares $(FINAL_SPARES) || failed="$$failed spares"; \
+	$(STEP) spares-used $(MAKE) check-spares-used-damaged || failed="$$failed spares-used"; \
+	$(STEP) power-macro $(MAKE) power-macro $(FINAL_POWER) || failed="$$failed power-macro"; \
 	$(STEP) flat-timing $(MAKE) flat-timing $(FINAL_FLAT) || failed="$$failed flat-timing"; \
-	$(STEP) hold-cone $(MAKE) report-hold-cone || failed="$$failed hold-cone"; \
+	$(STEP) hold-cone $(MAKE) report-hold-cone HOLD_CONE_TOP_DEF=$(TOP_FINAL)/finish.def || failed="$$failed hold-cone"; \
 	$(STEP) hold-budget $(MAKE) report-hold-budget || failed="$$failed hold-budget"; \
 	wait $$tile; cat $(SIGNOFF_OUT)/attn_tile.log; \
 	test ! -e $(SIGNOFF_OUT)/attn_tile.failed || failed="$$failed attn_tile"; \
 	if [ $$top = 1 ]; then \
-	  $(STEP) bastia_attn-signoff signoff run signoff/bastia_attn.toml --record -j $(SIGNOFF_JOBS_TOP) \
-	    --out $(SIGNOFF_OUT)/bastia_attn || failed="$$failed bastia_attn"; \
+	  { $(STEP) bastia_attn-signoff signoff run signoff/bastia_attn.toml -j $(SIGNOFF_JOBS_TOP) \
+	      --out $(SIGNOFF_OUT)/bastia_attn > $(SIGNOFF_OUT)/bastia_attn.log 2>&1 \
+	      || touch $(SIGNOFF_OUT)/bastia_attn.failed; } & base=$$!; \
 	fi; \
-	if [ $$top = 1 ] && [ ! -e $(SIGNOFF_OUT)/attn_tile.failed ]; then \
+	if [ $$eco = 1 ]; then \
+	  $(STEP) $(SIGNOFF_TOP)-signoff signoff run signoff/$(SIGNOFF_TOP).toml --record -j $(SIGNOFF_JOBS_TOP) \
+	    --out $(SIGNOFF_OUT)/$(SIGNOFF_TOP) || failed="$$failed $(SIGNOFF_TOP)"; \
+	fi; \
+	if [ $$top = 1 ]; then \
+	  wait $$base; cat $(SIGNOFF_OUT)/bastia_attn.log; \
+	  test ! -e $(SIGNOFF_OUT)/bastia_attn.failed || failed="$$failed bastia_attn"; \
+	fi; \
+	if [ $$eco = 1 ] && [ ! -e $(SIGNOFF_OUT)/attn_tile.failed ]; then \
 	  $(STEP) flat-timing-signoff-rc $(MAKE) flat-timing-signoff-rc || failed="$$failed flat-timing-signoff-rc"; \
 	fi; \
 	$(STEP) ir-sum $(MAKE) check-ir-sum || failed="$$failed ir-sum"; \
@@ -264,13 +292,13 @@ signoff:
 # IR drop of both levels added per rail, from their sign-off reports
 .PHONY: check-ir-sum
 check-ir-sum:
-	python3 checks/ir_sum.py $(SIGNOFF_OUT)/attn_tile/report.json $(SIGNOFF_OUT)/bastia_attn/report.json
+	python3 checks/ir_sum.py $(SIGNOFF_OUT)/attn_tile/report.json $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/report.json
 
 # Three independent lines run side by side, each stopping at its first failure: the testbench, coverage and mutants of
 # each level, and the layout of both levels through placement with its checks.
 .PHONY: ci-top-rtl ci-tile-rtl ci-layout
 # Commands that make ci calls besides the design tools named in tools/, for .ci/run to look for
-CI_TOOLS += signoff openroad python3 sha256sum verilator
+CI_TOOLS += signoff openroad python3 sha256sum verilator patch
 .PHONY: ci-tools
 ci-tools:
 	@echo $(sort $(CI_TOOLS))
@@ -280,8 +308,12 @@ ci:
 	$(MAKE) reset-check
 	$(MAKE) -j3 --output-sync=target ci-top-rtl ci-tile-rtl ci-layout
 
+# The base top's RTL is frozen and its testbench locked, so its coverage and mutants are judged on the ECO's
+# patched copy, which is the RTL that this release ships.
 ci-top-rtl:
-	signoff run signoff/bastia_attn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bastia_attn
+	signoff run signoff/bastia_attn.toml --only lock,design,bench --out $(BUILD)/ci/bastia_attn
+	$(MAKE) eco-source
+	signoff run signoff/bastia_attn_eco.toml --only design,coverage,mutants --out $(BUILD)/ci/bastia_attn_eco
 
 ci-tile-rtl:
 	signoff run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/attn_tile

@@ -6,7 +6,7 @@
 # and rebuild nothing else, so a missing file fails them.
 RC_OUT := $(BUILD)/signoff_rc
 SIGNOFF_TILE_SPEF = $(SIGNOFF_OUT)/attn_tile/parasitics
-SIGNOFF_TOP_SPEF = $(SIGNOFF_OUT)/bastia_attn/parasitics
+SIGNOFF_TOP_SPEF = $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/parasitics
 
 # The tile's slow view written again from the sign-off's SPEF with the view's own constraints, and compared table by
 # table with the view that the top uses. The differences are reported, not judged.
@@ -25,6 +25,6 @@ report-tile-views-extraction:
 flat-timing-signoff-rc:
 	$(MAKE) flat-timing FLAT=$(RC_OUT)/flat_timing FLAT_CLOCKS=propagated FLAT_MODES=func \
 	  FLAT_SDC_DIR=$(HANDOFF) FLAT_SDC_PREFIX=bastia_attn_ \
-	  FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_BUILD)/finish.v \
+	  FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_FINAL)/finish.v \
 	  FLAT_TILE_SPEF_SS=$(SIGNOFF_TILE_SPEF)/SS.spef FLAT_TILE_SPEF_FF=$(SIGNOFF_TILE_SPEF)/FF.spef \
 	  FLAT_TOP_SPEF_SS=$(SIGNOFF_TOP_SPEF)/SS.spef FLAT_TOP_SPEF_FF=$(SIGNOFF_TOP_SPEF)/FF.spef

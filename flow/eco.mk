@@ -8,6 +8,9 @@ ECO_SOURCE := $(BUILD)/eco/source
 ECO_PATCHES := eco/held_rtl.patch
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*))
 ECO_BUILD := $(BUILD)/bastia_attn_eco
+# The top that this release hands off, and that the final checks judge, with its sign-off configuration
+TOP_FINAL := $(ECO_BUILD)
+SIGNOFF_TOP := bastia_attn_eco
 # The spares that the ECO wires into the design (flow/bastia_attn/held_flag.tcl), for the spare check
 ECO_SPARES := spare_port_sdfh_0 spare_port_nand2_0 spare_port_or2_0 spare_port_or2_1 spare_port_or2_2 \
   spare_port_nor2_0 spare_port_nor2_4 spare_port_nor2_5 spare_port_and2_0 spare_port_and2_1
@@ -67,3 +70,24 @@ $(ECO_BUILD)/bastia_attn.gds: $(ECO_BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/lib/merge_gds.py --def $(ECO_BUILD)/finish.def --tech $(KIT_LYT) --label "bastia_attn release $(RELEASE)" \
 	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(TILE_LEF)) --gds $(KIT_GDS) $(abspath $(TILE_BUILD)/attn_tile.gds) \
 	  --out $@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+# BASE LAYOUTS
+# The ECO is judged against the base, so the base levels rebuilt here must be release 1.2's final layouts. Their
+# SHA-256 sums are those of the release build of 1.2 (run t17).
+.PHONY: check-base-layouts check-base-layouts-damaged report-eco-layers
+BASE_TILE_DEF_SHA256 := 2073e95049b7bd9dabc2948ab0307ae90f11c6c33d5d17d55bdecb60672bda6a
+BASE_TOP_DEF_SHA256 := a8c1dd26eb0622c4114fdd9406a31c931b8fd3ae3b3b12a3a4eb1a32b62f857e
+BASE_TOP_DEF ?= $(TOP_BUILD)/finish.def
+
+check-base-layouts:
+	echo "$(BASE_TILE_DEF_SHA256)  $(TILE_BUILD)/finish.def" | sha256sum --check --strict
+	echo "$(BASE_TOP_DEF_SHA256)  $(BASE_TOP_DEF)" | sha256sum --check --strict
+
+# The ECO's DEF in place of the base top's must fail the check
+check-base-layouts-damaged:
+	! $(MAKE) --no-print-directory check-base-layouts BASE_TOP_DEF=$(ECO_BUILD)/finish.def
+	@echo "check-base-layouts-damaged: PASS, the check failed on the ECO's DEF"
+
+# The ECO's wires by layer against the base top (checks/eco_layers.py)
+report-eco-layers:
+	python3 checks/eco_layers.py $(TOP_BUILD)/finish.def $(ECO_BUILD)/finish.def | tee $(ECO_BUILD)/reports/layers.txt

@@ -9,7 +9,7 @@ foreach lib $::env(KIT_SLOW_LIBS) { read_liberty $lib }
 read_liberty build/attn_tile_views/attn_tile_ss.lib
 foreach script [lsort [glob flow/lib/*.tcl]] { source $script }
 source flow/bastia_attn/scenes.tcl
-read_db build/bastia_attn/finish.odb
+read_db $::env(HANDOFF_TOP)/finish.odb
 
 # CONSTRAINTS
 # The port budgets count from one reference register a clock at every corner, so the session times SS and FF

@@ -4,7 +4,7 @@ file mkdir $handoff
 read_lef $::env(KIT_TECH_LEF)
 foreach lef $::env(KIT_CELL_LEFS) { read_lef $lef }
 read_lef build/attn_tile_views/attn_tile.lef
-read_def build/bastia_attn/finish.def
+read_def $::env(HANDOFF_TOP)/finish.def
 
 # CUT RESISTANCES
 # The platform gives the cuts' resistance in kilohms for estimates only, and the extraction would leave the cuts

@@ -233,6 +233,11 @@ foreach pin $new_pins {
     with_output_to_variable text {
       report_checks -through [get_pins $pin] -scenes $scene -path_delay $delay -format full -digits 1
     }
+    # The crossings from the register side's cfg_clk registers are bounded by a maximum delay and have no hold check
+    if {$check eq "hold" && ![regexp {Startpoint:} $text] && [string match u_csr_cfg.* $start]} {
+      puts $table [join [list $pin $check $scene - - - "no hold check"] "\t"]
+      continue
+    }
     if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end]
         || ![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival]
         || ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {

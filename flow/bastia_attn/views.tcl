@@ -8,7 +8,7 @@ read_lef build/attn_tile_views/attn_tile.lef
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_liberty build/attn_tile_views/attn_tile_$corner.lib
 foreach script [lsort [glob flow/lib/*.tcl]] { source $script }
-read_db build/bastia_attn/finish.odb
+read_db $::env(HANDOFF_TOP)/finish.odb
 read_spef $handoff/bastia_attn.spef
 
 # TIMING VIEW

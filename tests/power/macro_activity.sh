@@ -26,12 +26,18 @@ mkdir -p "$bench" "$netlist"
 
 # RTL BENCH
 # Each run records the macro's ports at every clock edge, and its FIGURE lines give the steady-state window
-mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("design.json"))
-files = ["rtl/attn_pkg.sv"] + [name for name in design["files"] if name != "rtl/attn_pkg.sv"]
-print("\n".join(files + design["bench"]["files"]))')
-printf '%s\n' tb/models/icg_model.v tb/models/tie_model.v "${sources[@]}" tests/power/macro_dump.sv > "$bench/files.f"
+# POWER_DESIGN names the design file, whose RTL and bench are those of the netlists
+design_file=${POWER_DESIGN:-design.json}
+mapfile -t rtl < <(python3 -c '
+import json, sys
+files = json.load(open(sys.argv[1]))["files"]
+package = [name for name in files if name.endswith("/attn_pkg.sv")]
+print("\n".join(package + [name for name in files if name not in package]))' "$design_file")
+mapfile -t bench_files < <(python3 -c '
+import json, sys
+print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
+printf '%s\n' tb/models/icg_model.v tb/models/tie_model.v "${rtl[@]}" "${bench_files[@]}" tests/power/macro_dump.sv \
+  > "$bench/files.f"
 
 for run in "${runs[@]}"; do
   $rtl_simulator --top macro_dump -f "$bench/files.f" +test=$run +record="$bench/$run.record" \
@@ -48,7 +54,7 @@ done
 # NETLIST RUNS
 # The bench runs again on the routed netlists of both levels, side by side, up to the end of each window. Its
 # ports must match the RTL run's at every edge, and the nets are dumped over the window alone.
-printf '%s\n' $models "$top_netlist" "$tile_netlist" "${sources[@]}" | grep -v '^rtl/' > "$netlist/files.f"
+printf '%s\n' $models "$top_netlist" "$tile_netlist" "${bench_files[@]}" > "$netlist/files.f"
 echo tests/power/macro_dump.sv >> "$netlist/files.f"
 
 pids=()
