@@ -234,7 +234,7 @@ FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated FLAT_SDC_DIR
   FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
   FLAT_TOP_SPEF_SS=$(TOP_FINAL)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_FINAL)/finish.spef
 # The checks of the final top read the ECO's database, netlist, RTL and bench
-FINAL_RESET = RESET_CHECK_STAGE=finish RESET_TOP_NETLIST=$(TOP_FINAL)/finish.v
+FINAL_RESET = RESET_CHECK_STAGE=finish RESET_TOP_NETLIST=$(TOP_FINAL)/finish.v RESET_CHECK_ARGS=+identifier=$(ECO_IDENTIFIER)
 FINAL_SCAN = SCAN_STAGE=finish SCAN_TOP_NETLIST=$(SCAN)/$(notdir $(TOP_FINAL))/finish.v
 FINAL_SPARES = SPARES_STAGE=finish SPARES_TOP_DB=$(TOP_FINAL)/finish.odb SPARES_USED="$(ECO_SPARES)" \
   SPARES_REVISION_RTL=$(ECO_SOURCE)/rtl/attn_revision.sv SPARES_INSTANCE_RTL=$(ECO_SOURCE)/rtl/attn_csr_core.sv
@@ -254,6 +254,7 @@ signoff:
 	$(STEP) handoff $(MAKE) handoff || failed="$$failed handoff"; \
 	$(STEP) reset-check-rtl $(MAKE) reset-check || failed="$$failed reset-check"; \
 	$(STEP) reset-check-eco-rtl $(MAKE) reset-check TOP_RTL="$(ECO_RTL)" RESET_CHECK=$(BUILD)/reset_check_eco \
+	  RESET_CHECK_ARGS=+identifier=$(ECO_IDENTIFIER) \
 	  || failed="$$failed reset-check-eco-rtl"; \
 	$(STEP) reset-check-finish $(MAKE) reset-check $(FINAL_RESET) || failed="$$failed reset-check-finish"; \
 	$(STEP) scan $(MAKE) scan $(FINAL_SCAN) || failed="$$failed scan"; \

@@ -7,7 +7,7 @@
 # folders. Nothing here rebuilds the views, so a missing file fails the check.
 VIEWS_IN ?= $(HANDOFF)
 VIEWS_OUT ?= $(BUILD)/views_check
-VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/bastia_attn/timing/func
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)/timing/func
 # The hand-off constraints' reference pin stands within 1 ps of the sign-off's, and the model follows the delivered
 # netlist within about 1 ps but at inputs with long wires inside the macro, so any larger gap is a difference in
 # what the views carry.
@@ -46,3 +46,13 @@ check-views-damaged:
 	grep -q 'late derate of cell delays 1.0, and the notes give 1.05' $(VIEWS_DAMAGED)/check.log
 	grep -q 'bastia_attn_ff.lib: the library comment does not name Bastia-ATTN release $(RELEASE)' $(VIEWS_DAMAGED)/check.log
 	@echo "check-views-damaged: PASS, the check failed on all four damaged views"
+
+# AGAINST THE BASE RELEASE
+# The abstract and the tile's views of a release made in metal alone, held against those of its base release
+# (checks/views_against.py); VIEWS_BASE names the base's hand-off folder, which this build does not make.
+.PHONY: check-views-against
+VIEWS_BASE ?=
+
+check-views-against:
+	@test -n "$(VIEWS_BASE)" || { echo "check-views-against: FAIL, VIEWS_BASE names no hand-off folder"; exit 1; }
+	$(PYTHON_EXE) checks/views_against.py --base $(VIEWS_BASE) --views $(HANDOFF)

@@ -8,6 +8,8 @@ ECO_SOURCE := $(BUILD)/eco/source
 ECO_PATCHES := eco/held_rtl.patch
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*))
 ECO_BUILD := $(BUILD)/bastia_attn_eco
+# ID of the patched RTL, for the checks that read it
+ECO_IDENTIFIER := 41540003
 # The top that this release hands off, and that the final checks judge, with its sign-off configuration
 TOP_FINAL := $(ECO_BUILD)
 SIGNOFF_TOP := bastia_attn_eco

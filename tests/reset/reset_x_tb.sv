@@ -33,6 +33,7 @@ module reset_x_tb;
   int errors = 0;
   int core_reset_cycles;
   int config_reset_cycles;
+  logic [31:0] identifier;             // ID of the release under test
   bit core_checked = 1'b0;
   bit config_checked = 1'b0;
 
@@ -103,6 +104,8 @@ module reset_x_tb;
       core_reset_cycles = 18;
     if (!$value$plusargs("config_reset_cycles=%d", config_reset_cycles))
       config_reset_cycles = 4;
+    if (!$value$plusargs("identifier=%h", identifier))
+      identifier = 32'h4154_0002;
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
     op_valid  = 1'b0;
@@ -149,7 +152,7 @@ module reset_x_tb;
     disable fork;
     repeat (50) @(posedge clk);
 
-    read_register(16'h0000, 32'h4154_0002);
+    read_register(16'h0000, identifier);
     read_register(16'h0004, 32'h0000_0000);
     read_register(16'h0008, 32'h0000_0100);
     read_register(16'h000C, 32'h0000_000C);
