@@ -5,7 +5,7 @@
 # testbench are a copy of them with the patches of eco/ applied, and the patched RTL is synthesized for the ECO's
 # equivalence check. The ECO itself is a script on 1.2's final top database; the tile does not change.
 ECO_SOURCE := $(BUILD)/eco/source
-ECO_PATCHES := eco/held_rtl.patch
+ECO_PATCHES := eco/held_rtl.patch eco/held_tb.patch
 ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*))
 ECO_BUILD := $(BUILD)/bastia_attn_eco
 # ID of the patched RTL, for the checks that read it

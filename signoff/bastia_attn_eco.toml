@@ -135,3 +135,25 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# FAULTS OF STATUS.HELD
+# Each plants a fault in the patched register core of build/eco/source (make eco-source first); the bench must fail.
+[[fault]]
+patch = "eco/faults/held_set_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/held_read_bit.patch"
+fails = "bench"

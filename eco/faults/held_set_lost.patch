@@ -1,0 +1,15 @@
+deliberate test bug: STATUS.HELD loses its set term, so a hold no longer sets it.
+It plants a fault in the ECO's patched register core (build/eco/source/rtl/attn_csr_core.sv, after make eco-source);
+the bench must fail on it.
+
+--- a/build/eco/source/rtl/attn_csr_core.sv
++++ b/build/eco/source/rtl/attn_csr_core.sv
+@@ -130,8 +130,6 @@
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       held <= 1'b0;
+-    end else if (stopped) begin
+-      held <= 1'b1;
+     end else if (held_clear) begin
+       held <= 1'b0;
+     end
