@@ -5,7 +5,8 @@ Integration notes
 ``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t17), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off by whole ``make signoff`` runs, first t12 and last t17 (the layouts of release 1.2, whose release run r4 passed on that build; t16 for release 1.1), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
+Both levels are signed off by whole ``make signoff`` runs, first t12 and last t18 (release 1.3, release run r5; t17 for release 1.2 and t16 for release 1.1), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
+Release 1.3 is release 1.2's layout with one change in metal at the top (Changes in release 1.3 below), so the figures of t17 that the change does not touch stand for both.
 Every figure below names the run that made it.
 
 Placement
@@ -477,13 +478,27 @@ The same holds for a tile inside the macro, whose rehearsed abstract equalled th
 The integrating level therefore keeps its placement and routing of the macro, and takes a new GDS, netlists, SPEF and timing views.
 
 The revision is read at the register port: a read of ``ID`` at address 0x0000 returns ``{0x4154, REVISION}`` (Bastia-ATTN interface, Registers).
-``ID`` reads 0x4154_0002 in releases 1.1 and 1.2 and 0x4154_0001 in release 1.0.
+``ID`` reads 0x4154_0003 in release 1.3, 0x4154_0002 in releases 1.1 and 1.2 and 0x4154_0001 in release 1.0.
 ``REVISION`` names the function that the register port sees and its fixes in metal alone: every later change of metal alone, in a tile or at the top, gives the next ``REVISION``, and a new implementation of the same function keeps it, as release 1.2 (new hold padding, the same RTL) keeps release 1.1's (plan, Revision).
 A release is told apart in its views instead.
-Each level's GDS carries a text label on the kit's text layer (101/0) at its south-west corner, ``bastia_attn release 1.2`` in the top cell and ``attn_tile release 1.2`` in the tile's, which draws no shape.
-The timing models' library comment and a header line of the abstract read ``Bastia-ATTN release 1.2``, and the views' read-back checks both (``make check-views``).
+Each level's GDS carries a text label on the kit's text layer (101/0) at its south-west corner, ``bastia_attn release 1.3`` in the top cell and ``attn_tile release 1.2`` in the tile's, which release 1.3 did not change, and the label draws no shape.
+The timing models' library comment and a header line of the abstract read ``Bastia-ATTN release 1.3``, and the views' read-back checks both (``make check-views``).
 Each bit of ``REVISION`` reads one of two tie cells that stand side by side at the top's register core (``u_csr_core.u_revision.g_bit[i].u_high`` and ``u_low``), so that a new revision is a change of one short wire per changed bit, made with the fix.
-The rehearsal moved bit 0 to its high tie, which would read 0x4154_0003 (runs e1 and e2).
+The rehearsals moved bit 0 to its high tie (runs e1 and e2), and release 1.3 did so with its change.
+
+Changes in release 1.3
+======================
+
+Release 1.3 adds ``STATUS.HELD`` (bit 2 of 0x0010), which reads 1 when the array has held for the result stream at any edge since the core reset or since the last write that cleared it; a write of ``STATUS`` with bit 2 set clears it (Bastia-ATTN interface, Registers).
+``ID`` reads 0x4154_0003.
+A driver that polls ``STATUS.STOPPED`` for holds can read ``HELD`` and clear it instead, and no other register, field or port changes.
+
+The change is made in metal alone on release 1.2's layout, with ten spare cells of the register port's cluster and the revision ties, at the top's west end (x below 20 um, y from 108 to 142 um).
+The masks that differ from release 1.2's are M1 (only the lower enclosures of new V1 cuts), V1, M2, V2, M3, V3 and M4 of the top's own logic.
+The base layers, V4 to V8, M5 to M9 and every tile are those of release 1.2 (run e4; the sign-off's ``frozen`` check, t18).
+The macro's outline, pins, pin order, clock tree and abstract are release 1.2's, so the integrating level keeps its placement and routing of the macro.
+It takes the new GDS, the top's netlist and SPEF and the timing models; the tile's netlist, SPEF and GDS are release 1.2's (``make check-views-against``, t18).
+The change leaves the register port's cluster with 5 scan flops, 5 NAND2, 3 NOR2 and one AND2, and no OR2; every other cluster keeps its spares.
 
 Views
 =====

@@ -196,6 +196,17 @@ Area is the standard-cell area without taps and fill.
      - 640,837 with the top's own
      - 5,814 (tile)
      - ``t17_hold_recovery.rst``
+   * - e4
+     - top, routed
+     - the HELD change in metal on 1.2's final top, three trial routes (release 1.3)
+     - +38.4 (top, router's extraction)
+     - 0
+     - +1.2 (top, router's extraction), FF; new paths +71.2
+     - 0 after detailed route
+     - 0 (sign-off, sampled windows)
+     - 33,909 top's own, 0 added
+     - unchanged
+     - ``e4_held_trial.rst``
 
 Records of runs that are not layouts:
 
