@@ -309,6 +309,7 @@ An access therefore takes several cycles of both clocks:
 
 These counts hold while both clocks run at their rates and the core is out of reset.
 The fifth and the fourth edge arise where a synchronizer resolves a cycle late, and the RTL bench saw the shorter counts (run i1).
+Reads and writes take the same path: for the same phase of ``clk`` against the ``cfg_clk`` edge that takes the request, the core carries out a write at the same ``clk`` edge after that take as a read.
 
 The requester keeps these rules:
 
