@@ -93,8 +93,8 @@ names = [
 reason = "the widest writable register is MARGIN with 13 bits, and bits that no register holds ignore writes"
 
 # CLOCK GATE AND REGISTER LOAD CHECKS
-# The patched testbench with its patched gate rules bound in, as the base top's extra bench. The locked copies
-# expect ID 0x4154_0002 and STATUS without HELD.
+# The base top's extra bench, with the testbench and gate rules taken from the ECO's patched copy: the locked
+# testbench expects ID 0x4154_0002 and STATUS without HELD.
 [[extra_bench]]
 top = "bastia_attn_tb"
 files = [
@@ -114,6 +114,7 @@ module = "attn_revision"
 reason = "the revision is a constant on tie cells, which never toggles by design, and the registers run checks its value when it reads ID"
 
 # RELEASE 1.2'S LAYOUT, CHANGED IN METAL ALONE
+# The change draws on M2 to M4 and V1 to V3 (run e4) and holds the layers above.
 [frozen]
 start = "build/bastia_attn/finish.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]

@@ -6,22 +6,19 @@ It is hardened on ASAP7 at 1.125 GHz as the top level `bastia_attn`, which place
 
 ![Routed top level: the top logic at the west end, tiles 0 to 7, the mid-array stage, tiles 8 to 15](doc/images/bastia_attn_routed.png)
 
-The picture is the routed top of run t17 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`).
+The picture is the routed top of run t17 (`make doc-pictures`, which also draws the placed top and the routed tile in `doc/images/`); release 1.3 changes 25 of its nets near the register port, which the picture does not show apart.
 
-**Status: released, release 1.2.** Release 1.2 is commit 64b26f0: on the build of run t17, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at both levels, with the `lock` check applied and passing and every main figure within its record, and the hand-off views of that build read back again (`runs/r4_release.rst`).
-That build is `make signoff` run whole from a clean checkout of commit 7698e9a with an empty build folder, standing where the lock files are (run t17, 56 min): the tile `attn_tile` and the top `bastia_attn` each gave SIGNOFF PASS with the outline goals and `lock` applied, and every project check passed on the final databases. 64b26f0 differs from 7698e9a only in records, documents and pictures. Since the release, main has changed only the make rules of the ECO's extraction, which now go by content rather than file dates (6941f30, the same layouts), and the records. `signoff/pending` is empty.
-The previous release, **1.1**, is commit ebcc961 (build of t16, `runs/r3_release.rst`), and 1.0 is commit 0e7125c; both stay buildable from their commits.
+**Status: @STATUS@**
 
-Changed in 1.2 against 1.1, with the function, the ports, the outline, the spares and the limits unchanged, and `ID` reading 0x4154_0002 as in 1.1 (plan, Revision):
+Changed in 1.3 against 1.2, as a change of metal alone on release 1.2's layouts, with the ports, the outline, the tile and the limits unchanged:
 
-- the hold budget of each port group derived from the derated arrivals before any flow change (plan, Hold budget; `make report-hold-budget`; design review H1 to H5): the top's operand inputs need about 55 ps a bit at FF, 40 ps of it derate, and release 1.1's top needed 4,332 hold buffers where it held 9,007 (c5);
-- hold repaired first on global routes and only where it misses, one chain a pin for the operand and handshake inputs, surplus buffers taken out in the ECO on the sign-off's own extraction in both modes, and a hold stage after the ECO: hold buffers 4,554 at the top and 1,004 a tile, against 9,007 and 1,339 (t17);
-- the tile's setup repair aims 12 ps past zero, since the tile's own paths now bound the macro's flat setup;
-- flat timing of the final levels reads the hand-off constraints, whose port budgets count from the top's own port registers as its sign-off does, and the hand-off constraints take their reference registers at SS and FF together (t17);
-- each level's GDS names the release in a text label on the text layer, and the hand-off Liberty and LEF in their headers, which the views' read-back checks;
-- the power of the whole macro split by kind (clock network, registers, hold buffers, other logic, leakage) for 1.1's and 1.2's builds.
+- `STATUS.HELD` (bit 2): set at every edge at which the array holds for the result stream, cleared by a write of `STATUS` with bit 2 set, reset by `rst_n` (Bastia-ATTN interface, Registers); `ID` reads 0x4154_0003 (plan, Revision);
+- release 1.2's RTL, testbench and layout scripts are frozen and rebuild its databases, which `make check-base-layouts` holds to 1.2's final DEFs; the change is an RTL patch and a testbench patch in `eco/`, which make applies to a copy, and a script on 1.2's final top (`flow/bastia_attn/held_flag.tcl`) that wires ten spares of the register port's cluster and moves revision bit 0 to its high tie, with no cell added, removed, moved or resized (plan, Metal change of release 1.3; design review J1 to J6);
+- the router keeps every wire and routes only what the new pins lack: 25 nets changed, on M2 to M4 and the vias V1 to V3, and the ECO's own sign-off configuration (`signoff/bastia_attn_eco.toml`) holds the base layers, pins, pin order, outline, clock tree and the layers V4 to V8 and M5 to M9 with `frozen` (e4);
+- the ECO's configuration has the same locked limits, goals of 0 cells added, removed, moved and resized, the patched testbench as its bench and extra bench, and five faults of the new logic that its bench must catch; `equiv` and `rtl` pair the used spare flop, which keeps its name, with the RTL's register;
+- the project's checks and the hand-off read the ECO's databases, RTL and testbench; the spare check judges the spares that an ECO uses as logic; CI judges coverage and mutants on the ECO's configuration.
 
-Every figure below comes from run t17 on commit 7698e9a, which release 1.2's run r4 reproduced, unless the table names another run.
+@FIGURES@
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -49,15 +46,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's unit tests and the four-state reset check, then three lines side by side: the testbench, coverage and mutants of each level under the sign-off command, and the layout of both levels through placement with its checks.
+It runs the model's unit tests and the four-state reset check, then three lines side by side: under the sign-off command the testbench of each level, coverage and mutants of the tile, and coverage and mutants of the top on the ECO's configuration, whose patched RTL and testbench are what release 1.3 ships (the base top's RTL is frozen and its testbench locked; design review J3); and the layout of both levels through placement with its checks.
 These are the layout messages (unconstrained endpoints, unmatched constraints, illegal placement, unconnected supplies), the floorplan and scan targets, the equivalence of the placed tile's netlist with the RTL, the cell mix, the scan shift of both netlists and the early sign-off of each level.
 The tile's views for the top come from the routed tile, so CI also takes the tile through routing.
-The testbench runs of the sign-off include a second testbench with the clock gate and register load rules bound in (`tb/attn_gating_checks.sv`), and CI also runs those rules on the RTL itself (`make check-gating`). It took 12 to 21 minutes on 15 shared cores in earlier clean runs.
+The testbench runs of the sign-off include a second testbench with the clock gate and register load rules bound in (`tb/attn_gating_checks.sv`), and CI also runs those rules on the RTL itself (`make check-gating`). It took 12 to 21 minutes on 15 shared cores in earlier clean runs, and @CITIME@ on the commit of release 1.3.
 
-`make signoff` rebuilds both levels to GDS, writes the hand-off views, runs the sign-off command on the tile and then the top, and then the project's own checks on the final databases: the four-state reset check, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires (the router's, and after the two sign-off runs the sign-off's own), the hold buffers by cone and stage and the hold budget of both levels (reports), the IR drop of both levels added per rail, the spare cells against the plan (`make check-spares`), and the read-back of the hand-off views against the top's sign-off.
-The tile's sign-off runs beside the top's layout and the checks, and the top's sign-off follows it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
-In run t17 it took 56 min on 15 cores, and at most 9.4 GB in one process; the top's sign-off took 28 minutes on 12 jobs.
+`make signoff` rebuilds both levels of release 1.2 to GDS, checks that they are 1.2's final layouts DEF for DEF, runs the ECO on the top, writes the hand-off views from the ECO's top, runs the sign-off command on the tile, then on the base top and the ECO's top side by side, and the project's own checks on the final databases (the tile's and the ECO's): the four-state reset check on both RTL copies and the final netlists, the scan shift, the cell mix, the power ratios of the whole macro, the flat timing across both levels with extracted wires (the router's, and after the two sign-off runs the sign-off's own), the hold buffers by cone and stage and the hold budget of both levels (reports), the IR drop of both levels added per rail, the spare cells against the plan with the ECO's used spares (`make check-spares`, and `make check-spares-used-damaged`, which must fail on them), the ECO's wires by layer (`make report-eco-layers`), and the read-back of the hand-off views against the ECO top's sign-off.
+The tile's sign-off runs beside the top's layout and the checks, and the two top sign-offs follow it. Every step runs even after a failure, and the target fails if any did. Each step's wall time and peak memory go to `build/signoff/steps.tsv`.
+@SIGNOFFTIME@
 `make handoff` writes the views for chip integration into `build/handoff/` (see `doc/integration.rst`).
+Release 1.3's ECO: `make eco-source` (the patched copy of the RTL and testbench), `make synth-eco`, `make eco-top`, `make gds-eco`, `make check-base-layouts` (and `make check-base-layouts-damaged`, which must fail), `make report-eco-layers`, and `make check-views-against VIEWS_BASE=FOLDER` (the abstract and the tile's views against a base release's hand-off folder).
 Other targets: `make place-tile`, `make gds-tile`, `make tile-views`, `make place-top`, `make gds-top`, the checks `make flat-timing`, `make scan`, `make check-cell-mix`, `make reset-check`, `make power-ratio` (tile 0 alone), `make power-macro`, `make check-ir-sum`, `make check-views`, `make check-gating` (the clock gate and register load rules on all testbench runs of the RTL), `make flat-timing-signoff-rc` (flat timing on the sign-off's extraction of both levels, after `make signoff`), the rehearsals of a fix in spares `make rehearsal-tile`, `make rehearsal-top` and `make rehearsal-macro` (the top holding the rehearsed tile, after the other two; all after `make signoff`, outside it), and the negative tests `make check-views-damaged`, `make check-spares-damaged` and `make check-gating-faults`, and the reports `make report-clock-sinks`, `make report-tile-views-extraction`, `make report-hold-cone` (hold buffers by cone and stage) and `make report-hold-budget` (the hold budget of each port group on the sign-off's extraction).
 Every stage writes its database under `build/`, and a stage runs again only when the content of its inputs changes.
 
@@ -78,7 +76,9 @@ The layout scripts under `flow/` use OpenROAD's commands, and the constraints un
 | `constraints/` | SDC of both levels by mode (`func`, `shift`) |
 | `flow/` | the layout scripts by level and stage, and their make include |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configuration and the specification's limits of both levels |
+| `signoff/` | the sign-off configurations of both levels and of the ECO's top, and the specification's limits of both levels |
+| `eco/` | release 1.3's RTL and testbench patches and the faults of its new logic |
+| `designs/` | the design files of the tile and of the ECO's patched copy |
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote |
 | `tools/` | tool settings, the synthesis script, versions |
