@@ -210,12 +210,12 @@ The plan for ``STATUS.HELD`` as a change of metal alone on release 1.2's layouts
      - The interface lets an access run twice, around ``rst_n``, or again after ``cfg_rst_n`` while the requester holds ``csr_req``. A write of 0x4 to ``STATUS`` clears ``HELD`` at its first run, the array holds and sets it, and the second run clears it, where one run would leave it set.
      - medium
      - The interface states the clear as the one exception to the rule that an access carried out twice leaves the state of one, with ``HELD``'s outcome in both rows of its reset table.
-     - the ``core_reset`` and ``cfg_reset`` runs of the patched testbench (bench of ``bastia_attn_eco``, t18)
+     - the ``core_reset`` and ``cfg_reset`` runs of the patched testbench (bench of ``bastia_attn_eco``, t19)
    * - J2
      - The used spare flop is a top-level cell with a spare's name, and the patched register is ``u_csr_core.held``. ``frozen`` counts cells and clock-tree sinks by name, so a rename reads as a flop removed and one added, which fails ``clock_tree`` and the goals of 0.
      - high
      - The spare keeps its name, and ``equiv`` and ``rtl`` pair it with the RTL's register by function; a failure to pair would be recorded, not answered by a rename.
-     - ``frozen``, ``equiv`` and ``rtl`` of ``bastia_attn_eco``, which pair it (e4, t18)
+     - ``frozen``, ``equiv`` and ``rtl`` of ``bastia_attn_eco``, which pair it (e4, t19)
    * - J3
      - CI is to judge coverage and mutants on every landing. ``design`` and ``bench`` alone on the ECO's configuration leave the shipped ``HELD`` logic unjudged, and a second top-level coverage and mutant run adds about 12 minutes to a run of 12 to 21.
      - medium
@@ -225,17 +225,17 @@ The plan for ``STATUS.HELD`` as a change of metal alone on release 1.2's layouts
      - The rehearsals' routing destroyed the whole wire of every touched net, and here those include ``stopped``, a reset leaf, ``request_data[2]`` and the input of ``read_data[2]``, whose wires reach higher layers; the router also moves neighbours.
      - medium
      - The router keeps the wires of touched nets and routes only what their new pins lack, each net held to M2 and M3 or to its own highest layer; the held layers are named after the trial routes. A wire of another net moved onto a held layer would be held as a special wire, and none was.
-     - ``frozen`` with ``layers`` of ``bastia_attn_eco`` (e4, t18) and ``make report-eco-layers``
+     - ``frozen`` with ``layers`` of ``bastia_attn_eco`` (e4, t19) and ``make report-eco-layers``
    * - J5
      - The rehearsals' configuration writer carries the base's ``[[extra_bench]]`` over, and the locked gate-rule testbench expects ``ID`` 0x4154_0002 and ``STATUS`` without ``HELD``, so coverage and mutants of the ECO would fail.
      - medium
      - The ECO's configuration is written by hand and names the patched copies of the testbench and its gate rules.
-     - coverage and mutants of ``bastia_attn_eco`` (CI, t18)
+     - coverage and mutants of ``bastia_attn_eco`` (CI, t19)
    * - J6
      - The sign-off draws 50 mutants over all modules, and a draw can miss the few gates of ``HELD``.
      - medium
      - The new logic's own faults (set term lost, clear ignored, clear winning at a hold, reset lost, the wrong read bit) are ``[[fault]]`` entries of the ECO's configuration that must fail ``bench``.
-     - the ``faults`` check of ``bastia_attn_eco`` (t18)
+     - the ``faults`` check of ``bastia_attn_eco`` (t19)
 
 Found in verification
 =====================

@@ -5,7 +5,7 @@ Integration notes
 ``bastia_attn`` is delivered as one hard macro of 1,016.064 x 167.860 um (run t17), to be placed between the activation buffer to the north and the vector unit to the south.
 The accelerator places eight of them.
 Ports, registers and protocols are specified in the Bastia-ATTN interface, and the block function in the Bastia-ATTN plan.
-Both levels are signed off by whole ``make signoff`` runs, first t12 and last t18 (release 1.3, release run r5; t17 for release 1.2 and t16 for release 1.1), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
+Both levels are signed off by whole ``make signoff`` runs, first t12 and last t19 (release 1.3, release run r5; t17 for release 1.2 and t16 for release 1.1), each of which also reads the hand-off views back as an integrator gets them (method in h1 and h2).
 Release 1.3 is release 1.2's layout with one change in metal at the top (Changes in release 1.3 below), so the figures of t17 that the change does not touch stand for both.
 Every figure below names the run that made it.
 
@@ -495,9 +495,9 @@ A driver that polls ``STATUS.STOPPED`` for holds can read ``HELD`` and clear it 
 
 The change is made in metal alone on release 1.2's layout, with ten spare cells of the register port's cluster and the revision ties, at the top's west end (x below 20 um, y from 108 to 142 um).
 The masks that differ from release 1.2's are M1 (only the lower enclosures of new V1 cuts), V1, M2, V2, M3, V3 and M4 of the top's own logic.
-The base layers, V4 to V8, M5 to M9 and every tile are those of release 1.2 (run e4; the sign-off's ``frozen`` check, t18).
+The base layers, V4 to V8, M5 to M9 and every tile are those of release 1.2 (run e4; the sign-off's ``frozen`` check, t19).
 The macro's outline, pins, pin order, clock tree and abstract are release 1.2's, so the integrating level keeps its placement and routing of the macro.
-It takes the new GDS, the top's netlist and SPEF and the timing models; the tile's netlist, SPEF and GDS are release 1.2's (``make check-views-against``, t18).
+It takes the new GDS, the top's netlist and SPEF and the timing models; the tile's netlist, SPEF and GDS are release 1.2's (``make check-views-against``, t19).
 The change leaves the register port's cluster with 5 scan flops, 5 NAND2, 3 NOR2 and one AND2, and no OR2; every other cluster keeps its spares.
 
 Views
@@ -538,7 +538,7 @@ Open
 ====
 
 - DRC at the top ran on the 347 windows that the sign-off command samples out of 1,734, and LVS traced metal to the cells' pins without a device deck (the kit has none). Both are as far as the sign-off command goes.
-- The tile's feedthrough setup margin is +5.2 ps at SS, the stream and chain inputs' hold at FF +3.6 to +4.3 ps at sign-off (the top's aim is 3 ps past the uncertainty), and the half-load power margin 0.0286 of sustained at the macro (t17).
+- The tile's feedthrough setup margin is +5.2 ps at SS, the stream inputs' hold at FF +2.7 ps at sign-off in release 1.3 (+3.6 ps in 1.2, whose layout aimed at 3 ps past the uncertainty; the sign-off's reference register for the ``clk`` budgets moved, t19), and the half-load power margin 0.029 of sustained at the macro (t19).
 - The power ratios are measured at TT only and without glitch power; dynamic power at SS and FF is not measured (p3).
 - The tile's timing views, which the top's sign-off uses, and the tile's hand-off SPEF come from the router's extraction. Against the sign-off's extraction of the tile, the views make each feedthrough about 2 ps faster and the lane outputs a few ps slower (h3); flat timing of both levels on the sign-off's extraction passes with +23.8 ps setup and +3.1 ps hold in t17, against +17.8 and +1.2 ps on the router's. At the top the same comparison found 15 to 25% less wire delay on the clock trunk (h2), which is why the top's hand-off parasitics are extracted as the sign-off extracts them. The views' comparisons were made on the layouts of t12 (h3) and t11 (h2) and not redone on t17.
 - Mutants: with the clock gate and register load rules in the sign-off's extra testbench, every tile mutant is caught and one top mutant survives, which changes only a restart time that the interface leaves open (m1, m3). At a release only the design's own testbench counts, and there the survivors of m1 stay: five at the top and three at the tile.

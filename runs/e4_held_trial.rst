@@ -99,4 +99,4 @@ Checks of the project on the trial:
 - ``make check-base-layouts`` passed on the base and failed on the ECO's DEF in place of the base top's (``make check-base-layouts-damaged``).
 - ``make handoff`` from the ECO and ``make check-views`` against the trial's timing: 3,254 port figures within 5 ps of the sign-off. The abstract equalled 1.2's (t17) but for its release line, and the tile's netlist and SPEF equalled 1.2's byte for byte and its GDS shape for shape.
 
-Not run on the trial: the bench, coverage, mutants and faults of the patched testbench, which came later, and the rest of the project's checks; those are in t18.
+Not run on the trial: the bench, coverage, mutants and faults of the patched testbench, which came later, and the rest of the project's checks; those are in t19.

@@ -207,6 +207,17 @@ Area is the standard-cell area without taps and fill.
      - 33,909 top's own, 0 added
      - unchanged
      - ``e4_held_trial.rst``
+   * - t19
+     - both, routed
+     - ``make signoff`` whole from a clean checkout: 1.2's levels, the HELD ECO on the top, three sign-offs (release 1.3)
+     - +5.2 (tile), +44.8 (top, sign-off), +17.8 (flat)
+     - 0
+     - +8.0 (tile), +2.7 (top, sign-off), +1.2 (flat), FF
+     - 0 after detailed route
+     - 0 (sign-off, sampled windows)
+     - 640,837 with the top's own, 0 added by the ECO
+     - 5,814 (tile)
+     - ``t19_release_13.rst``
 
 Records of runs that are not layouts:
 
@@ -236,3 +247,4 @@ Records of runs that are not layouts:
 - ``e3_rehearsal_gate_async.rst``: the rehearsals again with the tile's new register behind the spare clock gate and a new register of the register port on the asynchronous spare with its reset; SIGNOFF PARTIAL with frozen, routing and slack passing at the tile, the top and the top holding the rehearsed tile.
 - ``c5_hold_budget.rst``: the hold budget of release 1.1's port groups at FF from the sign-off's extraction: the top's operand inputs need 54.9 ps a bit, 40.0 ps of it derate, and the top needs 4,332 hold buffers of ``BUFx2`` (3,510 of ``BUFx4``) where it holds 9,007, the tile 1,182 where it holds 1,339; the hold cone count corrected.
 - ``r4_release.rst``: release 1.2, the release run of both levels on the build of t17 with ``lock`` applied, SIGNOFF PASS at both with every figure within its record.
+- ``r5_release.rst``: release 1.3, the release run of the tile and of the ECO's top on the build of t19 with ``lock`` applied.

@@ -46,3 +46,27 @@ bastia_attn,setup_slack_ns,0.044778
 bastia_attn,synth_cells,21696
 bastia_attn,timed_endpoints,61429
 bastia_attn,wire_length_um,389884
+bastia_attn_eco,bench_halfload_cycles_per_block,400
+bastia_attn_eco,bench_halfload_from_ns,362
+bastia_attn_eco,bench_halfload_to_ns,1073
+bastia_attn_eco,bench_idle_from_ns,229
+bastia_attn_eco,bench_idle_to_ns,585
+bastia_attn_eco,bench_onepass_cycles_per_block,224
+bastia_attn_eco,bench_onepass_from_ns,557
+bastia_attn_eco,bench_onepass_to_ns,955
+bastia_attn_eco,bench_sustained_cycles_per_block,359
+bastia_attn_eco,bench_sustained_from_ns,794
+bastia_attn_eco,bench_sustained_to_ns,1433
+bastia_attn_eco,cell_area_um2,6045.22
+bastia_attn_eco,core_area_um2,168085
+bastia_attn_eco,die_area_um2,170557
+bastia_attn_eco,excepted_endpoints,389
+bastia_attn_eco,exceptions,17
+bastia_attn_eco,hold_slack_ns,0.002749
+bastia_attn_eco,max_delays_ns,0.8889
+bastia_attn_eco,period_ns,0.8889
+bastia_attn_eco,power_mw,255.219
+bastia_attn_eco,setup_slack_ns,0.044775
+bastia_attn_eco,synth_cells,21701
+bastia_attn_eco,timed_endpoints,61431
+bastia_attn_eco,wire_length_um,390015
