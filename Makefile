@@ -11,8 +11,8 @@ BUILD := build
 # RELEASE
 # The release that the views are built as. It names them in the GDS (a text label) and in the hand-off views'
 # headers; the ID register's revision names the function instead (plan, Revision). The base layouts of both levels
-# are release 1.2's, which this release changes in metal alone, so their GDS keep 1.2's label.
-RELEASE := 1.3
+# are release 1.2's, which releases 1.3 and 1.4 change in metal alone, so their GDS keep 1.2's label.
+RELEASE := 1.4
 BASE_RELEASE := 1.2
 
 KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SLOW_LIBS) $(KIT_RC) $(KIT_TRACKS)
@@ -212,12 +212,13 @@ check-gating-faults:
 	tests/gating/faults.sh $(BUILD)/gating_faults
 
 # FULL SIGN-OFF
-# Both levels of the base to GDS, then the ECO on the base top, the sign-off command on each, tile first, and the
-# project's own checks on the final databases, which are the tile's and the ECO's. The tile's sign-off runs beside
-# the top's layout and the checks, which need only its views; the top's sign-offs wait for it, since they read the
-# tile's verdict, and then run side by side. The base top is signed off on its own record row, which stays release
-# 1.2's; the ECO's run renews its own. Every step runs even when one before it fails, and the target fails if any
-# did.
+# Both levels of the base to GDS, then the ECOs of releases 1.3 and 1.4 on the base top, the sign-off command on the
+# tile, the base top and the final top, tile first, and the project's own checks on the final databases, which are
+# the tile's and release 1.4's top. The tile's sign-off runs beside the top's layout and the checks, which need only
+# its views; the top's sign-offs wait for it, since they read the tile's verdict, and then run side by side. The
+# base top is signed off on its own record row, which stays release 1.2's; the final top's run renews its own.
+# Release 1.3's top is checked to be the released one by its DEF's sum, and is not signed off here. Every step runs
+# even when one before it fails, and the target fails if any did.
 .PHONY: signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 # The tile's sign-off shares the machine with the top's layout and checks, and the two top runs share it with each
@@ -233,13 +234,13 @@ FINAL_FLAT = FLAT=$(BUILD)/flat_timing_final FLAT_CLOCKS=propagated FLAT_SDC_DIR
   FLAT_TILE_NETLIST=$(TILE_BUILD)/finish.v FLAT_TOP_NETLIST=$(TOP_FINAL)/finish.v \
   FLAT_TILE_SPEF_SS=$(TILE_BUILD)/finish.spef FLAT_TILE_SPEF_FF=$(TILE_BUILD)/finish.spef \
   FLAT_TOP_SPEF_SS=$(TOP_FINAL)/finish.spef FLAT_TOP_SPEF_FF=$(TOP_FINAL)/finish.spef
-# The checks of the final top read the ECO's database, netlist, RTL and bench
+# The checks of the final top read release 1.4's database, netlist, RTL and bench
 FINAL_RESET = RESET_CHECK_STAGE=finish RESET_TOP_NETLIST=$(TOP_FINAL)/finish.v RESET_CHECK_ARGS=+identifier=$(ECO_IDENTIFIER)
 FINAL_SCAN = SCAN_STAGE=finish SCAN_TOP_NETLIST=$(SCAN)/$(notdir $(TOP_FINAL))/finish.v
 FINAL_SPARES = SPARES_STAGE=finish SPARES_TOP_DB=$(TOP_FINAL)/finish.odb SPARES_USED="$(ECO_SPARES)" \
   SPARES_REVISION_RTL=$(ECO_SOURCE)/rtl/attn_revision.sv SPARES_INSTANCE_RTL=$(ECO_SOURCE)/rtl/attn_csr_core.sv
 FINAL_POWER = POWER_MACRO_TOP_NETLIST=$(TOP_FINAL)/finish.v POWER_MACRO_TOP_SPEF=$(TOP_FINAL)/finish.spef \
-  POWER_MACRO_DESIGN=designs/bastia_attn_eco.json
+  POWER_MACRO_DESIGN=designs/bastia_attn_ack.json
 
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
@@ -248,7 +249,7 @@ signoff:
 	{ $(STEP) attn_tile-signoff signoff run signoff/attn_tile.toml --record -j $(SIGNOFF_JOBS_TILE) \
 	    --out $(SIGNOFF_OUT)/attn_tile > $(SIGNOFF_OUT)/attn_tile.log 2>&1 || touch $(SIGNOFF_OUT)/attn_tile.failed; } & tile=$$!; \
 	top=1; $(STEP) top-layout $(MAKE) gds-top || { failed="$$failed top-layout"; top=0; }; \
-	eco=$$top; [ $$top = 0 ] || $(STEP) eco-layout $(MAKE) gds-eco synth-eco || { failed="$$failed eco-layout"; eco=0; }; \
+	eco=$$top; [ $$top = 0 ] || $(STEP) eco-layout $(MAKE) eco-top gds-ack synth-eco || { failed="$$failed eco-layout"; eco=0; }; \
 	$(STEP) base-layouts $(MAKE) check-base-layouts || failed="$$failed base-layouts"; \
 	$(STEP) eco-layers $(MAKE) report-eco-layers || failed="$$failed eco-layers"; \
 	$(STEP) handoff $(MAKE) handoff || failed="$$failed handoff"; \
@@ -309,12 +310,12 @@ ci:
 	$(MAKE) reset-check
 	$(MAKE) -j3 --output-sync=target ci-top-rtl ci-tile-rtl ci-layout
 
-# The base top's RTL is frozen and its testbench locked, so its coverage and mutants are judged on the ECO's
+# The base top's RTL is frozen and its testbench locked, so its coverage and mutants are judged on the ECOs'
 # patched copy, which is the RTL that this release ships.
 ci-top-rtl:
 	signoff run signoff/bastia_attn.toml --only lock,design,bench --out $(BUILD)/ci/bastia_attn
 	$(MAKE) eco-source
-	signoff run signoff/bastia_attn_eco.toml --only design,coverage,mutants --out $(BUILD)/ci/bastia_attn_eco
+	signoff run signoff/bastia_attn_ack.toml --only design,coverage,mutants --out $(BUILD)/ci/bastia_attn_ack
 
 ci-tile-rtl:
 	signoff run signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/attn_tile

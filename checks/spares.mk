@@ -71,7 +71,7 @@ check-spares-used-damaged:
 	grep -q 'spare_port_nor2_0 A is still on the tie spare_port_tie_1/L, and an ECO uses spare_port_nor2_0' \
 	  $(SPARES_USED_DAMAGED)/base.log
 	grep -q 'spare_port_or2_1 Y drives nothing, and an ECO uses spare_port_or2_1' $(SPARES_USED_DAMAGED)/base.log
-	! $(MAKE) --no-print-directory check-spares-top SPARES_STAGE=finish SPARES_TOP_DB=$(ECO_BUILD)/finish.odb \
+	! $(MAKE) --no-print-directory check-spares-top SPARES_STAGE=finish SPARES_TOP_DB=$(TOP_FINAL)/finish.odb \
 	  SPARES_REVISION_RTL=$(ECO_SOURCE)/rtl/attn_revision.sv SPARES_OUT=$(SPARES_USED_DAMAGED)/eco \
 	  > $(SPARES_USED_DAMAGED)/eco.log 2>&1
 	grep -q 'spare_port_sdfh_0 QN drives .*, not one scan input or scan output' $(SPARES_USED_DAMAGED)/eco.log

@@ -1,11 +1,11 @@
 include = "signoff/bastia_attn.limits.toml"
-design = "designs/bastia_attn_eco.json"
+design = "designs/bastia_attn_ack.json"
 patience = 4
 
 [files]
-synth = "build/bastia_attn_eco/synth.v"
-def = "build/bastia_attn_eco/finish.def"
-gds = "build/bastia_attn_eco/bastia_attn.gds"
+synth = "build/bastia_attn_ack/synth.v"
+def = "build/bastia_attn_ack/finish.def"
+gds = "build/bastia_attn_ack/bastia_attn.gds"
 
 [[mode]]
 name = "func"
@@ -93,8 +93,8 @@ names = [
 reason = "the widest writable register is MARGIN with 13 bits, and bits that no register holds ignore writes"
 
 # CLOCK GATE AND REGISTER LOAD CHECKS
-# The base top's extra bench, with the testbench and gate rules taken from the ECO's patched copy: the locked
-# testbench expects ID 0x4154_0002 and STATUS without HELD.
+# The base top's extra bench, with the testbench and gate rules taken from the patched copy: the locked testbench
+# expects ID 0x4154_0002, STATUS without HELD and no read_reset test.
 [[extra_bench]]
 top = "bastia_attn_tb"
 files = [
@@ -104,7 +104,7 @@ files = [
 plusargs = [
   "+test=sustained", "+test=onepass", "+test=halfload", "+test=idle", "+test=backpressure",
   "+test=random", "+test=extremes", "+test=core_reset", "+test=cfg_reset", "+test=registers",
-  "+test=cases"
+  "+test=cases", "+test=read_reset"
 ]
 timescale = "1ns/1ps"
 
@@ -113,13 +113,13 @@ timescale = "1ns/1ps"
 module = "attn_revision"
 reason = "the revision is a constant on tie cells, which never toggles by design, and the registers run checks its value when it reads ID"
 
-# RELEASE 1.2'S LAYOUT, CHANGED IN METAL ALONE
-# The change draws on M2 to M4 and V1 to V3 (run e4) and holds the layers above.
+# RELEASE 1.3'S LAYOUT, CHANGED IN METAL ALONE
+# The change draws on M2 to M4 and V1 to V3 and holds the layers above.
 [frozen]
-start = "build/bastia_attn/finish.def"
+start = "build/bastia_attn_eco/finish.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "STATUS.HELD and revision 3 are wired from the register port's spare cells and the revision ties"
+reason = "the acknowledge's next state and revision 4 are wired from a register port spare and the revision ties"
 
 [[goal]]
 figure = "cells_added"
@@ -137,7 +137,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# FAULTS OF STATUS.HELD
+# FAULTS OF STATUS.HELD AND OF THE ACKNOWLEDGE
 # Each plants a fault in the patched register core of build/eco/source (make eco-source first); the bench must fail.
 [[fault]]
 patch = "eco/faults/held_set_lost.patch"
@@ -157,4 +157,8 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/faults/held_read_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/ack_cleared_by_reset.patch"
 fails = "bench"

@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=cases"
+      "+test=cases",
+      "+test=read_reset +ports_only"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,288 @@
+diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
+--- a/tb/attn_gating_checks.sv
++++ b/tb/attn_gating_checks.sv
+@@ -408,6 +408,8 @@
+     if (attn_gating_pkg::checks::gates_watched != 2864 || attn_gating_pkg::checks::gates_counted != 2855)
+       $error("gating checks: found %0d tile clock gates and %0d gates under the load rule, expected 2864 and 2855",
+              attn_gating_pkg::checks::gates_watched, attn_gating_pkg::checks::gates_counted);
++    if (attn_tb_pkg::read_hold::monitors != 1)
++      $error("read data check: bound %0d times, expected once in bastia_attn", attn_tb_pkg::read_hold::monitors);
+     if ($test$plusargs("gating_pe_rule") &&
+         (attn_gating_pkg::checks::pe_monitors != 16 || attn_gating_pkg::checks::pe_gates_judged() != 2560))
+       $error("gating checks: the PE rule found %0d tiles and %0d PE gates, expected 16 and 2560",
+@@ -639,6 +641,82 @@
+ endmodule
+ 
+ 
++// READ DATA HOLD
++// The core's read data must not change from the cfg_clk edge at which the register side's acknowledge synchronizer
++// first takes the acknowledge up to the edge at which csr_rdata is loaded from it, the one at which csr_ack rises.
++// The first of these is the first edge with both handshake levels high, because the register side keeps its request
++// level high exactly while it waits. The check reads the crossing's wires of the top, which a design flattened
++// around its gate cells keeps under the same names. A change at the same time step as either edge counts.
++module attn_read_hold_check (
++  input logic        cfg_clk,
++  input logic        cfg_rst_n,
++  input logic        rst_n,
++  input logic        request_level,
++  input logic        acknowledge_level,
++  input logic [31:0] read_data,
++  input logic        csr_ack
++);
++
++  bit          armed = 1'b0;                // the register port has been held in reset
++  int          reset_edges = 0;
++  bit          open = 1'b0;
++  bit          taken = 1'b0;                // the window of the request that is up has opened
++  bit          reset_fell = 1'b0;
++  logic [31:0] value;
++  realtime     start = 0;
++  realtime     closed = -1.0;
++
++  initial
++    attn_tb_pkg::read_hold::monitors++;
++
++  always @(posedge cfg_clk) begin
++    reset_edges = (cfg_rst_n === 1'b0) ? reset_edges + 1 : 0;
++    if (reset_edges >= 4)
++      armed = 1'b1;
++    if (request_level !== 1'b1) begin
++      // a register port reset drops the request with no csr_ack, and the window with it
++      open = 1'b0;
++      taken = 1'b0;
++    end else if (!taken && acknowledge_level === 1'b1) begin
++      open = 1'b1;
++      taken = 1'b1;
++      reset_fell = 1'b0;
++      value = read_data;
++      start = $realtime;
++    end
++  end
++
++  always @(negedge rst_n)
++    if (open)
++      reset_fell = 1'b1;
++
++  always @(posedge csr_ack)
++    if (armed) begin
++      if (!open)
++        $error("read data check: csr_ack rose at %0t with no window open, so the check has lost step with the register port",
++               $realtime);
++      open = 1'b0;
++      closed = $realtime;
++      attn_tb_pkg::read_hold::windows++;
++      attn_tb_pkg::read_hold::reset_windows += int'(reset_fell);
++      attn_tb_pkg::read_hold::window_start = start;
++      attn_tb_pkg::read_hold::window_end = closed;
++    end
++
++  always @(read_data)
++    if (open || $realtime == closed) begin
++      attn_tb_pkg::read_hold::changes++;
++      $error("read data check: read_data changed from %08h to %08h at %0t, after the register side took the acknowledge at %0t and %s csr_rdata was loaded%s",
++             value, read_data, $realtime, start, open ? "before" : "as", reset_fell ? ", with rst_n fallen in between" : "");
++    end
++
++  final
++    $display("read data check: %0d windows judged, %0d with a fall of rst_n inside, %0d changes of read_data inside",
++             attn_tb_pkg::read_hold::windows, attn_tb_pkg::read_hold::reset_windows, attn_tb_pkg::read_hold::changes);
++
++endmodule
++
++
+ // BINDING
+ // The sign-off's bench takes no bind, so these checks run in a bench of their own: the same top and files with
+ // this file added. A bind to a module that a flattened design no longer has is left out by the simulator, and
+@@ -658,6 +736,16 @@
+   .csr_ack   (csr_ack)
+ );
+ 
++bind bastia_attn attn_read_hold_check u_read_hold_check (
++  .cfg_clk           (cfg_clk),
++  .cfg_rst_n         (cfg_rst_n),
++  .rst_n             (rst_n),
++  .request_level     (request_level),
++  .acknowledge_level (acknowledge_level),
++  .read_data         (read_data),
++  .csr_ack           (csr_ack)
++);
++
+ bind attn_tile attn_tile_serve_monitor u_serve_monitor (
+   .clk          (clk),
+   .reset        (reset),
+diff -ru a/tb/attn_tb_pkg.sv b/tb/attn_tb_pkg.sv
+--- a/tb/attn_tb_pkg.sv
++++ b/tb/attn_tb_pkg.sv
+@@ -23,7 +23,7 @@
+   localparam logic [15:0] ADDR_BLOCKS = 16'h0018;
+   localparam logic [15:0] ADDR_PASSES = 16'h001C;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4154_0003;       // release 1.3, revision 3: STATUS.HELD
++  localparam logic [31:0] ID_VALUE = 32'h4154_0004;       // release 1.4, revision 4: an access met by rst_n runs once
+   localparam logic [31:0] STATUS_BUSY = 32'h1;
+   localparam logic [31:0] STATUS_STOPPED = 32'h2;
+   localparam logic [31:0] STATUS_HELD = 32'h4;
+@@ -49,6 +49,17 @@
+     endcase
+   endfunction
+ 
++  // READ DATA HOLD
++  // Set by the read data check when it is bound into the design, so that a test can see the windows it judged
++  class read_hold;
++    static int monitors = 0;
++    static int windows = 0;
++    static int reset_windows = 0;                          // windows inside which rst_n fell
++    static int changes = 0;
++    static real window_start = 0.0;                        // of the last window, in ns
++    static real window_end = 0.0;
++  endclass
++
+   function automatic int weight_table(int index);
+     case (index)
+       0: return 255;
+diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
+--- a/tb/bastia_attn_tb.sv
++++ b/tb/bastia_attn_tb.sv
+@@ -2109,6 +2109,125 @@
+     $display("core_reset: HELD judged after %0d core resets with no block", held_core_resets);
+   endtask
+ 
++  // READ MET BY A CORE RESET
++  // A read of MARGIN, written first to a value other than its reset value, meets a fall of rst_n a chosen time after
++  // its take. The read runs once, so it returns the written or the reset value. A fall after the register side took
++  // the acknowledge comes after the core carried out the read, so that read must return the written value.
++  int read_trials;
++  int read_falls_in_window;
++  int read_written_values;
++  int read_reset_values;
++  real read_take_phase_low;
++  real read_take_phase_high;
++
++  task automatic read_meets_reset(int width, real offset);
++    logic [31:0] value;
++    int id;
++    int acks_before;
++    int aborts_before;
++    int windows_before;
++    int resets_before;
++    longint limit;
++    real phase;
++    realtime take_time;
++    realtime fall_time;
++    bit in_window;
++
++    do
++      value = 32'(random_range(TARGET_MARGIN_HIGH + 1, 8191));
++    while (value == MARGIN_RESET);
++    register_write(ADDR_MARGIN, value);
++    wait_port_at_rest();
++    acks_before = csr_acks;
++    aborts_before = aborts_seen;
++    windows_before = attn_tb_pkg::read_hold::windows;
++    resets_before = attn_tb_pkg::read_hold::reset_windows;
++    id = csr_post(0, ADDR_MARGIN, 0, CHECK_EITHER, value, MARGIN_RESET);
++    while (!(csr_state == CSR_BUSY && csr_current.id == id))
++      @(negedge cfg_clk);
++    take_time = csr_present_time + cfg_low;
++    phase = take_time - clk_start - $floor((take_time - clk_start) / (clk_high + clk_low)) * (clk_high + clk_low);
++    if (phase < read_take_phase_low)
++      read_take_phase_low = phase;
++    if (phase > read_take_phase_high)
++      read_take_phase_high = phase;
++
++    // rst_n pulse
++    if (take_time + offset > $realtime)
++      #(take_time + offset - $realtime);
++    fall_time = $realtime;
++    rst_n = 1'b0;
++    core_edges_since_fall = 0;
++    core_reset_seen = 1;
++    #(real'(width) * clk_period);
++    rst_n = 1'b1;
++    core_edges_since_rise = 0;
++    csr_wait(id);
++    read_trials++;
++    if (!(fall_time > take_time && fall_time < csr_ack_time))
++      fail($sformatf("read_reset: rst_n fell at %0t, outside the read taken at %0t with csr_ack at %0t", fall_time, take_time,
++                     csr_ack_time));
++
++    // one abort beat and one csr_ack, counted once the handshake is at rest again
++    limit = cycle + 400;
++    while ((aborts_seen == aborts_before || expected_aborts > 0) && cycle < limit)
++      @(negedge clk);
++    wait_port_at_rest();
++    if (csr_acks != acks_before + 1)
++      fail($sformatf("read_reset: %0d csr_ack pulses for one read met by rst_n", csr_acks - acks_before));
++    if (aborts_seen != aborts_before + 1 || expected_aborts != 0)
++      fail($sformatf("read_reset: %0d abort beats after a reset of %0d cycles inside a read, expected one", aborts_seen - aborts_before,
++                     width));
++    if (csr_read_value == value)
++      read_written_values++;
++    else
++      read_reset_values++;
++
++    // the run before the reset, where the read data check saw the acknowledge taken before the fall
++    if (attn_tb_pkg::read_hold::monitors > 0) begin
++      if (attn_tb_pkg::read_hold::windows != windows_before + 1)
++        fail($sformatf("read_reset: the read data check judged %0d windows for one read", attn_tb_pkg::read_hold::windows - windows_before));
++      in_window = attn_tb_pkg::read_hold::reset_windows != resets_before;
++      read_falls_in_window += int'(in_window);
++      if (in_window && csr_read_value !== value)
++        fail($sformatf("read_reset: read of MARGIN returned %08h, but rst_n fell at %0t, after the register side took the acknowledge at %0t, so the read ran before the reset and returns the written %08h",
++                       csr_read_value, fall_time, attn_tb_pkg::read_hold::window_start, value));
++    end
++
++    // the reset value after the reset
++    register_check(ADDR_MARGIN);
++  endtask
++
++  task automatic test_read_reset();
++    source_hold = 1;
++    sink_mode = SINK_READY;
++    drain();
++    read_trials = 0;
++    read_falls_in_window = 0;
++    read_written_values = 0;
++    read_reset_values = 0;
++    read_take_phase_low = clk_period;
++    read_take_phase_high = 0.0;
++
++    // falls spread from 2.5 ns after the take to 0.2 ns before csr_ack can rise, at any phase of clk
++    for (int width = 1; width <= 8; width++)
++      for (int step = 0; step < 6; step++)
++        read_meets_reset(width, 2.5 + 9.3 * (real'(step) + random_phase()) / 6.0);
++
++    $display("read_reset: %0d reads met by rst_n of 1 to 8 clk cycles, takes %.3f to %.3f ns after a clk edge; %0d returned the written value, %0d the reset value",
++             read_trials, read_take_phase_low, read_take_phase_high, read_written_values, read_reset_values);
++    if (attn_tb_pkg::read_hold::monitors == 0) begin
++      if ($test$plusargs("ports_only"))
++        $display("read_reset: read_data not judged, the read data check is not bound in this bench (+ports_only)");
++      else
++        fail("read_reset: the read data check is not bound, so read_data was not judged; it needs tb/attn_gating_checks.sv, or +ports_only for the ports alone");
++      return;
++    end
++    $display("read_reset: rst_n fell inside %0d windows of the read data check", read_falls_in_window);
++    if (read_falls_in_window == 0)
++      fail("read_reset: no fall of rst_n came between the take of the acknowledge and the load of csr_rdata");
++  endtask
++
+   task automatic test_cfg_reset();
+     configure(target_margin(), random_range(9, 12));
+     block_kind = KIND_PASSES;
+@@ -2741,6 +2860,8 @@
+         sink_mode = SINK_RANDOM;
+         sink_low_permille = 10;
+       end
++      "read_reset":
++        cycle_limit = 30000;
+       "registers":
+         cycle_limit = 40000;
+       "cases":
+@@ -2792,6 +2913,7 @@
+       "extremes": test_extremes();
+       "core_reset": test_core_reset();
+       "cfg_reset": test_cfg_reset();
++      "read_reset": test_read_reset();
+       "registers": test_registers();
+       "cases": test_cases();
+       default: fail($sformatf("unknown test %s", test_name));
