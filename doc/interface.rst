@@ -157,6 +157,7 @@ Ports
      - west
      - chain outputs, undefined while ``scan_en`` is 0
 
+Both clocks run continuously at their rated frequencies; this note does not cover other rates or a stopped clock.
 Inputs are sampled and beats are transferred at rising edges of the port's clock.
 Every output changes only at a rising edge of its own clock.
 In the rest of this note an edge is a rising edge of the port's own clock.
@@ -223,6 +224,7 @@ Cycle by cycle, the block and the source keep these rules:
 - For the first predict beat of a block, ``op_ready`` is high only while ``CTRL.ENABLE`` is 1. Once that beat is taken, the block takes the rest of its segments whatever ``ENABLE`` does.
 - The source presents a beat only of the segment that ``op_seg`` shows. The first beat of a segment may therefore be presented in the cycle after the 64th beat of the one before, and not earlier.
 - Once presented, a beat keeps ``op_valid`` high and ``op_data`` unchanged until it is taken. While it waits, ``op_seg`` can change only to 3.
+- A presented beat is taken within 32 edges at which the array does not hold, except a first predict beat while ``ENABLE`` is 0.
 - When ``op_seg`` shows 3, the source drops the block it was sending, including a presented beat and a beat taken at the edge at which ``op_seg`` turned 3. It starts a new block when ``op_seg`` shows 0.
 - The source may leave any number of cycles with ``op_valid`` low between two beats.
 
@@ -264,6 +266,7 @@ Queries with no sub-row in a pass send zeros in it.
 
 Passes are sent in order, and blocks in the order in which their first predict beats were taken.
 Beats of a pass may have gaps between them.
+Not counting the edges at which the array holds, sum beat d of a pass is sent within 24 edges after value beat d is transferred, and the weight-sum beat within 24 edges after value beat 63.
 On an abort beat the vector unit discards the beats it holds of any block whose final weight-sum beat has not come.
 
 The stream has no handshake.
@@ -299,13 +302,13 @@ An access therefore takes several cycles of both clocks:
    * - step
      - ``cfg_clk`` edge
    * - the port takes a request
-     - the first edge with ``csr_req`` high at which the port is out of reset and the previous access has come to rest
+     - the first edge with ``csr_req`` high at which the port is out of reset and the previous access has come to rest, at the third or fourth edge after its ``csr_ack``
    * - the core carries out the access
      - one ``clk`` edge between the edge that takes the request and ``csr_ack``
    * - ``csr_ack`` is high
      - the fourth or fifth edge after the one that took the request
    * - the port can take the next request
-     - the third or fourth edge after ``csr_ack``, at the earliest
+     - the third or fourth edge after ``csr_ack``
 
 These counts hold while both clocks run at their rates and the core is out of reset.
 The fifth and the fourth edge arise where a synchronizer resolves a cycle late, and the RTL bench saw the shorter counts (run i1).
@@ -327,8 +330,8 @@ Addresses are byte addresses of 32-bit registers at 0x0000 to 0x001C.
 ``csr_addr[1:0]`` is ignored, and every address from 0x0020 up is unmapped.
 An unmapped address reads 0 and ignores writes.
 Bits not listed read 0 and ignore writes, and writes to read-only fields are ignored.
-No access has an effect beyond writing its field, and an access carried out twice leaves the same state as one.
-The one exception is a write that clears ``HELD``: carried out twice, its second run also clears a hold that came between the two runs.
+No access has an effect beyond writing its field.
+A register port reset can have the core carry out a request twice (see the table below), and the second run leaves the same state as the first, except for a write that clears ``HELD``, whose second run also clears a hold that came between the two runs.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +354,7 @@ The one exception is a write that clears ``HELD``: carried out twice, its second
      - ``ID``
      - 15:0 ``REVISION``
      - read-only
-     - 0x0003
+     - 0x0004
      -
      - revision of the register-visible function
    * - 0x0004
@@ -440,6 +443,9 @@ Releases with the same ``ID`` are told apart by the text label in each level's G
    * - 1.3
      - 0x4154_0003
      - ``STATUS.HELD``, in metal alone
+   * - 1.4
+     - 0x4154_0004
+     - a register access met by ``rst_n`` runs once, in metal alone
 
 From release 1.1 each bit of ``REVISION`` is set by a tie cell.
 
@@ -469,7 +475,7 @@ A driver that polls ``STATUS`` reads ``HELD`` and then writes 0x4 to clear it, a
      - registers after the reset
    * - ``rst_n``
      - waits without ``csr_ack`` and is carried out after the reset
-     - the reset column, with ``STOPPED`` following ``res_ready`` and ``HELD`` set from the first edge after the reset at which the array holds. A clear of ``HELD`` that runs both before and after the reset also clears a hold since the reset ended.
+     - the reset column, with ``STOPPED`` following ``res_ready`` and ``HELD`` set from the first edge after the reset at which the array holds. A request that the core carried out before the reset is not carried out again after it.
    * - ``cfg_rst_n``
      - is taken once the register port is out of reset
      - unchanged, ``HELD`` included. A clear whose request the requester still holds when the port leaves reset runs a second time, and that run also clears a hold since the first.
@@ -505,7 +511,7 @@ Requests that meet
    * - a register request presented while ``rst_n`` holds the core in reset
      - it waits without ``csr_ack`` and is carried out on the reset values once the core is out of reset
    * - ``rst_n`` after the port took a request and before its ``csr_ack``
-     - the order is free, and the access runs before the reset, after it, or both, with one ``csr_ack``. A write holds after the reset only if it ran after it, and a read returns the value of either run.
+     - the order is free, and the access runs exactly once, before the reset or after it, with one ``csr_ack``. A write holds after the reset only if it ran after it, and a read returns the value that its run read. ``csr_ack`` comes at the fourth or fifth ``cfg_clk`` edge after the ``clk`` edge of that run, as in the table of steps.
    * - ``cfg_rst_n`` after the port took a request and before its ``csr_ack``
      - the request gets no ``csr_ack``, and whether the core carried it out is left open. A requester that still holds ``csr_req`` when the port leaves reset has it taken as a new request.
    * - a request presented while the register port is in reset or in the first cycle after ``cfg_rst_n`` rises
@@ -524,19 +530,21 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer and two more flops in its own domain.
 The domain's logic and its ports enter and leave reset together, at an edge of their clock, two to three edges after the reset pin falls and four to five after it rises.
+At the edge of entry the domain still acts, and a transfer can still happen there; it acts again from the edge after the edge of leaving.
 A reset low for one cycle of its clock or longer resets its whole domain.
 No port takes a transfer at an edge while its domain is in reset.
 
 At power-up both resets must be low together, with both clocks running, for at least four ``cfg_clk`` cycles (16 ns), and they may then rise in either order.
 The core's register decode reads the register side's request level through a synchronizer, and that level is known only once ``cfg_rst_n`` has taken effect.
+The core's acknowledge, which ``rst_n`` leaves alone, takes its reset level from that request too.
 A core that leaves reset earlier can see an unknown request, a possible spurious access.
-The four-state reset check fails with a power-up core reset of 8 ``clk`` cycles and passes from 9 (run r1).
+The four-state reset check fails with a power-up core reset of 8 ``clk`` cycles and passes from 9 (runs r1 and t20).
 
 ``rst_n`` alone:
 
 - From the edge at which the core enters reset, ``op_ready`` and ``res_valid`` are low and ``op_seg`` shows 3.
 - The block in progress is dropped with any of its results not yet sent, and the registers take their reset values, which clears ``ENABLE``.
-- After the reset ends, ``op_seg`` stays at 3 with ``op_ready`` low for at least 8 cycles while the tiles leave reset. The block then sends one abort beat and no other result beat in between, and ``op_seg`` shows 0 from the edge at which the abort beat is transferred.
+- After the reset ends, ``op_seg`` stays at 3 with ``op_ready`` low for at least 8 cycles while the tiles leave reset. The block then sends one abort beat, within 32 edges after ``rst_n`` rises, not counting the edges at which the array holds, and no other result beat in between, and ``op_seg`` shows 0 from the edge at which the abort beat is transferred.
 - A core reset during this restart begins it again.
 - No new block starts until ``ENABLE`` is written 1.
 
