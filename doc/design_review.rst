@@ -196,6 +196,7 @@ Change of function in metal
 ===========================
 
 The plan for ``STATUS.HELD`` as a change of metal alone on release 1.2's layouts (release 1.3; plan, Metal change of release 1.3) was reviewed against the interface, the register core's RTL, the spare cells' script, the rehearsal records e1 to e3, the sign-off configurations and the sign-off's rules for ``frozen``, ``equiv``, ``rtl``, mutants and faults, before any layout change.
+``bastia_attn_eco`` below is release 1.3's sign-off configuration, which runs at commit a007239; release 1.4's top is signed off as ``bastia_attn_ack`` with the same rows applied.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +210,7 @@ The plan for ``STATUS.HELD`` as a change of metal alone on release 1.2's layouts
    * - J1
      - The interface lets an access run twice, around ``rst_n``, or again after ``cfg_rst_n`` while the requester holds ``csr_req``. A write of 0x4 to ``STATUS`` clears ``HELD`` at its first run, the array holds and sets it, and the second run clears it, where one run would leave it set.
      - medium
-     - The interface states the clear as the one exception to the rule that an access carried out twice leaves the state of one, with ``HELD``'s outcome in both rows of its reset table.
+     - The interface states the clear as the one exception to the rule that an access carried out twice leaves the state of one, with ``HELD``'s outcome in its reset table. Since release 1.4 only the register port reset can have an access carried out twice (V2).
      - the ``core_reset`` and ``cfg_reset`` runs of the patched testbench (bench of ``bastia_attn_eco``, t19)
    * - J2
      - The used spare flop is a top-level cell with a spare's name, and the patched register is ``u_csr_core.held``. ``frozen`` counts cells and clock-tree sinks by name, so a rename reads as a flop removed and one added, which fails ``clock_tree`` and the goals of 0.
@@ -240,7 +241,7 @@ The plan for ``STATUS.HELD`` as a change of metal alone on release 1.2's layouts
 Found in verification
 =====================
 
-These faults were found by the project's own checks after the reviews, and were handled the same way.
+These faults were found after the reviews, V1 by the project's own checks and V2 in a simulation of the register port's modules with cell delays after release 1.3, and were handled the same way.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +257,8 @@ These faults were found by the project's own checks after the reviews, and were 
      - medium
      - The interface requires both resets low together for at least four ``cfg_clk`` cycles at power-up, after which they rise in either order. No RTL change.
      - four-state reset check at the shortest allowed power-up reset; seen to fail with a core reset of 8 cycles
+   * - V2
+     - ``rst_n`` falls after the core has carried out a read and before ``csr_ack``, for a few ``clk`` cycles. The core reset clears the core's acknowledge while the request is still up, so the core carries out the read again after the reset and reloads ``read_data`` just before the register side loads ``csr_rdata`` from it. Only the maximum delay between the clocks bounds that path, so in silicon ``csr_rdata`` can take some bits of each run or go metastable, for any register. A simulation without delays always takes one whole value.
+     - high
+     - Release 1.4: the core reset leaves the acknowledge alone, which falls when the core sees the request low, so an access runs exactly once around ``rst_n``; a change of metal alone on release 1.3's top with one spare AOI21 (plan, Metal change of release 1.4). The interface states the single run and the ``csr_ack`` that follows it.
+     - ``read_reset`` of the testbench (rst_n of 1 to 8 cycles at six points of the read and any phase), with the read data check bound in every run of the checked testbench; the fault ``ack_cleared_by_reset`` in the sign-off of ``bastia_attn_ack``; seen to fail on release 1.3's RTL (t20)

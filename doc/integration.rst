@@ -478,13 +478,13 @@ The same holds for a tile inside the macro, whose rehearsed abstract equalled th
 The integrating level therefore keeps its placement and routing of the macro, and takes a new GDS, netlists, SPEF and timing views.
 
 The revision is read at the register port: a read of ``ID`` at address 0x0000 returns ``{0x4154, REVISION}`` (Bastia-ATTN interface, Registers).
-``ID`` reads 0x4154_0003 in release 1.3, 0x4154_0002 in releases 1.1 and 1.2 and 0x4154_0001 in release 1.0.
+``ID`` reads 0x4154_0004 in release 1.4, 0x4154_0003 in release 1.3, 0x4154_0002 in releases 1.1 and 1.2 and 0x4154_0001 in release 1.0.
 ``REVISION`` names the function that the register port sees and its fixes in metal alone: every later change of metal alone, in a tile or at the top, gives the next ``REVISION``, and a new implementation of the same function keeps it, as release 1.2 (new hold padding, the same RTL) keeps release 1.1's (plan, Revision).
 A release is told apart in its views instead.
-Each level's GDS carries a text label on the kit's text layer (101/0) at its south-west corner, ``bastia_attn release 1.3`` in the top cell and ``attn_tile release 1.2`` in the tile's, which release 1.3 did not change, and the label draws no shape.
-The timing models' library comment and a header line of the abstract read ``Bastia-ATTN release 1.3``, and the views' read-back checks both (``make check-views``).
+Each level's GDS carries a text label on the kit's text layer (101/0) at its south-west corner, ``bastia_attn release 1.4`` in the top cell and ``attn_tile release 1.2`` in the tile's, which releases 1.3 and 1.4 did not change, and the label draws no shape.
+The timing models' library comment and a header line of the abstract read ``Bastia-ATTN release 1.4``, and the views' read-back checks both (``make check-views``).
 Each bit of ``REVISION`` reads one of two tie cells that stand side by side at the top's register core (``u_csr_core.u_revision.g_bit[i].u_high`` and ``u_low``), so that a new revision is a change of one short wire per changed bit, made with the fix.
-The rehearsals moved bit 0 to its high tie (runs e1 and e2), and release 1.3 did so with its change.
+The rehearsals moved bit 0 to its high tie (runs e1 and e2), release 1.3 did so with its change, and release 1.4 moved bits 0 and 1 to their low ties and bit 2 to its high tie.
 
 Changes in release 1.3
 ======================
@@ -499,6 +499,19 @@ The base layers, V4 to V8, M5 to M9 and every tile are those of release 1.2 (run
 The macro's outline, pins, pin order, clock tree and abstract are release 1.2's, so the integrating level keeps its placement and routing of the macro.
 It takes the new GDS, the top's netlist and SPEF and the timing models; the tile's netlist, SPEF and GDS are release 1.2's (``make check-views-against``, t19).
 The change leaves the register port's cluster with 5 scan flops, 5 NAND2, 3 NOR2 and one AND2, and no OR2; every other cluster keeps its spares.
+
+Changes in release 1.4
+======================
+
+Release 1.4 mends the register port around a core reset.
+In earlier releases, a read that the core had carried out before ``rst_n`` could run a second time after it, and its data could change while the register side sampled it, so ``csr_rdata`` could return a value that no register held.
+An access met by ``rst_n`` now runs exactly once, before the reset or after it, and ``csr_ack`` follows that run (Bastia-ATTN interface, Requests that meet).
+``ID`` reads 0x4154_0004, and no other register, field or port changes.
+A driver needs no change.
+
+The change is made in metal alone on release 1.3's layout, with one spare AOI21 of the register port's cluster and the revision ties.
+The masks that differ from release 1.3's are those of the top's own logic from V1 to M4, as in release 1.3 (the sign-off's ``frozen`` check holds V4 to V8 and M5 to M9, t20).
+The macro's outline, pins, pin order, clock tree and abstract are unchanged, and the tile is release 1.2's, so the integrating level keeps its placement and routing of the macro and takes the new GDS, the top's netlist and SPEF and the timing models.
 
 Views
 =====

@@ -345,6 +345,8 @@ Its address, write data and read data stand in holding registers without reset, 
 Each domain's reset (``rst_n`` for ``clk``, ``cfg_rst_n`` for ``cfg_clk``) enters a reset synchronizer that asserts asynchronously and releases on the second edge.
 Its output then passes two plain flops.
 That registered reset is the only reset the domain's logic sees: it drives every synchronous reset and gates ``op_ready``, ``res_valid`` and ``csr_ack``.
+The core's acknowledge of the register port is the exception: the core reset leaves it alone, and it falls when the core sees the request low, in reset too.
+A request that the core carried out before a core reset is therefore not carried out again after it, and the read data stays as the register side samples it.
 A handshake output therefore changes only at an edge of its own clock, and the port and the logic behind it enter and leave reset at the same edge.
 The reset is further registered in the top region and in the mid-array stage on its way to the tiles, like the stall.
 
@@ -821,8 +823,9 @@ Revision
 ``REVISION`` names the function that the register port sees and its metal-only fixes: a fix in metal, in a tile or at the top, also changes the revision, and a new implementation of the same function keeps it.
 Release 1.2 is such an implementation of release 1.1's function (new hold padding, the same RTL), so it reads the same ``ID``, 0x4154_0002.
 Release 1.3 adds ``STATUS.HELD`` in metal and reads 0x4154_0003.
-A release is told apart in its views and in the GDS itself: each level's GDS carries a text label on the cells' text layer at the die's south-west corner (``bastia_attn release 1.3``), which draws no shape, and the timing models and the abstract name the release in their header comments (integration notes, Revision and spare cells).
-The base layouts that an ECO changes keep their own label: the tile's GDS in release 1.3 reads ``attn_tile release 1.2``.
+Release 1.4 mends the register port's handshake around a core reset in metal and reads 0x4154_0004.
+A release is told apart in its views and in the GDS itself: each level's GDS carries a text label on the cells' text layer at the die's south-west corner (``bastia_attn release 1.4``), which draws no shape, and the timing models and the abstract name the release in their header comments (integration notes, Revision and spare cells).
+The base layouts that an ECO changes keep their own label: the tile's GDS in release 1.4 reads ``attn_tile release 1.2``.
 The wrapper ``attn_revision`` gives each of the 16 bits of ``REVISION`` a ``TIEHIx1`` and a ``TIELOx1`` cell, the bit reading the one of its value.
 Synthesis keeps both, the flow places the unread tie beside the read one and fixes both, and the ties of the top's other constants are rebuilt by the tie repair, which takes another cell.
 A new revision is then a change of one short wire per bit.
@@ -901,6 +904,41 @@ One neighbour net (``_41572_``) was moved by the router on M2 and M3, and no wir
 The used spares keep their names, as ``frozen`` counts cells and clock-tree sinks by name, and the sign-off's ``equiv`` and ``rtl`` pair ``spare_port_sdfh_0`` with the RTL's ``u_csr_core.held`` by function (run e4).
 The spare check (``make check-spares``) takes the ECO's list of used spares: a used spare must keep its name, cell, place and fixed status, its inputs must have left their ties for the design's nets, its outputs must drive the design, and the used flop must keep its clock, scan enable, scan input and one chain load on ``QN``.
 Every other spare is still judged as tied and open, and the check reads the revision from the patched RTL.
+
+Metal change of release 1.4
+---------------------------
+
+In releases up to 1.3 the core reset cleared the core's acknowledge.
+A read that the core had carried out before a core reset, and whose acknowledge the register side had already begun to take, then ran a second time after the reset and reloaded ``read_data`` while the register side loaded ``csr_rdata`` from it, with only the maximum delay between the clocks on that path.
+Released silicon could then return a read value that neither run held.
+Release 1.4 keeps the acknowledge through the core reset, so that an access runs exactly once, and is a change of metal alone on release 1.3's final top.
+The patch ``eco/ack_rtl.patch`` follows 1.3's patches on the copy that make builds, and the script ``flow/bastia_attn/ack_keep.tcl`` runs on 1.3's final top, which make rebuilds from 1.2's and checks by its DEF's SHA-256.
+
+The acknowledge's next state was ``request_seen & !reset``, one NOR2 of the synchronizer's inverted output and the reset, whose output also feeds the access term (``AND2`` with the inverted acknowledge).
+It becomes ``request_seen & (acknowledge | !reset)``, which is ``AOI21(!acknowledge & reset, !request_seen)`` on the flop's and the synchronizer's ``QN``.
+The access keeps its NOR2, which the flop no longer loads.
+The reset comes from the leaf ``net3659`` that 1.3's ``HELD`` logic reads beside the cluster, which runs no higher than M4. The NOR2's own leaf carries the same reset but runs on M5, where the first trial route drew a new branch (run t20).
+
+.. list-table:: Cell of the change, in cluster ``port``
+   :header-rows: 1
+
+   * - cell
+     - function
+     - inputs
+   * - ``spare_port_aoi21_1``
+     - acknowledge's next state, to the flop's ``D``
+     - ``A1`` acknowledge (``QN``), ``A2`` core reset leaf ``net3659``, ``B`` request synchronizer (``QN``)
+
+``REVISION`` bits 0 and 1 move to their low ties and bit 2 to its high tie, which gives 0x0004.
+The spare stands 16.2 um from the acknowledge flop and 17.5 um from the synchronizer, within the plan's 50 um.
+The change adds 15.8 um of wire on the new net and 12.2 um and 15.4 um on the flop's and the synchronizer's outputs, and the spare's tie net loses 4.4 um.
+After the change the register port's cluster keeps 48 spares, two of them AOI21.
+
+Every path through the spare was timed after the route on the router's extraction (``reports/ack_paths.tsv``, run t20): setup at SS is +482.3 ps at the worst (reset leaf), hold at FF +53.8 ps (synchronizer), +59.5 ps on the flop's own loop and +125.1 ps from the reset.
+No spare buffer is needed.
+The router takes the change as it took 1.3's, in one incremental session that keeps every wire and holds each touched net to M2 and M3 or to its own highest layer.
+Three touched nets already reach M4 (the acknowledge's output, the reset leaf and the spare's tie net), so the change draws on M2 to M4 and V1 to V3 and holds V4 to V8 and M5 to M9, which the sign-off of ``bastia_attn_ack`` names under ``[frozen]`` against 1.3's top.
+The spare check takes ``spare_port_aoi21_1`` into the list of used spares.
 
 Sizing
 ======
