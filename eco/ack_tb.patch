@@ -143,14 +143,148 @@ diff -ru a/tb/attn_tb_pkg.sv b/tb/attn_tb_pkg.sv
 diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
 --- a/tb/bastia_attn_tb.sv
 +++ b/tb/bastia_attn_tb.sv
-@@ -2109,6 +2109,125 @@
+@@ -257,6 +257,52 @@
+     cfg_edges_since_rise = 0;
+   endtask
+ 
++  // EARLIEST CSR_ACK AFTER A CORE RESET
++  // The core acts again at the fifth clk edge after rst_n rises at the earliest, and csr_ack of an access carried out
++  // there is counted high at the fourth cfg_clk edge after it. A rise at a clk edge counts that edge too, because the
++  // synchronizer may take the new level there.
++  realtime exit_rise_time = -1.0;
++  realtime exit_run_time;
++  realtime exit_ack_time;
++  int exit_clk_edges;
++  int exit_cfg_edges;
++  int runs_after_reset;                      // accesses judged to have run after a core reset
++
++  always @(posedge rst_n) begin
++    exit_rise_time = $realtime;
++    exit_clk_edges = int'(clk_edge_now());
++    exit_cfg_edges = 0;
++    exit_run_time = 0;
++    exit_ack_time = 0;
++  end
++
++  always @(posedge clk)
++    if (exit_rise_time >= 0.0 && $realtime > exit_rise_time && exit_clk_edges < 5) begin
++      exit_clk_edges++;
++      if (exit_clk_edges == 5)
++        exit_run_time = $realtime;
++    end
++
++  always @(posedge cfg_clk)
++    if (exit_clk_edges == 5 && $realtime > exit_run_time && exit_cfg_edges < 4) begin
++      exit_cfg_edges++;
++      if (exit_cfg_edges == 4)
++        exit_ack_time = $realtime;
++    end
++
++  // An access that ran after the last core reset. Right after csr_ack the edge at which it is counted high is still
++  // to come, so a bound edge not yet reached passes only as that next edge.
++  function automatic void expect_run_after_reset(string what, realtime ack_time);
++    if (exit_cfg_edges < 4 && !(exit_cfg_edges == 3 && ack_time > $realtime))
++      fail($sformatf("%s, so it ran after the reset, but csr_ack came at %0t, before the fourth cfg_clk edge after the fifth clk edge after the rise of rst_n at %0t",
++                     what, ack_time, exit_rise_time));
++    else if (exit_cfg_edges == 4 && ack_time < exit_ack_time)
++      fail($sformatf("%s, so it ran after the reset, but csr_ack came at %0t; rst_n rose at %0t, the core can carry it out from %0t and csr_ack can come from %0t",
++                     what, ack_time, exit_rise_time, exit_run_time, exit_ack_time));
++    else
++      runs_after_reset++;
++  endfunction
++
+   function automatic bit core_held_in_reset();
+     return core_reset_seen && core_edges_since_fall >= 3 && (!rst_n || core_edges_since_rise <= 3);
+   endfunction
+@@ -982,7 +1028,7 @@
+     run_done = held_after(held_done, stopped);
+     if (held_clear_flight && may_run && held_now != HELD_NONE)
+       run_done |= stopped ? HELD_ONE : HELD_ZERO;
+-    // a core reset clears HELD, and a clear in flight may run again after it
++    // a core reset clears HELD, and a clear in flight that has not run yet may still run after it
+     reset_now = ((held_now | held_done) != HELD_NONE) ? HELD_ZERO : HELD_NONE;
+     reset_done = (held_done != HELD_NONE) ? HELD_ZERO : HELD_NONE;
+     case (kind)
+@@ -1099,6 +1145,9 @@
+     if (csr_current.in_core_reset && !(rst_n && cfg_rise_time > core_rise_time + 3.0 * (clk_high + clk_low)))
+       fail($sformatf("csr_ack at %0t of a %s of %s presented during rst_n, before the core left reset", cfg_rise_time,
+                      csr_current.write ? "write" : "read", register_name(csr_current.address)));
++    else if (csr_current.in_core_reset)
++      expect_run_after_reset($sformatf("%s of %s presented during rst_n", csr_current.write ? "write" : "read",
++                                       register_name(csr_current.address)), csr_ack_time);
+     if (csr_current.write) begin
+       if (data !== 32'h0)
+         fail($sformatf("csr_rdata %h on the ack of a write to %s", data, register_name(csr_current.address)));
+@@ -1893,7 +1942,7 @@
+ 
+   int held_core_resets;
+ 
+-  // rst_n inside a clear of HELD. The clear may run before the reset, after it or both, and a run after the reset
++  // rst_n inside a clear of HELD. The clear runs once, before the reset or after it, and a run after the reset
+   // also clears a hold since the reset ended. Plans: 0 no hold after the reset, 1 a hold of three cycles from about
+   // the end of the reset, 2 holds from the rise of rst_n to after csr_ack.
+   task automatic reset_meets_clear(real offset, int plan);
+@@ -1971,8 +2020,9 @@
+   string reset_outcomes;
+ 
+   // rst_n falls at the first clk falling edge a chosen time after the port takes a MARGIN
+-  // or SHIFT access, within the three cfg_clk edges before csr_ack can rise. The access may then run before the
+-  // reset, after it or both, so the register may hold either the reset or the written value.
++  // or SHIFT access, within the three cfg_clk edges before csr_ack can rise. The access runs once, before the reset
++  // or after it, so the register may hold either the reset or the written value. A write that holds or a read that
++  // returns the reset value ran after the reset, and its csr_ack cannot come before the core left reset.
+   // The stream is drained first, so that the reset meets the register access alone.
+   task automatic reset_meets_access(bit write, bit margin_access, real offset);
+     logic [15:0] address;
+@@ -1984,6 +2034,8 @@
+     int width;
+     realtime take_time;
+     realtime fall_time;
++    realtime ack_time;
++    logic [31:0] read_value;
+     string access;
+ 
+     address = margin_access ? ADDR_MARGIN : ADDR_SHIFT;
+@@ -2020,6 +2072,8 @@
+     rst_n = 1'b1;
+     core_edges_since_rise = 0;
+     csr_wait(id);
++    ack_time = csr_ack_time;
++    read_value = csr_read_value;
+     if (fall_time > take_time && fall_time < csr_ack_time)
+       resets_in_access++;
+     else
+@@ -2043,10 +2097,16 @@
+         shadow_shift = int'(csr_read_value);
+       reset_outcomes = {reset_outcomes, $sformatf("; write of %s %0d at %.1f ns reads %0d", register_name(address), value, offset,
+                                                   csr_read_value)};
++      if (csr_read_value == value)
++        expect_run_after_reset($sformatf("core_reset: write of %0d to %s taken at %0t holds after rst_n fell at %0t",
++                                         value, register_name(address), take_time, fall_time), ack_time);
+     end else begin
+       reset_outcomes = {reset_outcomes, $sformatf("; read of %s %0d at %.1f ns returned %0d", register_name(address), value,
+-                                                  offset, csr_read_value)};
++                                                  offset, read_value)};
+       register_check(address);
++      if (read_value == reset_value)
++        expect_run_after_reset($sformatf("core_reset: read of %s taken at %0t returned the reset value %0d after rst_n fell at %0t",
++                                         register_name(address), take_time, reset_value, fall_time), ack_time);
+     end
+   endtask
+ 
+@@ -2106,9 +2166,138 @@
+     reset_meets_clear(7.0, 0);
+     reset_meets_clear(1.5, 2);
+     $display("core_reset: rst_n met a register access %0d times%s", resets_in_access, reset_outcomes);
++    $display("core_reset: %0d accesses ran after a core reset, each with csr_ack at or after the earliest edge", runs_after_reset);
      $display("core_reset: HELD judged after %0d core resets with no block", held_core_resets);
    endtask
  
 +  // READ MET BY A CORE RESET
 +  // A read of MARGIN, written first to a value other than its reset value, meets a fall of rst_n a chosen time after
 +  // its take. The read runs once, so it returns the written or the reset value. A fall after the register side took
-+  // the acknowledge comes after the core carried out the read, so that read must return the written value.
++  // the acknowledge comes after the core carried out the read, so that read must return the written value. A read
++  // that returns the reset value ran after the reset, and its csr_ack cannot come before the core left reset.
 +  int read_trials;
 +  int read_falls_in_window;
 +  int read_written_values;
@@ -169,6 +303,8 @@ diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
 +    real phase;
 +    realtime take_time;
 +    realtime fall_time;
++    realtime ack_time;
++    logic [31:0] read_value;
 +    bit in_window;
 +
 +    do
@@ -201,6 +337,8 @@ diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
 +    rst_n = 1'b1;
 +    core_edges_since_rise = 0;
 +    csr_wait(id);
++    ack_time = csr_ack_time;
++    read_value = csr_read_value;
 +    read_trials++;
 +    if (!(fall_time > take_time && fall_time < csr_ack_time))
 +      fail($sformatf("read_reset: rst_n fell at %0t, outside the read taken at %0t with csr_ack at %0t", fall_time, take_time,
@@ -234,6 +372,9 @@ diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
 +
 +    // the reset value after the reset
 +    register_check(ADDR_MARGIN);
++    if (read_value == MARGIN_RESET)
++      expect_run_after_reset($sformatf("read_reset: read of MARGIN taken at %0t returned the reset value %08h after rst_n fell at %0t",
++                                       take_time, read_value, fall_time), ack_time);
 +  endtask
 +
 +  task automatic test_read_reset();
@@ -254,6 +395,7 @@ diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
 +
 +    $display("read_reset: %0d reads met by rst_n of 1 to 8 clk cycles, takes %.3f to %.3f ns after a clk edge; %0d returned the written value, %0d the reset value",
 +             read_trials, read_take_phase_low, read_take_phase_high, read_written_values, read_reset_values);
++    $display("read_reset: %0d accesses ran after a core reset, each with csr_ack at or after the earliest edge", runs_after_reset);
 +    if (attn_tb_pkg::read_hold::monitors == 0) begin
 +      if ($test$plusargs("ports_only"))
 +        $display("read_reset: read_data not judged, the read data check is not bound in this bench (+ports_only)");
@@ -269,7 +411,7 @@ diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
    task automatic test_cfg_reset();
      configure(target_margin(), random_range(9, 12));
      block_kind = KIND_PASSES;
-@@ -2741,6 +2860,8 @@
+@@ -2741,6 +2930,8 @@
          sink_mode = SINK_RANDOM;
          sink_low_permille = 10;
        end
@@ -278,7 +420,7 @@ diff -ru a/tb/bastia_attn_tb.sv b/tb/bastia_attn_tb.sv
        "registers":
          cycle_limit = 40000;
        "cases":
-@@ -2792,6 +2913,7 @@
+@@ -2792,6 +2983,7 @@
        "extremes": test_extremes();
        "core_reset": test_core_reset();
        "cfg_reset": test_cfg_reset();
