@@ -211,6 +211,28 @@ check-gating:
 check-gating-faults:
 	tests/gating/faults.sh $(BUILD)/gating_faults
 
+# READ DATA CHECK
+# The checked testbench on the patched copy that the final top ships, where the crossing's wires keep their names:
+# read_reset must judge read_data with rst_n falling inside the windows, and must fail on the fault that clears the
+# acknowledge in a core reset. The sign-off's mutation runs see anonymous nets, so there the check withdraws and the
+# port-level check alone judges read_reset.
+.PHONY: check-read-hold check-read-hold-fault
+READ_HOLD := $(BUILD)/read_hold
+READ_HOLD_BENCH = DESIGN=designs/$(SIGNOFF_TOP).json TB=$(ECO_SOURCE)/tb tests/gating/bench.sh
+
+check-read-hold: $(ECO_SOURCE)/applied
+	$(READ_HOLD_BENCH) $(ECO_SOURCE)/rtl $(READ_HOLD)/final read_reset core_reset
+	grep -q 'rst_n fell inside [1-9][0-9]* windows' $(READ_HOLD)/final/read_reset.log
+
+check-read-hold-fault: $(ECO_SOURCE)/applied
+	rm -rf $(READ_HOLD)/fault_rtl
+	mkdir -p $(READ_HOLD)
+	cp -r $(ECO_SOURCE)/rtl $(READ_HOLD)/fault_rtl
+	patch -s -p5 -d $(READ_HOLD)/fault_rtl < eco/faults/ack_cleared_by_reset.patch
+	! $(READ_HOLD_BENCH) $(READ_HOLD)/fault_rtl $(READ_HOLD)/fault read_reset
+	grep -q 'read data check: read_data changed' $(READ_HOLD)/fault/read_reset.log
+	@echo "check-read-hold-fault: PASS, the read data check failed on the acknowledge cleared by the core reset"
+
 # FULL SIGN-OFF
 # Both levels of the base to GDS, then the ECOs of releases 1.3 and 1.4 on the base top, the sign-off command on the
 # tile, the base top and the final top, tile first, and the project's own checks on the final databases, which are

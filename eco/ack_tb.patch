@@ -1,16 +1,17 @@
 diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
 --- a/tb/attn_gating_checks.sv
 +++ b/tb/attn_gating_checks.sv
-@@ -408,6 +408,8 @@
+@@ -408,6 +408,9 @@
      if (attn_gating_pkg::checks::gates_watched != 2864 || attn_gating_pkg::checks::gates_counted != 2855)
        $error("gating checks: found %0d tile clock gates and %0d gates under the load rule, expected 2864 and 2855",
               attn_gating_pkg::checks::gates_watched, attn_gating_pkg::checks::gates_counted);
-+    if (attn_tb_pkg::read_hold::monitors != 1)
-+      $error("read data check: bound %0d times, expected once in bastia_attn", attn_tb_pkg::read_hold::monitors);
++    if (attn_tb_pkg::read_hold::monitors + attn_tb_pkg::read_hold::withdrawn != 1)
++      $error("read data check: bound %0d times, expected once in bastia_attn",
++             attn_tb_pkg::read_hold::monitors + attn_tb_pkg::read_hold::withdrawn);
      if ($test$plusargs("gating_pe_rule") &&
          (attn_gating_pkg::checks::pe_monitors != 16 || attn_gating_pkg::checks::pe_gates_judged() != 2560))
        $error("gating checks: the PE rule found %0d tiles and %0d PE gates, expected 16 and 2560",
-@@ -639,6 +641,82 @@
+@@ -639,6 +642,97 @@
  endmodule
  
  
@@ -20,6 +21,9 @@ diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
 +// The first of these is the first edge with both handshake levels high, because the register side keeps its request
 +// level high exactly while it waits. The check reads the crossing's wires of the top, which a design flattened
 +// around its gate cells keeps under the same names. A change at the same time step as either edge counts.
++// A netlist with anonymous nets leaves these wires unconnected, and the bind then reads implicit nets that
++// never rise. A csr_ack with no request seen high since the port reset therefore withdraws the check, which
++// then counts as not bound, so that read_reset still fails on it unless it runs with +ports_only.
 +module attn_read_hold_check (
 +  input logic        cfg_clk,
 +  input logic        cfg_rst_n,
@@ -35,6 +39,8 @@ diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
 +  bit          open = 1'b0;
 +  bit          taken = 1'b0;                // the window of the request that is up has opened
 +  bit          reset_fell = 1'b0;
++  bit          request_seen = 1'b0;         // request_level high at an edge since the check armed
++  bit          withdrawn = 1'b0;
 +  logic [31:0] value;
 +  realtime     start = 0;
 +  realtime     closed = -1.0;
@@ -46,7 +52,9 @@ diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
 +    reset_edges = (cfg_rst_n === 1'b0) ? reset_edges + 1 : 0;
 +    if (reset_edges >= 4)
 +      armed = 1'b1;
-+    if (request_level !== 1'b1) begin
++    if (armed && request_level === 1'b1)
++      request_seen = 1'b1;
++    if (withdrawn || request_level !== 1'b1) begin
 +      // a register port reset drops the request with no csr_ack, and the window with it
 +      open = 1'b0;
 +      taken = 1'b0;
@@ -64,7 +72,14 @@ diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
 +      reset_fell = 1'b1;
 +
 +  always @(posedge csr_ack)
-+    if (armed) begin
++    if (armed && !withdrawn && !request_seen) begin
++      withdrawn = 1'b1;
++      open = 1'b0;
++      attn_tb_pkg::read_hold::monitors--;
++      attn_tb_pkg::read_hold::withdrawn++;
++      $display("read data check: withdrawn at %0t, csr_ack rose with request_level never high since the register port reset, so the design has no crossing wires to read and read_data is not judged",
++               $realtime);
++    end else if (armed && !withdrawn) begin
 +      if (!open)
 +        $error("read data check: csr_ack rose at %0t with no window open, so the check has lost step with the register port",
 +               $realtime);
@@ -84,7 +99,8 @@ diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
 +    end
 +
 +  final
-+    $display("read data check: %0d windows judged, %0d with a fall of rst_n inside, %0d changes of read_data inside",
++    if (!withdrawn)
++      $display("read data check: %0d windows judged, %0d with a fall of rst_n inside, %0d changes of read_data inside",
 +             attn_tb_pkg::read_hold::windows, attn_tb_pkg::read_hold::reset_windows, attn_tb_pkg::read_hold::changes);
 +
 +endmodule
@@ -93,7 +109,7 @@ diff -ru a/tb/attn_gating_checks.sv b/tb/attn_gating_checks.sv
  // BINDING
  // The sign-off's bench takes no bind, so these checks run in a bench of their own: the same top and files with
  // this file added. A bind to a module that a flattened design no longer has is left out by the simulator, and
-@@ -658,6 +736,16 @@
+@@ -658,6 +752,16 @@
    .csr_ack   (csr_ack)
  );
  
@@ -122,7 +138,7 @@ diff -ru a/tb/attn_tb_pkg.sv b/tb/attn_tb_pkg.sv
    localparam logic [31:0] STATUS_BUSY = 32'h1;
    localparam logic [31:0] STATUS_STOPPED = 32'h2;
    localparam logic [31:0] STATUS_HELD = 32'h4;
-@@ -49,6 +49,17 @@
+@@ -49,6 +49,18 @@
      endcase
    endfunction
  
@@ -130,6 +146,7 @@ diff -ru a/tb/attn_tb_pkg.sv b/tb/attn_tb_pkg.sv
 +  // Set by the read data check when it is bound into the design, so that a test can see the windows it judged
 +  class read_hold;
 +    static int monitors = 0;
++    static int withdrawn = 0;                              // bound, but found no crossing to read
 +    static int windows = 0;
 +    static int reset_windows = 0;                          // windows inside which rst_n fell
 +    static int changes = 0;

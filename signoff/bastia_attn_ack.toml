@@ -92,9 +92,11 @@ names = [
 ]
 reason = "the widest writable register is MARGIN with 13 bits, and bits that no register holds ignore writes"
 
-# CLOCK GATE AND REGISTER LOAD CHECKS
+# CLOCK GATE, REGISTER LOAD AND READ DATA CHECKS
 # The base top's extra bench, with the testbench and gate rules taken from the patched copy: the locked testbench
-# expects ID 0x4154_0002, STATUS without HELD and no read_reset test.
+# expects ID 0x4154_0002, STATUS without HELD and no read_reset test. The mutation runs see no crossing wires by name,
+# so read_reset runs with +ports_only, and the read data check judges only where the names stand (make
+# check-read-hold requires it there).
 [[extra_bench]]
 top = "bastia_attn_tb"
 files = [
@@ -104,7 +106,7 @@ files = [
 plusargs = [
   "+test=sustained", "+test=onepass", "+test=halfload", "+test=idle", "+test=backpressure",
   "+test=random", "+test=extremes", "+test=core_reset", "+test=cfg_reset", "+test=registers",
-  "+test=cases", "+test=read_reset"
+  "+test=cases", "+test=read_reset +ports_only"
 ]
 timescale = "1ns/1ps"
 
