@@ -218,6 +218,17 @@ Area is the standard-cell area without taps and fill.
      - 640,837 with the top's own, 0 added by the ECO
      - 5,814 (tile)
      - ``t19_release_13.rst``
+   * - t20, t21
+     - both, routed
+     - ``make signoff`` whole from a clean checkout: 1.2's levels, both ECOs, three sign-offs; the final top's failed in mutants on the read data check and passed again alone with the mended testbench (t21) (release 1.4)
+     - +5.2 (tile), +44.3 (top, sign-off), +17.8 (flat)
+     - 0
+     - +8.0 (tile), +2.7 (top, sign-off), +1.2 (flat), FF; new paths +53.8
+     - 0 after detailed route
+     - 0 (sign-off, sampled windows)
+     - 640,837 with the top's own, 0 added by the ECOs
+     - 5,814 (tile)
+     - ``t20_release_14.rst``
 
 Records of runs that are not layouts:
 

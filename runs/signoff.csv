@@ -46,6 +46,30 @@ bastia_attn,setup_slack_ns,0.044778
 bastia_attn,synth_cells,21696
 bastia_attn,timed_endpoints,61429
 bastia_attn,wire_length_um,389884
+bastia_attn_ack,bench_halfload_cycles_per_block,400
+bastia_attn_ack,bench_halfload_from_ns,362
+bastia_attn_ack,bench_halfload_to_ns,1073
+bastia_attn_ack,bench_idle_from_ns,229
+bastia_attn_ack,bench_idle_to_ns,585
+bastia_attn_ack,bench_onepass_cycles_per_block,224
+bastia_attn_ack,bench_onepass_from_ns,557
+bastia_attn_ack,bench_onepass_to_ns,955
+bastia_attn_ack,bench_sustained_cycles_per_block,359
+bastia_attn_ack,bench_sustained_from_ns,794
+bastia_attn_ack,bench_sustained_to_ns,1433
+bastia_attn_ack,cell_area_um2,6045.22
+bastia_attn_ack,core_area_um2,168085
+bastia_attn_ack,die_area_um2,170557
+bastia_attn_ack,excepted_endpoints,389
+bastia_attn_ack,exceptions,17
+bastia_attn_ack,hold_slack_ns,0.002749
+bastia_attn_ack,max_delays_ns,0.8889
+bastia_attn_ack,period_ns,0.8889
+bastia_attn_ack,power_mw,255.219
+bastia_attn_ack,setup_slack_ns,0.044291
+bastia_attn_ack,synth_cells,21704
+bastia_attn_ack,timed_endpoints,61431
+bastia_attn_ack,wire_length_um,390053
 bastia_attn_eco,bench_halfload_cycles_per_block,400
 bastia_attn_eco,bench_halfload_from_ns,362
 bastia_attn_eco,bench_halfload_to_ns,1073
